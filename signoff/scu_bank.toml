@@ -1,0 +1,24 @@
+include = "signoff/scu_bank.limits.toml"
+design = "designs/scu_bank.json"
+
+[files]
+synth = "build/scu_bank/synth.v"
+odb = "build/scu_bank/final.odb"
+gds = "build/scu_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the two chains are stitched after placement"
