@@ -1,5 +1,5 @@
 module scu_bank #(
-  parameter int COALESCE_DEPTH = 16
+  parameter int COALESCE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
