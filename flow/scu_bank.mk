@@ -1,0 +1,109 @@
+SCU_BANK := build/scu_bank
+SCU_BANK_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scu_bank/config.tcl
+SCU_BANK_SDC := constraints/scu_bank.func.sdc constraints/scu_bank.shift.sdc
+OPENROAD ?= openroad
+YOSYS ?= yosys
+COALESCE_DEPTH ?=
+
+.PHONY: FORCE scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
+  scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-report scu_bank-views scu_bank-check
+
+# A stage is redone when the content of its inputs changes, not their
+# dates: its stamp holds their sha256 sums and is rewritten only when they
+# differ, and the stage's output depends on the stamp alone.
+scu_bank_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+scu_bank_openroad = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# synthesis, apart for a depth given on the command line (size study)
+ifeq ($(COALESCE_DEPTH),)
+SCU_BANK_SYNTH := $(SCU_BANK)
+else
+SCU_BANK_SYNTH := $(SCU_BANK)/depth$(COALESCE_DEPTH)
+endif
+SCU_BANK_RTL = $(sort rtl/scu_bank.sv $(or $(wildcard $(shell cat $(SCU_BANK_SYNTH)/synth.files 2>/dev/null)),$(wildcard rtl/*.sv)))
+
+$(SCU_BANK_SYNTH)/synth.sha: FORCE
+	@$(call scu_bank_stamp,$(SCU_BANK_RTL) flow/scu_bank/synth.tcl $(SCU_BANK_COMMON),depth=$(COALESCE_DEPTH))
+$(SCU_BANK_SYNTH)/synth.v: $(SCU_BANK_SYNTH)/synth.sha
+	COALESCE_DEPTH=$(COALESCE_DEPTH) $(YOSYS) -c flow/scu_bank/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(@D)/synth_stat.txt
+scu_bank-synth: $(SCU_BANK_SYNTH)/synth.v
+
+# floorplan, scan swap and core size
+$(SCU_BANK)/floorplan.sha: $(SCU_BANK)/synth.v FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/floorplan.tcl flow/common/scan_swap.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/floorplan.odb: $(SCU_BANK)/floorplan.sha
+	$(call scu_bank_openroad,flow/scu_bank/floorplan.tcl,$(SCU_BANK)/floorplan.log)
+	@cat $(SCU_BANK)/floorplan.txt
+scu_bank-floorplan: $(SCU_BANK)/floorplan.odb
+
+$(SCU_BANK)/macros.sha: $(SCU_BANK)/floorplan.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/macros.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/macros.odb: $(SCU_BANK)/macros.sha
+	$(call scu_bank_openroad,flow/scu_bank/macros.tcl,$(SCU_BANK)/macros.log)
+scu_bank-macros: $(SCU_BANK)/macros.odb
+
+$(SCU_BANK)/pins.sha: $(SCU_BANK)/macros.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/pins.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/pins.odb: $(SCU_BANK)/pins.sha
+	$(call scu_bank_openroad,flow/scu_bank/pins.tcl,$(SCU_BANK)/pins.log)
+scu_bank-pins: $(SCU_BANK)/pins.odb
+
+$(SCU_BANK)/pdn.sha: $(SCU_BANK)/pins.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/pdn.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/pdn.odb: $(SCU_BANK)/pdn.sha
+	$(call scu_bank_openroad,flow/scu_bank/pdn.tcl,$(SCU_BANK)/pdn.log)
+scu_bank-pdn: $(SCU_BANK)/pdn.odb
+
+# placement
+$(SCU_BANK)/global.sha: $(SCU_BANK)/pdn.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/global.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/global.odb: $(SCU_BANK)/global.sha
+	$(call scu_bank_openroad,flow/scu_bank/global.tcl,$(SCU_BANK)/global.log)
+scu_bank-global: $(SCU_BANK)/global.odb
+
+$(SCU_BANK)/stitch.sha: $(SCU_BANK)/global.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/stitch.tcl flow/common/scan_stitch.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/stitch.odb: $(SCU_BANK)/stitch.sha
+	$(call scu_bank_openroad,flow/scu_bank/stitch.tcl,$(SCU_BANK)/stitch.log)
+scu_bank-stitch: $(SCU_BANK)/stitch.odb
+
+$(SCU_BANK)/repair.sha: $(SCU_BANK)/stitch.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/repair.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/repair.odb: $(SCU_BANK)/repair.sha
+	$(call scu_bank_openroad,flow/scu_bank/repair.tcl,$(SCU_BANK)/repair.log)
+scu_bank-repair: $(SCU_BANK)/repair.odb
+
+$(SCU_BANK)/place.sha: $(SCU_BANK)/repair.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/place.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/place.odb: $(SCU_BANK)/place.sha
+	$(call scu_bank_openroad,flow/scu_bank/place.tcl,$(SCU_BANK)/place.log)
+scu_bank-place: $(SCU_BANK)/place.odb
+
+# timing and size report, layout picture
+$(SCU_BANK)/report.sha: $(SCU_BANK)/place.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/report.tcl flow/common/image.py $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/place.rpt: $(SCU_BANK)/report.sha
+	$(call scu_bank_openroad,flow/scu_bank/report.tcl,$(SCU_BANK)/report.log)
+	@sed -n '1,/^max_delay/p' $@ | head -n -1
+scu_bank-report: $(SCU_BANK)/place.rpt
+
+# Early abstract for the top, one corner a session. The LEF comes from the
+# last session, so that it is newer than every view.
+$(SCU_BANK)/views.sha: $(SCU_BANK)/place.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/views.tcl constraints/scu_bank.func.sdc $(SCU_BANK_COMMON))
+$(SCU_BANK)/views/scu_bank.lef $(SCU_BANK)/views/scu_bank_SS.lib $(SCU_BANK)/views/scu_bank_TT.lib \
+  $(SCU_BANK)/views/scu_bank_FF.lib &: $(SCU_BANK)/views.sha
+	for corner in SS FF TT; do \
+	  CORNER=$$corner $(call scu_bank_openroad,flow/scu_bank/views.tcl,$(SCU_BANK)/views_$$corner.log); \
+	done
+scu_bank-views: $(SCU_BANK)/views/scu_bank.lef
+
+# floorplan and scan targets, on the placed design or on an earlier stage
+# from stitching on (SCU_BANK_CHECKED=build/scu_bank/stitch.odb)
+SCU_BANK_CHECKED ?= $(SCU_BANK)/place.odb
+scu_bank-check: $(SCU_BANK)/floorplan.odb $(SCU_BANK_CHECKED)
+	PLACED_ODB=$(SCU_BANK_CHECKED) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+FORCE:

@@ -1,0 +1,9 @@
+source flow/scu_bank/config.tcl
+set_thread_count $threads
+read_db $build_dir/repair.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/place.odb

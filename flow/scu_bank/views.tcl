@@ -1,0 +1,30 @@
+source flow/common/kit.tcl
+source flow/common/load.tcl
+source flow/scu_bank/config.tcl
+set_thread_count $threads
+
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock to output. The SDC is read without its driving cells,
+# which the model would otherwise count into every arc.
+set corner $::env(CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+set sdc $views_dir/$design.$corner.sdc
+set channel [open $sdc w]
+foreach line [split [read [open constraints/$design.func.sdc]] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $channel $line
+  }
+}
+close $channel
+
+read_db $build_dir/place.odb
+read_kit_liberty [list $corner] $sram_master
+read_sdc $sdc
+set_kit_parasitics
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
