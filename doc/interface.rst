@@ -219,7 +219,7 @@ Configuration write
      -
      - Any write produces one status record.
 
-A write to any other register number is dropped and counted in the dropped-flit count. ``CONTROL`` is written in the cycle after the flit is taken. ``COUNT_EN`` acts on lookup results taken after the write. ``WRAP_EN`` and ``CORR_EN`` act where records are formatted, so they act on every record formatted after the write. For operations still in progress when one of them is written, either outcome may be seen. Software should set them before traffic starts.
+A write to any other register number is dropped and counted in the dropped-flit count. ``COUNT_EN`` acts on every lookup result taken after the write. ``WRAP_EN`` and ``CORR_EN`` act where records are formatted, so they act on every record formatted after the write. For operations still in progress when one of them is written, either outcome may be seen. Software should set them before traffic starts.
 
 The dropped-flit count is 32 bits wide, stops at its maximum and is cleared only by ``rst_n``.
 
@@ -413,7 +413,7 @@ Both resets are asserted asynchronously and released synchronously inside the bl
      - 8 cycles of ``mgmt_clk`` and 32 cycles of ``clk``
      - Clears the crossing buffer and the export output stage
 
-While ``rst_n`` is low, ``lk_ready`` is low, starting from the moment that ``rst_n`` falls. After ``rst_n`` rises, the block zeroes every counter, which takes about 300 cycles of ``clk``, and then raises ``lk_ready``. A flit may be sent in the first cycle that ``lk_ready`` is high.
+While ``rst_n`` is low, ``lk_ready`` is low, starting from the moment that ``rst_n`` falls. After ``rst_n`` rises, the block zeroes every counter, and raises ``lk_ready`` 266 or 267 cycles of ``clk`` after ``rst_n`` rises. A flit may be sent in the first cycle that ``lk_ready`` is high.
 
 While ``mgmt_rst_n`` is low, ``ex_valid`` is low, starting from the moment that ``mgmt_rst_n`` falls. ``ex_ready`` may be high in the first cycle after ``mgmt_rst_n`` rises.
 
@@ -508,7 +508,7 @@ Operation format (``src_op`` and ``dst_op``):
    * - 31:0
      - Payload (commands). An update carries its length in bits 15:0 and adds one packet.
 
-A clear arrives on both ports in the same cycle. The partition finishes every operation that arrived before it, zeroes all four sub-banks, sends one clear-done record and then takes the operations that follow. A clear-done record from a partition follows every record of the operations that came before the clear.
+A clear arrives on both ports in the same cycle. The partition finishes every operation that arrived before it, zeroes all four sub-banks and queues one clear-done record. It takes the operations that follow from then on, and their records leave after the clear-done record. A clear-done record from a partition follows every record of the operations that came before the clear.
 
 Internal record format (``rec_data``):
 

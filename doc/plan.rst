@@ -17,7 +17,7 @@ A flit taken on ``lk_`` is registered at the pins, decoded and hashed at the cen
    * - ``scu``
      - Top level: intake, command decoder, striping hash, dispatch, spine, export merge and crossing
    * - ``scu_bank``
-     - Bank partition, hardened, instances ``u_bank0`` to ``u_bank7`` from west to east. Parameter ``COALESCE_DEPTH`` defaults to 16 (range 8 to 24), and the top sets no override.
+     - Bank partition, hardened, instances ``u_bank0`` to ``u_bank7`` from west to east. Parameter ``COALESCE_DEPTH`` defaults to 8 (range 8 to 24), and the top sets no override.
    * - ``scu_subbank``
      - Sub-bank: coalescing buffer, scheduler, RMW pipeline, record buffer and reply register
    * - ``scu_sram``
@@ -95,62 +95,73 @@ Top units
    * - Unit
      - Function
    * - Intake
-     - Registers ``lk_valid`` and ``lk_data`` at the pins. ``lk_ready`` comes from a register. A skid buffer of two flits follows the pin register.
+     - Registers ``lk_valid`` and ``lk_data`` at the pins. ``lk_ready`` comes from a register. A skid buffer of three flits follows the pin register.
    * - Command decoder
-     - Sorts flits by kind, holds ``CONTROL``, the clear state and the dropped-flit count, drops lookup results while ``COUNT_EN`` is 0, and forms the status record on a ``REPORT`` write
+     - Sorts flits by kind and holds ``CONTROL``, the clear state, the status request and the dropped-flit count
    * - Striping hash
      - Index to {partition, sub-bank, row}, in the same register stage as the decoder
    * - Dispatch
-     - One credit counter per partition port (16). Forms the operations and loads the first spine stage.
+     - One credit counter per partition port (16). Applies ``COUNT_EN``, forms the operations and loads the dispatch register at the centre.
    * - Spine
-     - Two register stages in each direction in the north band, the same for every partition
+     - One register stage in each direction for every partition, in three groups in the north band
    * - Export merge
-     - A merge chain per half in the south band, a 2:1 merge at the centre, the inverse hash and record formatting
+     - A merge node per partition in the south band, chained toward the centre in each half, a 2:1 merge at the centre, and the formatter with the inverse hash
    * - Crossing
      - Asynchronous FIFO of 16 entries of 65 bits and the two-flit ``ex_`` output stage in ``mgmt_clk``
 
-The path from the pins to a partition is: pin register, skid buffer, decode and hash register, spine stage 1 (the dispatch output at the centre), spine stage 2, and the port queue inside the partition. Spine stage 2 of partitions 0 to 2 sits above the boundary of partitions 1 and 2, that of partitions 5 to 7 above the boundary of partitions 5 and 6, and that of partitions 3 and 4 above their pins. Credits and ``idle`` return through at most two stages at the same places.
+The path from the pins to a partition is: pin register, skid buffer (bypassed when empty), decode and hash register, dispatch register at the centre, spine stage 2 in the north band, and the arrival register of the port queue inside the partition. Credits and ``idle`` return through one register stage, placed with spine stage 2.
 
 Intake
 ~~~~~~
 
-``lk_ready`` is registered, so it falls one cycle after the intake decides to stop. By then one flit sits in the pin register and a second can be taken at the edge where ``lk_ready`` falls. The skid buffer therefore holds two flits, and ``lk_ready`` is set for the next cycle only when the skid buffer will have two free entries. After a core reset ``lk_ready`` stays low until all eight partitions report ``idle``.
+``lk_ready`` is registered, so it falls one cycle after the intake decides to stop. The rule that sets it counts the flits in the skid buffer and in the pin register, and gives no credit for a flit that the decode register takes in the same cycle. This keeps the dispatch decision out of the ``lk_ready`` path. Without that credit the skid buffer must hold every flit already counted plus the one that the registered ``lk_ready`` still admits, so it has three entries. ``lk_ready`` is set for the next cycle when the skid buffer, the pin register and ``lk_ready`` itself account for at most two flits. When the skid buffer is empty the pin register feeds the decoder directly. After a core reset ``lk_ready`` stays low until all eight partitions have reported ``idle``.
 
-Dispatch
-~~~~~~~~
+Decoder and dispatch
+~~~~~~~~~~~~~~~~~~~~
 
 A lookup result needs the source port of partition interface[2:0] XOR source class[2:0] and the destination port of partition interface[2:0] XOR destination class[2:0]. A counter command needs the source port for matrix 0 or the destination port for matrix 1 of one partition. A clear of all counters needs all 16 ports in the same cycle. The dispatch takes a flit from the decode register only when each port that it needs has a credit, and spends one credit on each. Otherwise the flit waits and the intake fills. An update carries the packet length in payload bits 15:0 and adds one packet.
+
+``COUNT_EN`` is applied at dispatch. While it is 0, a lookup result in the decode register needs no port and is taken with no effect. A ``CONTROL`` write takes effect when the dispatch takes it, so every flit behind it sees the new value. A second ``CLEAR`` waits in the decode register until the clear-done record of the first has been formatted, and a second ``REPORT`` waits until the status record of the first has been formed.
+
+Spine
+~~~~~
+
+Spine stage 2 is built in three groups: partitions 0 to 2, partitions 3 and 4, and partitions 5 to 7. Each group has one source-operation bus and one destination-operation bus of 50 bits, shared by its partitions, and a valid bit for each port of each partition. A partition takes the operation on a bus only when its own valid bit is set. The dispatch register at the centre drives the buses of all three groups. The group of partitions 0 to 2 is placed between the middles of partitions 1 and 2, the group of partitions 5 to 7 between the middles of partitions 5 and 6, and the group of partitions 3 and 4 above their pins at the centre. Each group also returns the credits and ``idle`` of its partitions through one register.
+
+A cut through the north band on either side of the centre crosses 116 spine wires: two 50-bit operation buses, six valid bits, six credits, three ``idle`` bits and the reset of the group.
 
 Export merge
 ~~~~~~~~~~~~
 
-Each partition delivers its records to a merge node in the south band below its south-edge pins. A node holds four record slots for its partition, one for each record credit, and returns a ``rec_credit`` pulse when it frees a slot. The nodes of one half form a registered chain toward the centre. A node forwards one record per cycle and alternates between the slots of its partition and the chain from upstream, so no partition is starved. The centre merge alternates between the two halves and gives status records from the decoder a turn. Records of one partition are kept in order through the nodes and the centre, which keeps the order of records of one counter (see Record path).
+Each partition delivers its records to a merge node in the south band below its south-edge pins. A node holds four record slots for its partition, one for each record credit, and returns a ``rec_credit`` pulse from a register for each slot that it frees. The nodes of one half form a registered chain toward the centre, eastward from partition 0 to 3 and westward from partition 7 to 4. The centre merge takes the two chains and feeds the formatter. Each node, the centre merge and the formatter load their output register only when it is empty, so each moves one record every two cycles. That is 0.5 record per ``clk`` cycle (550 million per second), above the export rate of one flit per ``mgmt_clk`` cycle (500 million per second, 0.45 per ``clk`` cycle).
 
-The formatter applies the inverse hash and the record rules of the interface specification. ``WRAP_EN`` and ``CORR_EN`` act at this point. When ``WRAP_EN`` is 0 a wrap record is turned into an error record or dropped, by its ECC status, and when ``CORR_EN`` is 0 an error record with status 1 is dropped. The formatter counts the clear-done records of the partitions and writes one clear-done record when it has one from each of the eight.
+Under contention a node gives the upstream chain one turn for each partition upstream of it, then its own slots one turn. Every partition of a half therefore gets an equal share of the chain. The centre merge alternates between the halves, so each partition gets one eighth of the export when all are busy. Records of one partition keep their order through the nodes and the centre, which keeps the order of records of one counter (see Record path).
+
+The formatter forms the status record, and serves a pending ``REPORT`` before the next record from the merge. It applies the inverse hash and the record rules of the interface specification. ``WRAP_EN`` and ``CORR_EN`` act at this point. When ``WRAP_EN`` is 0 a wrap record is turned into an error record or dropped, by its ECC status, and when ``CORR_EN`` is 0 an error record with status 1 is dropped. The formatter counts the clear-done records of the partitions and writes one clear-done record when it has one from each of the eight.
 
 Crossing and ``ex_`` stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossing FIFO has 16 entries of 65 bits, a flit and a first-flit mark. Its write side is in ``clk`` at the south centre and its read side in ``mgmt_clk``. The pointers have 5 bits in Gray code and cross through ``scu_sync``. The formatter writes a read reply only when two entries are free, and writes its two flits in consecutive cycles. The ``ex_`` stage holds two flits and drives the pins from registers. It raises ``ex_valid`` on a reply header only when it also holds the counts flit, so no stall or reset can split a reply. ``lk_ready`` and ``ex_valid`` are gated after their pin registers by their own domain's reset, which is asserted asynchronously.
+The crossing FIFO has 16 entries of 65 bits, a flit and a first-flit mark. Its write side is in ``clk`` at the south centre and its read side in ``mgmt_clk``. The pointers have 5 bits in Gray code and cross through ``scu_sync``. The write side takes a record as a reply when its first flit has kind 0. It writes a reply only when two entries are free, and writes its two flits in consecutive cycles. On the write side the read pointer is converted to binary and registered after its synchronizer, which makes the room test one cycle more cautious. The ``ex_`` stage holds two flits and drives the pins from registers. It recognizes a reply header by its first-flit mark and kind 0, and raises ``ex_valid`` on a header only when it also holds the counts flit, so no stall or reset can split a reply. ``lk_ready`` and ``ex_valid`` are gated after their pin registers by their own domain's reset, which is asserted asynchronously.
 
 Bank partition
 --------------
 
-A partition contains two port queues, four sub-banks, a record arbiter and the record output register. Sub-banks 0 and 1 sit at the west edge beside their SRAMs and sub-banks 2 and 3 at the east edge.
+A partition contains two port queues, four sub-banks, a record arbiter, a record queue and the record output register. Sub-banks 0 and 1 sit at the west edge beside their SRAMs and sub-banks 2 and 3 at the east edge. Every partition input goes straight to a register and every output comes from one.
 
 Port queues
 ~~~~~~~~~~~
 
-Each port has a queue of 8 operations, written from the pins. The head of a queue goes to sub-bank 0 or 1 (port ``src``) or 2 or 3 (port ``dst``) by operation bit 46. A credit pulse is registered when an operation leaves its queue and appears on ``src_credit`` or ``dst_credit`` in the next cycle. The head waits while its sub-bank cannot take it.
+Each port has an arrival register at the pins and a queue of 8 operations behind it. The head of a queue goes to sub-bank 0 or 1 (port ``src``) or 2 or 3 (port ``dst``) by operation bit 46. When the queue is empty the head is taken straight from the arrival register. A credit pulse is registered when an operation leaves its queue and appears on ``src_credit`` or ``dst_credit`` in the next cycle. The head waits while its sub-bank cannot take it.
 
 Coalescing buffer
 ~~~~~~~~~~~~~~~~~
 
-Each sub-bank has a coalescing buffer of ``COALESCE_DEPTH`` entries, kept in age order.
+Each sub-bank has a coalescing buffer of ``COALESCE_DEPTH`` entries, 8 as built (see Partition size and coalescing depth). An age matrix of COALESCE_DEPTH(COALESCE_DEPTH-1)/2 bits, written at each allocation, keeps the entries in age order.
 
 .. list-table:: Coalescing buffer entry
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 25 15 60
 
    * - Field
      - Bits
@@ -160,26 +171,29 @@ Each sub-bank has a coalescing buffer of ``COALESCE_DEPTH`` entries, kept in age
      -
    * - row
      - 8
-     -
+     - Fixed at allocation
+   * - kind
+     - 3
+     - Operation kind, fixed at allocation
    * - packet delta
      - 24
      - Packets to add, or the packet count of a write packet count
    * - byte delta
      - 32
-     - Bytes to add, the byte count of a write byte count, or the inject mask in bits 7:0
-   * - kind
-     - 3
-     - Operation kind, fixed at allocation
-   * - tag
-     - 6
-     - Command tag
-   * - read-clear
+     - Bytes to add, the byte count of a write byte count, the tag of a read or read-clear in bits 5:0, or the inject mask in bits 7:0
+   * - youngest
      - 1
-     - Reply is for a read-clear
+     - Set at allocation, cleared when a later entry of the row is allocated
+   * - waiting
+     - 1
+     - An older entry of the row has not been picked
+   * - older entry
+     - log2(COALESCE_DEPTH)
+     - Index of the youngest entry of the row at allocation, fixed at allocation
 
-An update merges into the youngest entry of its row when that entry is an update, is not picked in this cycle, and neither delta has its top bit set (packet delta bit 23, byte delta bit 31). Otherwise the update allocates a new entry. Reads, read-clears and diagnostic writes always allocate their own entry. When the buffer is full the queue head waits.
+An update merges into the youngest entry of its row when that entry is an update, is not picked in this cycle, and neither delta has its top bit set (packet delta bit 23, byte delta bit 31). Otherwise the update allocates the lowest free entry. Reads, read-clears and diagnostic writes always allocate their own entry. ``in_ready`` of the sub-bank is a register that leaves room for the operation in the merge stage and one more, and the queue head waits while it is low.
 
-The merge (row compare, one-hot select, 24-bit and 32-bit add, entry enable) completes in one cycle, so an update sees a merge made in the previous cycle. The row compare may be made one cycle early from the head of the port queue. The entry written in that cycle is then compared directly, and the loop keeps only select, add and entry enable.
+The row compare is made one cycle early, from the head of the port queue, against every valid entry that is youngest of its row and not being picked. The one-hot result is registered with the operation in the merge stage. When the operation in the merge stage allocates an entry for the same row in that cycle, the new entry is the target instead. The merge cycle keeps the one-hot select, the 24-bit and 32-bit add and the entry enable. This loop (``merge_hit`` to ``entry_bytes``) is the longest path of the partition and has its own budget (see Timing budgets).
 
 A delta with its top bit clear plus one update stays below 2\ :sup:`24` packets and 2\ :sup:`32` bytes, so a delta never carries out, and a count can wrap at most once in one combined addition.
 
@@ -257,14 +271,38 @@ Of the entries that may be picked, the oldest is picked. An entry allocated for 
 Record reservation and reply register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each sub-bank has a record buffer of 4 entries, kept in pipeline order. An entry holds kind, row, tag, read-clear, ECC status and the two wrap flags (22 bits). Each RMW reserves a slot at its pick. The slot is released at k+6 when the RMW forms no record, or when its record leaves to the record arbiter. The 56 bits of counts of a read reply are written at k+5 into the reply register of the sub-bank and join the reply when it leaves the record buffer. Holding the counts in one register keeps the record buffer 22 bits wide.
+Each sub-bank has a record buffer of 4 entries, kept in pipeline order. An entry holds kind, row, tag, read-clear, ECC status and the two wrap flags (21 bits). Each RMW reserves a slot at its pick. The slot is released at k+6 when the RMW forms no record, or when its record leaves to the record arbiter. The 56 bits of counts of a read reply are written at k+5 into the reply register of the sub-bank and join the reply when it leaves the record buffer. Holding the counts in one register keeps the record buffer 21 bits wide.
 
 Record path
 ~~~~~~~~~~~
 
-The record arbiter takes one record per cycle from the four record buffers in turn, adds the sub-bank number and, for a reply, the counts from the reply register, which it frees. The record goes to the output register, which sends it on ``rec_valid`` and ``rec_data`` when a record credit is available. The partition starts with 4 record credits and gains one for each ``rec_credit`` pulse.
+Each sub-bank offers the record at the head of its record buffer with its sub-bank number and, for a reply, the counts from its reply register, which is freed when the reply leaves. The record arbiter takes one record per cycle from the four sub-banks in round-robin order and writes it into the record queue of 4 entries. The output register sends the head of the queue on ``rec_data`` when a record credit is available, with ``rec_valid`` high for one cycle for each record. The partition starts with 4 record credits and gains one for each ``rec_credit`` pulse, which is registered at the pin.
 
 A counter lives in one sub-bank. Its operations issue in arrival order, because no entry issues while an older entry of its row waits and updates merge only into the youngest entry of their row. Its records enter the record buffer in pipeline order, leave the sub-bank in that order, and keep it through the partition and the merge. This gives the order of records of one counter that the interface specification requires.
+
+Partition latencies
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Response
+   * - Operation on ``src_op`` or ``dst_op`` in cycle t
+     - Offered to its sub-bank in t+1 when the queue is empty
+   * - Operation taken by its sub-bank in t+1
+     - Credit pulse on ``src_credit`` or ``dst_credit`` in t+2
+   * - ``rec_credit`` pulse in cycle t
+     - Record credit usable in t+2
+   * - Record credit spent in cycle t
+     - ``rec_valid`` high for one cycle in t+1
+   * - ``rst_n`` falls or rises
+     - The partition enters or leaves reset one cycle later. Credits, ``rec_valid`` and ``idle`` can still change for two cycles after ``rst_n`` falls.
+   * - Queues and sub-banks become empty
+     - ``idle`` rises one cycle later, from a register
+   * - Last sub-bank takes a clear in cycle t
+     - Clear-done record enters the record queue in t+2 or later, once all four sub-banks are idle
 
 ECC code
 --------
@@ -301,7 +339,7 @@ Flow control
 Credit loop
 ~~~~~~~~~~~
 
-The dispatch keeps one credit counter per partition port, starting at 8, the depth of the port queue. The loop from a dispatch decision to the returned credit being usable is counted over the two spine stages in each direction.
+The dispatch keeps one credit counter per partition port, starting at 8, the depth of the port queue. The loop from a dispatch decision to the returned credit being usable is 6 cycles, one less than the 7 allowed.
 
 .. list-table:: Credit loop
    :header-rows: 1
@@ -310,23 +348,21 @@ The dispatch keeps one credit counter per partition port, starting at 8, the dep
    * - Cycle
      - Event
    * - 0
-     - Dispatch spends the credit and loads spine stage 1
+     - Dispatch decision from the decode register, credit spent, dispatch register loaded
    * - 1
-     - Spine stage 2
+     - Spine stage 2 loaded
    * - 2
-     - Operation written into the port queue
+     - Operation at the partition pin, arrival register loaded
    * - 3
-     - Earliest departure from the queue, credit pulse registered
+     - Earliest departure from the queue, credit pulse registered in the partition
    * - 4
-     - Credit pulse at the partition pin, return stage 2
+     - Credit pulse at the partition pin, spine return register loaded
    * - 5
-     - Return stage 1
-   * - 6
      - Credit counter incremented
-   * - 7
+   * - 6
      - Credit usable by the dispatch
 
-A return through one stage instead of two shortens the loop by a cycle. A port that takes one operation per cycle has at most 7 credits out at a time, so the 8 entries sustain the full rate with one entry to spare, which covers a queue head that waits one cycle.
+A port that takes one operation per cycle has at most 6 credits out at a time, so the 8 entries sustain the full rate with two entries to spare, which cover a queue head that waits.
 
 Sub-bank rates
 ~~~~~~~~~~~~~~
@@ -346,27 +382,27 @@ A read is picked only when no other read is in flight and the reply register is 
 Record credits
 ~~~~~~~~~~~~~~
 
-A record leaves the partition output register in cycle 0 and is written into its slot in the merge node at the end of that cycle. It can move into the chain in cycle 1, when the ``rec_credit`` pulse is registered. The pulse is high at the partition in cycle 2 and the credit is usable in cycle 3. Four credits allow one record per cycle from each partition, more than the export can take (0.45 flits per ``clk`` cycle for the whole block).
+A record credit is spent in cycle 0, when the partition output register is loaded. The record is on ``rec_valid`` in cycle 1 and is written into its slot in the merge node at the end of that cycle. The node can forward it in cycle 2 and then registers the ``rec_credit`` pulse, which is at the partition pin in cycle 3. The partition registers the pulse at the pin, increments its count at the end of cycle 4, and can spend the credit again in cycle 5. Four credits over this loop of five cycles allow 0.8 record per cycle from each partition, more than a merge node forwards.
 
 Crossing FIFO
 ~~~~~~~~~~~~~
 
-A write is seen on the read side after at most three ``mgmt_clk`` edges, and a read is seen on the write side after at most three ``clk`` edges. With one register on each side, the pointer round trip is about 4 ``mgmt_clk`` and 4 ``clk`` cycles, 11.6 ns or 6 flit times, so 6 entries keep the ``ex_`` stream at one flit per cycle. The other 10 of the 16 entries absorb bursts of records from the merge.
+A write is seen on the read side after at most three ``mgmt_clk`` edges. A read is seen on the write side after at most three ``clk`` edges and the binary register. The pointer round trip is therefore about 4 ``mgmt_clk`` and 4 ``clk`` cycles, 11.6 ns or 6 flit times, so 6 entries keep the ``ex_`` stream at one flit per cycle. The other 10 of the 16 entries absorb bursts of records from the merge.
 
-No record is lost in a stall. When ``ex_ready`` stays low, the FIFO fills, the merge chain stops, the node slots fill and no record credit returns. The record buffers of the sub-banks fill, the reservation stops the picks, the coalescing buffers fill, the port queues stop, the dispatch runs out of credits and ``lk_ready`` falls.
+No record is lost in a stall. When ``ex_ready`` stays low, the FIFO fills, the merge chain stops, the node slots fill and no record credit returns. The record queues and record buffers of the partitions fill, the reservation stops the picks, the coalescing buffers fill, the port queues stop, the dispatch runs out of credits and ``lk_ready`` falls.
 
 Clear of all counters
 ---------------------
 
 A write of 1 to ``CLEAR.START`` is dispatched as an operation of kind 6 on all 16 partition ports in the same cycle, with one credit spent on each. The clear is an ordered operation.
 
-1. When the clear reaches the head of a port queue, it leaves the queue (returning its credit) and is passed to the two sub-banks of that port.
-2. Each sub-bank takes no later operation until it is done. It finishes all earlier operations, with an empty buffer, an empty pipeline and its records handed to the record arbiter.
-3. The sub-bank then writes the zero codeword to its 256 rows, one per cycle, and marks itself done. It then takes later operations again.
-4. When all four sub-banks are done, the partition places one clear-done record in its record path, behind the records of all operations that came before the clear.
+1. At the head of a port queue the clear is offered to both sub-banks of the port. Each sub-bank takes it when its input is ready. The clear leaves the queue, returning its credit, once both have taken it, and the port then offers nothing more until step 4.
+2. A sub-bank that has taken the clear takes nothing else. It finishes all earlier operations, until its merge stage, buffer, pipeline and record buffer are empty.
+3. The sub-bank then writes the zero codeword to its 256 rows, one per cycle, and reports itself idle.
+4. When all four sub-banks have taken the clear and are idle, the partition places one clear-done record in its record queue, and both ports take later operations again. The clear-done record goes ahead of sub-bank records in the arbiter. Every record of an earlier operation is already in the queue or sent, because a sub-bank is idle only when its record buffer is empty.
 5. The top writes one clear-done export record when it has received a clear-done record from each of the eight partitions.
 
-The decoder holds a second ``CLEAR`` write at its input until the clear-done record of the first has been formatted. The top waits for these completions and does not use ``idle`` for a clear, because ``idle`` can be high before a clear reaches the partition and can fall again after it.
+The decoder holds a second ``CLEAR`` write until the clear-done record of the first has been formatted. The top waits for these completions and does not use ``idle`` for a clear, because ``idle`` can be high before a clear reaches the partition and can fall again after it.
 
 After a core reset each sub-bank zeroes its 256 rows in the same way, and the partition raises ``idle`` when all four are done and its queues are empty.
 
@@ -376,90 +412,135 @@ Resets
 Reset domains
 ~~~~~~~~~~~~~
 
-``rst_n`` enters ``scu_reset_sync`` in ``clk`` at the north centre. The output asserts at once and releases two ``clk`` edges after the pin rises. It resets the top's ``clk`` registers and starts the reset pipeline to the partitions, which has three register stages in the top (at the centre, in each half and for each partition) and one entry register inside each partition. The pipeline delays assertion and release alike, so each partition register sees the reset for as long as the top does, four cycles later. ``mgmt_rst_n`` enters a second ``scu_reset_sync`` in ``mgmt_clk`` at the south centre and resets the read side of the crossing and the ``ex_`` stage.
+``rst_n`` enters ``scu_reset_sync`` in ``clk`` at the north centre. Its output asserts at once and releases two ``clk`` edges after the pin rises, or three when the first edge misses the release. It gates ``lk_ready`` at once, reaches the write side of the crossing through a ``scu_sync``, and starts the reset pipeline. The pipeline has a register at the centre, which resets the intake, decoder, dispatch, centre merge and formatter, a register for each spine group, and a register for each partition in the north band, which also resets the partition's merge node. Inside the partition one more register drives its reset. The pipeline delays assertion and release alike, so each partition sees the reset for as long as the synchronizer output does, four cycles later.
+
+``mgmt_rst_n`` enters a second ``scu_reset_sync`` in ``mgmt_clk`` at the south centre. Its output gates ``ex_valid`` at once, resets the ``ex_`` stage, and reaches both sides of the crossing through a ``scu_sync`` in each clock.
 
 The clock gate wrapper opens its clock while its synchronous reset is asserted (ENA = enable | ~rst_n). The ICG latches ENA while the clock is low, so a register behind a closed gate receives the edge that applies its reset. One edge of reset is counted for opening the gate and one for the reset itself.
 
 Crossing flush
 ~~~~~~~~~~~~~~
 
-Each side of the crossing learns of the other domain's reset only through a ``scu_sync`` in its own clock, so the foreign reset is asserted and released synchronously. The reset of its domain acts at once through its reset synchronizer. A pointer is cleared only after both sides have stopped, through a four-phase handshake. The write side (``clk``) drives ``write_halt``, the read side (``mgmt_clk``) drives ``read_clear`` and ``read_request``, and each is seen in the other clock through ``scu_sync``.
+Each side of the crossing learns of every reset through a ``scu_sync`` in its own clock, the reset of its own domain included. An asynchronously asserted reset at a Gray pointer register could advance the pointer without writing its entry, so the pointers and the entry enables only see resets that change in step with their clock. The ports are still gated at once, as described above. The pointers and the handshake flags have no reset, and every flush leaves them known. A pointer is cleared only after both sides have stopped, through a four-phase handshake.
+
+.. list-table:: Handshake signals
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Signal
+     - Driven in
+     - Meaning
+   * - ``write_halt``
+     - ``clk``
+     - Writes are stopped until the flush is complete
+   * - ``write_cleared``
+     - ``clk``
+     - The write pointer has been cleared. Held while ``write_halt`` is high or ``read_clear`` is seen high.
+   * - ``read_clear``
+     - ``mgmt_clk``
+     - The read pointer has been cleared. Follows ``write_halt`` as seen on the read side.
+   * - ``read_request``
+     - ``mgmt_clk``
+     - Raised by the read side on its own reset and held until ``read_clear`` rises, so that a short management reset still ends in a flush
+
+``write_halt`` and ``read_request`` cross to the other side through ``scu_sync``, and so does ``read_clear``. ``write_cleared`` stays on the write side. In the table below Tc is the ``clk`` period and Tm the ``mgmt_clk`` period. A ``scu_sync`` output follows its input within three edges of its own clock, and a register adds one edge.
 
 .. list-table:: Flush sequence
    :header-rows: 1
-   :widths: 8 17 75
+   :widths: 8 10 57 25
 
    * - Step
      - Side
      - Action
+     - Latest, after the reset falls
    * - 1
      - Both
-     - Writes stop at once on the core reset and reads at once on the management reset. The read side raises ``read_request`` on its reset and holds it until ``read_clear`` rises, so that a short management reset still ends in a flush.
+     - The port of the reset's own domain (``lk_ready`` or ``ex_valid``) is gated.
+     - At once
    * - 2
      - Write
-     - ``write_halt`` rises at the next edge after the core reset, or after the management reset or ``read_request`` is seen. Writes stay stopped.
+     - The write side sees the core reset, the management reset or ``read_request``, and new writes stop. The second write of a reply is abandoned and the reply stays in the formatter.
+     - 3 Tc
    * - 3
-     - Read
-     - While ``write_halt`` is seen high, reads stop and the read pointer is cleared. A reply header in the ``ex_`` stage that has not been offered is dropped.
+     - Write
+     - ``write_halt`` rises.
+     - 4 Tc
    * - 4
      - Read
-     - ``read_clear`` rises in the edge that clears the read pointer.
+     - The read side sees ``write_halt`` and reads stop at once. A reply header in the ``ex_`` stage that was never offered is dropped.
+     - 4 Tc + 3 Tm
    * - 5
-     - Write
-     - When ``read_clear`` is seen high, the write pointer is cleared.
+     - Read
+     - The read pointer is cleared and ``read_clear`` rises.
+     - 4 Tc + 4 Tm
    * - 6
      - Write
-     - ``write_halt`` falls one cycle after the write pointer is clear, once neither reset nor ``read_request`` is seen.
+     - The write side sees ``read_clear``. At the next edge the write pointer is cleared and ``write_cleared`` rises. The flush is complete.
+     - 8 Tc + 4 Tm
+
+After the reset is released the handshake returns to rest in three steps.
+
+.. list-table:: Release
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Step
+     - Side
+     - Action
    * - 7
-     - Read
-     - When ``write_halt`` is seen low, ``read_clear`` falls and reads resume once no reset is asserted or seen on the read side.
-   * - 8
      - Write
-     - Writes resume when ``read_clear`` is seen low.
+     - ``write_halt`` falls once ``write_cleared`` is high and neither reset nor ``read_request`` is seen.
+   * - 8
+     - Read
+     - When ``write_halt`` is seen low, ``read_clear`` falls. Reads resume once no reset or request is present on the read side.
+   * - 9
+     - Write
+     - When ``read_clear`` is seen low, ``write_cleared`` falls and writes resume, at most 11 Tc + 4 Tm after ``rst_n`` rises and 11 Tm + 8 Tc after ``mgmt_rst_n`` rises.
 
-The read side uses the write pointer as soon as it resumes, so the write pointer is cleared one cycle before ``write_halt`` falls and has passed its synchronizer when the fall is seen. The write side uses the read pointer only after ``read_clear`` is seen low again, so step 4 needs no such delay. If ``read_clear`` is still seen high from an earlier flush when ``write_halt`` rises, the write pointer is cleared again at once. This is harmless because no write has been made since the earlier clear, so both pointers are still zero. A side that starts in any state completes the sequence while the reset lasts, so a random start state is flushed too.
+The read side uses the write pointer as soon as it resumes, so the write pointer is cleared one cycle before ``write_halt`` falls and has passed its synchronizer when the fall is seen. The write side uses the read pointer only after ``read_clear`` is seen low again, so step 5 needs no such delay. If ``read_clear`` is still seen high from an earlier flush when ``write_halt`` rises, the write pointer is cleared again at once. This is harmless because no write has been made since the earlier clear, so both pointers are still zero. A side that starts in any state completes the sequence while the reset lasts, so a random start state is flushed too.
 
-A core reset alone leaves a whole record in the ``ex_`` stage, which is offered and leaves as usual. A management reset alone leaves the core domain running, and its records wait in the merge until step 8.
+A core reset alone leaves a whole record in the ``ex_`` stage, which is offered and leaves as usual. A management reset alone leaves the core domain running, and its records wait in the formatter and the merge until step 9.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The interface specification, section Resets, gives each reset a minimum length in both clocks. The lengths must cover the flush sequence from any start, the other domain seeing the reset, and the reset reaching all registers. A two-flop synchronizer is counted as at most three edges of its clock, and each handshake flag as one register.
+The interface specification, section Resets, gives both resets the same minimum length L, at least 32 ``clk`` cycles and at least 8 ``mgmt_clk`` cycles. L must cover the flush from any start and the reset reaching every register.
 
-.. list-table:: Reset sequence in cycles
+By the flush sequence the flush takes T <= 8 Tc + 4 Tm from the fall of either reset, whatever state the handshake starts in. With L >= 32 Tc and L >= 8 Tm, 8 Tc <= L/4 and 4 Tm <= L/2, so T <= 3L/4 for any ratio of the two clocks, and the flush ends while the reset is still asserted. At the nominal periods T is at most 15.3 ns, and L is at least 29.1 ns (32 ``clk`` cycles, against 16 ns for 8 ``mgmt_clk`` cycles). In ``shift`` mode both periods are 10 ns, and T is at most 120 ns of the 320 ns.
+
+The registers of the top take the reset at most three ``clk`` edges after the synchronizer output asserts: one through the centre register, one to open a closed clock gate and one for the reset itself. The partitions see the same reset four cycles later and for the same length. Both are far inside 32 cycles.
+
+Start-up
+~~~~~~~~
+
+After ``rst_n`` rises, the sub-banks zero their rows and ``lk_ready`` rises when every partition has reported ``idle``. The counts below are ``clk`` edges after ``rst_n`` rises, with the reset synchronizer releasing at the second edge. When the first edge misses the release, every count is one higher.
+
+.. list-table:: Start-up after ``rst_n``
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 15 85
 
-   * - Part
-     - ``clk``
-     - ``mgmt_clk``
-     - ns
-   * - Core registers reset, with one edge for the clock gates (the pipeline adds delay, not length)
-     - 2
-     -
-     - 1.8
-   * - Other domain sees the reset through ``scu_sync``
-     - 3
-     - 3
-     - 2.7, 6.0
-   * - Flush after ``rst_n`` (steps 2 to 5)
-     - 5
-     - 4
-     - 12.5
-   * - Flush after ``mgmt_rst_n`` (the write side first sees the reset)
-     - 8
-     - 4
-     - 15.3
-   * - Flush from any start (``read_clear`` first falls from a stale high)
-     - 8
-     - 5
-     - 17.3
-
-The longest sequence takes 8 x 0.909 + 5 x 2.0 = 17.3 ns. Both resets are at least 32 ``clk`` cycles long, 29.1 ns, which leaves 11.8 ns (13 ``clk`` cycles). The 8 ``mgmt_clk`` cycles (16 ns) cover the read-side part of the sequence (at most 5 cycles) with 3 to spare. At the nominal periods the 32 ``clk`` cycles are the longer bound and cover the whole sequence. The 32 ``clk`` cycles of ``mgmt_rst_n`` are needed because the write side takes part in the flush. In ``shift`` mode both periods are 10 ns, and the longest sequence takes 130 ns of the 320 ns.
-
-These counts must be confirmed from the RTL. A further register on either side of the handshake adds one cycle of its clock to each row, and the worst-case margin must then be recounted.
-
-After ``rst_n`` rises, the reset synchronizer releases after 2 cycles and the partitions 4 cycles later. The zeroing takes 256 cycles, ``idle`` returns through the spine, and ``lk_ready`` rises one cycle later, about 270 cycles in all, in line with the interface specification. The exact count must be confirmed from the RTL.
+   * - Edge
+     - Event
+   * - 2
+     - Reset synchronizer releases
+   * - 3
+     - Centre register of the reset pipeline releases
+   * - 4
+     - Spine group registers release
+   * - 5
+     - Partition reset registers in the north band release
+   * - 6
+     - Partition entry registers release, and the sub-banks start zeroing at row 0
+   * - 262
+     - Zeroing of row 255 done, sub-banks idle
+   * - 263
+     - Partition ``idle`` registers rise
+   * - 264
+     - Spine ``idle`` registers rise
+   * - 265
+     - Intake registers that all partitions are idle
+   * - 266
+     - ``lk_ready`` rises
 
 Scan and clock gating
 ---------------------
@@ -483,9 +564,11 @@ The top has 18 scan chains, and no chain mixes clocks.
      - Top registers in ``mgmt_clk``
      - ``mgmt_clk``
 
-The synchronizer flops in ``scu_sync`` and ``scu_reset_sync`` are not in any chain. ``test_mode`` bypasses the reset synchronizers, so the reset pins control the resets in test. The RTL declares the scan ports and ties ``scan_out`` low. The flow stitches the chains and lists the ports that it inserted. A partition chain holds about 3,400 flops at ``COALESCE_DEPTH`` 16, an estimate until scan insertion.
+The synchronizer flops in ``scu_sync`` and ``scu_reset_sync`` are not in any chain. ``test_mode`` bypasses the reset synchronizers, so the reset pins control the resets in test. The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps every flop for its scan twin after synthesis, stitches the chains and lists the ports that it inserted.
 
-Clock gates are ``scu_clock_gate`` instances with ``scan_en`` as test enable. One gate serves each coalescing-buffer entry, each pipeline stage of a sub-bank and each crossing FIFO entry.
+A partition has no synchronizer, so every one of its flops is a scan flop. The flow stitches its two chains after global placement. The flops are split by x, chain 0 taking the west half (source sub-banks) and chain 1 the east half. Each chain runs north to south in horizontal bands of 5 um, turns at the end of each band, and starts at the end nearer its scan input pin. At depth 8 the partition has 7,421 scan flops in chains of 3,711 and 3,710 (placement of scu_bank at depth 8, runs/, record 'first placement').
+
+Clock gates are ``scu_clock_gate`` instances with ``scan_en`` as test enable. They gate every register group that loads on an enable: each coalescing-buffer entry (one gate for the fields fixed at allocation and one for the deltas), each pipeline stage of a sub-bank, the queue and record entries, the merge and spine registers and each crossing FIFO entry. A partition at depth 8 has 153 clock gates (same run).
 
 Floorplan
 ---------
@@ -497,27 +580,66 @@ Floorplan
    * - Item
      - Plan
    * - Die
-     - About 835 x 167 um (5:1)
+     - About 888 x 167 um from the partition row (5.3:1). The top floorplan sets the final outline.
    * - Partitions
-     - About 94 x 133 um, in one row, channels of 10 um between them (limit 12 um), 6.5 um at each end
+     - 100.656 x 132.84 um, in one row, channels of 10 um between them (limit 12 um), 6.5 um at each end
    * - North band
-     - 17 um. Intake, decoder, hash and dispatch at the centre. Spine stage 2 above the boundary of partitions 1 and 2, above the boundary of partitions 5 and 6, and above partitions 3 and 4.
+     - 17 um. Intake, decoder, hash and dispatch at the centre. Spine stage 2 between the middles of partitions 1 and 2, between the middles of partitions 5 and 6, and above partitions 3 and 4.
    * - South band
      - 17 um. Merge nodes below each partition, centre merge, formatter, crossing FIFO and ``ex_`` stage at the centre
    * - Top pins
      - ``lk_``, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` in the middle third of the north edge. ``ex_``, ``mgmt_clk`` and ``mgmt_rst_n`` in the middle third of the south edge. ``scan_in`` on the north edge and ``scan_out`` on the south edge, above and below their partitions (chains 16 and 17 in the middle third).
    * - Partition pins
-     - On M5. Operations, credits, ``idle``, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` in the middle of the north edge. ``rec_``, ``rec_credit`` and ``scan_out`` in the middle of the south edge.
+     - On M5. Operations, credits, ``idle``, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` in the middle of the north edge, the source port west of the destination port. ``rec_``, ``rec_credit`` and ``scan_out`` in the middle of the south edge.
    * - SRAMs
-     - Two stacked at each side edge of a partition, flush with it, pins facing inward (MY on the west side, R0 on the east side). Sub-bank logic beside its SRAM.
+     - Two stacked at each side edge of a partition, flush with it, pins facing inward (MY on the west side, R0 on the east side), sub-bank 0 or 2 to the north. Sub-bank logic beside its SRAM.
    * - Layers
-     - Partitions route signals on M1 to M5, the top on M1 to M7. M8 and M9 carry power only.
+     - Partitions route within M1 to M5 and the top within M1 to M7, with signals from M2 up because M1 holds cell pins and rails. M8 and M9 carry power only.
 
-The partition size follows from 53% starting utilization, counting standard cells and SRAMs over the core area. At depth 16 the partition holds about 6,800 scan flops (2,500 um\ :sup:`2` at 0.3645 um\ :sup:`2` each) and about 15,000 other cells (about 1,350 um\ :sup:`2` at 0.09 um\ :sup:`2` each), beside 2,809 um\ :sup:`2` of SRAM (4 x 16.72 x 42.0 um). At 53% this needs about 12,500 um\ :sup:`2`. With the 5:1 outline, a partition of area A and height h fits when 8A/h + 83 = 5(h + 34), where 83 um is seven channels and the two ends and 34 um the two bands. A = 12,500 um\ :sup:`2` gives h = 133 um and a width of 94 um, and the die is 8 x 94 + 83 = 835 um by 133 + 34 = 167 um. The stacked SRAMs take 84 um of the 133 um edge.
+The stacked SRAMs take 84 um of the 132.84 um edge. The 116 spine wires on each side of the centre (see Spine) have 619 horizontal tracks on M4 and M6 in the 17 um north band, and M6 can also pass over the partitions, which route only up to M5.
 
-The north band carries about 424 spine wires westward and as many eastward from the centre (four partitions of two 51-bit ports, credits, ``idle`` and reset). M4 and M6 give 619 horizontal tracks in 17 um, and M6 can also pass over the partitions, which route only up to M5.
+Partition size and coalescing depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures above are estimates. Partition, die, bands and spine positions are recomputed from the first synthesis, and ``COALESCE_DEPTH`` may then be set within 8 to 24 to come nearest 22,000 cells per partition.
+The partition height is fixed at 132.84 um (core 132.3 um), and the width follows from the cells at a starting utilization of 53%, counting standard cells and SRAMs over the core area. At depth 8 the floorplan holds 4,231 um\ :sup:`2` of standard cells after the scan swap and 2,809 um\ :sup:`2` of SRAM (4 x 16.72 x 42.0 um). At 53% this needs 13,283 um\ :sup:`2`, which over the core height gives 100.40 um, rounded up to 100.656 um on the 0.432 um grid of sites and M5 tracks. The utilization is 52.9% at the floorplan and 54.4% after repair (placement of scu_bank at depth 8, runs/, record 'first placement').
+
+``COALESCE_DEPTH`` was to be set within 8 to 24 to come nearest 22,000 cells per partition. The depth study below synthesized the partition at each depth.
+
+.. list-table:: Depth study (synthesis of scu_bank at each depth, runs/, record 'first placement')
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Depth
+     - Cells, with 4 SRAMs
+     - Flops
+     - Standard-cell area before scan swap (um\ :sup:`2`)
+   * - 8
+     - 25,265
+     - 7,421
+     - 3,690
+   * - 12
+     - 29,955
+     - 8,825
+     - 4,429
+   * - 16
+     - 34,731
+     - 10,261
+     - 5,153
+   * - 20
+     - 39,738
+     - 11,841
+     - 5,976
+   * - 24
+     - 45,099
+     - 13,417
+     - 6,782
+
+Every depth is over 22,000 cells, and depth 8 comes nearest, so ``COALESCE_DEPTH`` is 8. Each step of four entries adds 1,400 to 1,600 flops. Placed at depth 8 the partition has 26,879 cells and 1,644 taps (placement of scu_bank at depth 8, runs/, record 'first placement'), 22% over the planned 22,000. The plan keeps this size as measured. Depth 8 still carries both sustained loads, which never fill the buffer (see Sub-bank rates), and the top testbench measures full throughput on the sustained workload (``+test=workload``).
+
+Die
+~~~
+
+With seven channels of 10 um and ends of 6.5 um (83 um in all), the row of partitions is 8 x 100.656 + 83 = 888.2 um long. With bands of 17 um (34 um in all) the die is 888.2 x 166.8 um, an aspect of 5.3:1 against the required 5:1. A partition of area A and height h gives exactly 5:1 with these bands when 8A/h + 83 = 5(h + 34). For the measured area of 13,371 um\ :sup:`2` that is h = 137.8 um and a width of 97.0 um. With the height held at 132.84 um, 5:1 needs bands of 22.4 um instead. The top floorplan sets the final outline from the placed partition.
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -531,10 +653,14 @@ The figures above are estimates. Partition, die, bands and spine positions are r
      - 22,000
      - 13,000
      - 189,000
-   * - First synthesis
-     -
-     -
-     -
+   * - Synthesis at depth 8
+     - 25,265, with 4 SRAMs
+     - Not yet recorded
+     - Not yet recorded
+   * - Placement at depth 8
+     - 26,879 and 1,644 taps
+     - Not yet placed
+     - Not yet placed
 
 Timing budgets
 --------------
@@ -554,23 +680,28 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. The core 
    * - ``ex_`` ports
      - 1.0 ns outside of the 2.0 ns period
    * - Coalescing merge loop
-     - At most 700 ps, with LVT flops, checked at depth 16 and at depth 24
+     - At most 700 ps, with LVT flops, checked at depth 8 and at depth 24
    * - SRAM read
-     - 218 ps clock to output at the typical view plus 10% derate (240 ps), registered beside the SRAM
+     - 218 ps clock to output at the typical view plus 10% derate (240 ps), registered beside the SRAM. Estimate.
    * - SRAM inputs
-     - From registers beside the SRAM, 50 ps setup and hold, hold met by skew or delay cells
+     - From registers beside the SRAM, 50 ps setup and hold, hold met by skew or delay cells. Estimate.
    * - Spine segment
      - At most 210 um between registers
    * - Partition inputs and outputs
-     - 400 ps outside the partition, 482 ps inside
+     - 545 ps outside the partition, 337 ps inside
    * - Setup reserve
      - At least 25 ps of setup slack at SS on ``clk``, kept for the kit update
 
-The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high.
+The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high. Placed at depth 8, the loop arrives at 802 ps at SS, 102 ps over its budget, with 28.4 ps of slack against the period (placement of scu_bank at depth 8, runs/, record 'first placement'). It meets the period and misses the budget, and stays open (see Open items). Depth 24 has not been placed.
 
-The SRAM figures rest on the macro's typical-only model and are estimates. The read path uses 240 ps and a short wire into a register placed beside the SRAM, well inside the period.
+The SRAM figures rest on the macro's typical-only model and are estimates. The constraints derate the SRAM's cells by 10% where the standard cells have 5%. The read path uses 240 ps and a short wire into a register placed beside the SRAM, well inside the period.
 
-The distance from the centre of the die (417.5 um) to the boundary of partitions 1 and 2 (209.5 um) is 208 um, which sets the segment limit of 210 um. From spine stage 2 to the operation pins of partition 0 or 7 is 156 um. A 210 um segment at SS is estimated at about 190 ps from the clock of the launching register to the far end: about 75 ps clock to output of an LVT scan flop, 50 ps for a ``BUFx4f`` driving about 40 fF of M4, and 65 ps of wire by the platform's M4 resistance and capacitance. The partition ports are therefore given 400 ps outside, which leaves 210 ps for the 6% capacitance rise of the kit update, OCV and the skew between top and partition registers. The partition keeps 482 ps from an input pin to its first register and from its last register to an output pin. Every partition input goes straight to a register and each output comes from one. The segment estimate is replaced by the placed timing of the top.
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered at the pin on both sides, so each path between top and partition has one register at each end. Of the 882 ps, the partition needs 114 ps from an input pin to its register and 145 ps from its register to an output pin at SS (placement of scu_bank at depth 8, runs/, record 'first placement'). The constraints give 545 ps outside the partition (60% of the period) and keep 337 ps inside, which covers both with at least 192 ps to spare.
+
+The west spine stage 2 sits between the middles of partitions 1 and 2. From the dispatch register at the centre of the row to the operation pins of partition 0 is about 387 um, so a stage-2 register placed midway splits it into two segments of about 194 um, inside the 210 um limit. Partition 7 is the same on the east. A 210 um segment at SS is estimated at about 190 ps from the clock of the launching register to the far end: about 75 ps clock to output of an LVT scan flop, 50 ps for a ``BUFx4f`` driving about 40 fF of M4, and 65 ps of wire by the platform's M4 resistance and capacitance. Of the 545 ps outside, this leaves 355 ps for the skew between top and partition registers, the 6% capacitance rise of the kit update and OCV. Minimum delays are 0 ps from the partition's mean clock arrival. In ``shift`` mode the same share of the period, 6 ns, is outside. The segment estimate is replaced by the placed timing of the top.
 
 Power grid and IR drop
 ----------------------
@@ -601,7 +732,35 @@ Clock structure
 Cells and thresholds
 --------------------
 
-LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The first implementation uses the kit as released, and its dont-use list holds only cells with a written reason. The setup reserve in the timing budgets is kept for the kit update.
+LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 22 SLVT cells (0.1%) and 1,620 buffers (placement of scu_bank at depth 8, runs/, record 'first placement'). The setup reserve in the timing budgets is kept for the kit update.
+
+The first implementation uses the kit as released, and its dont-use list holds only cells with a written reason.
+
+.. list-table:: Dont-use cells
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Cells
+     - Where
+     - Reason
+   * - ``*xp33*``
+     - Every stage
+     - Banned by the kit update
+   * - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``
+     - Every stage
+     - No scan twin, so the scan swap could not convert them. The top's synthesis allows ``DFFASRHQNx1``, which its reset synchronizers need.
+   * - ``DHLx*``, ``DLLx*`` latches
+     - Every stage
+     - No scan twin
+   * - ``SDF*``
+     - Synthesis
+     - Scan flops come only from the scan swap after synthesis
+   * - ``ICG*``
+     - Synthesis
+     - Clock gates come only from the ``scu_clock_gate`` wrapper in the RTL
+   * - ``HB*``
+     - Synthesis
+     - Delay cells come only from hold repair
 
 Kit update
 ----------
@@ -611,30 +770,252 @@ The kit update bans all xp33 cells and all SLVT flip-flops and latches, and rais
 Protocol model results
 ----------------------
 
-The operation, credit and record messages and the sub-bank pipeline are checked in two Murphi models (``make model``). Their results are not yet recorded.
+Two Murphi models check the protocols of the bank partition. The message model follows operations, credits and records between the dispatch, one partition and the export. The sub-bank model follows one sub-bank cycle by cycle, with its coalescing buffer, scheduler, pipeline, SRAM port, record buffer and reply register. Both are run by ``make model`` with rumur, outside CI, and each run must end within five minutes with no error and every cover hit. Both pass.
+
+Models
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Model
+     - Contents and size
+     - Result of ``make model`` (4 threads)
+   * - ``model/scu_messages.m``
+     - Dispatch with one credit counter per port, two spines, two port queues of 2, one sub-bank per port with an in-order buffer of 2 and a record reservation of 2, the partition record queue of 2, 2 record credits, the top's record slots, an export buffer of 2 flits with any stall, clear of all counters and the hold of a second ``CLEAR``. Three flits per run, each a lookup result, a read of either counter or a clear.
+     - 4,453,948 states, 71 s
+   * - ``model/scu_subbank.m``
+     - Merge stage with the early compare, 3 buffer entries with age order and the youngest-entry chain, scheduler one cycle ahead, pick register, stages 1 to 6, SRAM input register, record buffer of 2, reply register, clear and zeroing. Two rows, 2-bit packet and byte counts, update length 1, write byte of value 3, inject of one or two bits. Four operations per run with any gaps and any ``rec_ready``.
+     - 4,655,183 states, 202 s
+
+Each message that a state does not expect stops the run: an operation at a full port queue, a credit at a full counter, a record at the top with no free slot, a clear-done record with no clear outstanding, a second clear at a sub-bank before the first's clear-done.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - Ownership
+     - No queue, buffer, credit counter, record buffer or export buffer overflows. The reply register is never written while full. The SRAM port carries one access per cycle.
+   * - Data
+     - Each read reply equals the reference value at the moment its operation was taken, with the ECC status of that moment. When the sub-bank is idle, every row of the SRAM equals the reference, counts and pending injected error alike.
+   * - Order
+     - Records of one row (one counter) leave in operation order. No clear-done record overtakes the reply of a read taken before the clear. The two flits of a reply leave together.
+   * - Loss and duplication
+     - Every read gets exactly one reply. No record is produced for an operation that was not sent.
+   * - Deadlock
+     - From every reachable state a quiet state (every operation done, every record out) can still be reached, including with a clear in flight and after any export stall (rumur liveness).
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the rules below both models pass. The RTL follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - SRAM port
+     - A pick at k loads the read into the SRAM input registers at the end of k, and its write at the end of k+6. No pick is made at k+6. The scheduler, choosing in cycle j-1 for cycle j, picks nothing while stage 5 is valid.
+   * - Row hold
+     - The scheduler compares entry rows with stages 1 to 4. Stage 5 needs no compare, because its write-back slot blocks every pick. The entry picked in the current cycle needs none, because the other entries of its row wait behind it. The first pick of the same row after a pick at k can be at k+7.
+   * - Older entry of the row
+     - Each entry keeps the index of the youngest entry of its row at its allocation and a waiting flag, cleared when that entry is picked. An entry allocated while the youngest of its row is being picked does not wait, and is held by the row compare instead. Each entry also has a youngest flag, set at allocation and cleared when a later entry of the row is allocated.
+   * - Early compare
+     - In the cycle in which an operation is at the port head, its row is compared with every entry that is valid, youngest of its row and not in the pick register. When the operation in the merge stage allocates an entry for the same row in that cycle, the new entry is the target instead. The one-hot result is registered with the operation.
+   * - Merge
+     - An update merges into its target when the target is an update entry, is not in the pick register, and has packet delta bit 23 and byte delta bit 31 clear. Otherwise it allocates the lowest free entry. Kinds 1 to 5 always allocate, kind 6 allocates nothing, and kind 7 is taken and dropped.
+   * - Read pick
+     - A read or read-clear entry may be picked only when no read or read-clear is in the pick register or in stages 1 to 5, and the reply register is empty.
+   * - Oldest first
+     - Of the entries that may be picked, the oldest is picked, from an age matrix of COALESCE_DEPTH(COALESCE_DEPTH-1)/2 bits written at each allocation.
+   * - Record reservation
+     - The record buffer has 4 slots. A pick is allowed when the records waiting plus the RMWs in the pick register and stages 1 to 5 are at most 3. At most 4 RMWs are in flight, so a sub-bank picks at most 4 RMWs in 10 cycles (0.4 per cycle) while no records wait. Stage 5 is counted although its record is decided in that cycle, because it blocks the pick anyway.
+   * - Record timing
+     - The record is formed in cycle k+5 and written into the record buffer at the end of that cycle. An RMW without a record frees its slot at the same edge. Records leave in pick order.
+   * - Ready
+     - ``in_ready`` is a register. It is high in cycle t+1 when no clear was taken at t, no clear waits and no zeroing runs at t+1, and the entries valid at t+1, plus one for an operation taken at t, plus one, do not exceed COALESCE_DEPTH. A pick at t+1 is not counted.
+   * - Clear
+     - A clear is taken like any other operation and then holds ``in_ready`` low. Zeroing starts when the merge stage, the buffer, the pipeline (pick register and stages 1 to 6) and the record buffer are empty, and writes one row per cycle. ``in_ready`` and ``idle`` rise together in the cycle after the last zero write is loaded, so ``idle`` is high for at least that cycle before a later operation is taken.
+   * - Record path
+     - A clear-done record is placed only after every sub-bank has finished its zeroing, and a sub-bank starts zeroing only when its own records have left. A reply is formatted at the top only when both flits fit. The export buffer must hold at least two flits.
+
+Test cases
+~~~~~~~~~~
+
+Each counterexample that the models produced, when one of the rules above was removed, is a test case. The sub-bank cases give the edge at which the sub-bank takes each operation, counted from the first operation of the case. Rows A and B are any two rows of one sub-bank. The partition testbench runs SB1 to SB10 in ``+test=findings`` with every gap from 1 to 13 cycles between the operations, with the record path free and stalled, together with MS1 to MS4 as far as one partition shows them. It runs SB11 in ``+test=saturate``. The top testbench runs MS3 in ``+test=clear`` and checks in every run that the two flits of a reply leave in adjacent transfers (MS5).
+
+.. list-table:: Sub-bank cases
+   :header-rows: 1
+   :widths: 8 22 42 28
+
+   * - Case
+     - Rule removed
+     - Sequence
+     - Expected outcome
+   * - SB1
+     - Compare with stage 4
+     - Update of A at 0, update or read of A at 5.
+     - Both updates counted, and the read returns the first.
+   * - SB2
+     - SRAM port rule
+     - Update of A at 0, update of A or B at 6.
+     - Both counters correct.
+   * - SB3
+     - No merge into the entry in the pick register
+     - Update of A at 0, update of A at 2.
+     - A holds both updates.
+   * - SB4
+     - Older-entry rule (R7)
+     - Read of A at 0, read of B at 1, update of B at 2, record path stalled from 9 for at least one cycle.
+     - The reply for B excludes the update taken after it. B then holds the update.
+   * - SB5
+     - Older-entry rule, no compare with the pick register
+     - Update of A at 0, read of A at 1.
+     - The reply includes the update.
+   * - SB6
+     - Reply register test on the register alone (R6)
+     - Read of A at 0, read of B at 1, record path stalled from 9 for several cycles.
+     - Two replies, each with its own row, tag and counts.
+   * - SB7
+     - Direct compare with the entry allocated in the same cycle
+     - Update of A at 0, update of A at 1.
+     - A holds both updates.
+   * - SB8
+     - Exclusion of the pick register from the early compare
+     - Update of A at 0, update of A at 3.
+     - A holds both updates.
+   * - SB9
+     - Reservation counting waiting records only
+     - Single-bit errors injected into five rows, then with the record path stalled one update to each of the five rows on consecutive edges.
+     - Five error records with status 1, none lost, after the stall.
+   * - SB10
+     - Drain before zeroing
+     - Update of A at 0, clear at 6, read of A after the clear.
+     - The read returns zero.
+   * - SB11
+     - Delta saturation
+     - Byte count of A written to 0xF000_0000, records waiting in the record buffer with the record path stalled, then 70,000 updates of 65,535 bytes to A.
+     - The byte delta stops merging at bit 31 and a new entry takes the rest. A wraps once and holds the exact sum.
+
+.. list-table:: Message cases
+   :header-rows: 1
+   :widths: 8 22 42 28
+
+   * - Case
+     - Rule removed
+     - Sequence
+     - Expected outcome
+   * - MS1
+     - Zeroing only after the sub-bank's records have left
+     - Read of counter C, then ``CLEAR``, with the export stalled until both have reached the partition.
+     - The reply leaves before the clear-done record.
+   * - MS2
+     - Reservation of RMWs in flight
+     - Operations on one counter C that each give a record, taken back to back with the export stalled: write of the byte count to 0xFFFF_FF00, an update of 256 bytes, an inject of one check bit, a second update and a read.
+     - A wrap record, an error record with status 1 and the reply, in that order, none lost.
+   * - MS3
+     - Hold of a second ``CLEAR``
+     - ``CLEAR``, ``CLEAR`` on consecutive flits.
+     - Two clear-done records. The second clear reaches the partitions only after the first clear-done record has been formatted.
+   * - MS4
+     - Credit returned when an operation leaves its queue
+     - Lookup results and a read to one port while its sub-bank takes nothing.
+     - ``lk_ready`` falls. No operation is lost.
+   * - MS5
+     - Reply written only with two free export entries
+     - A wrap record and a reply reach the top while the export buffer has one free entry.
+     - The two flits of the reply leave in adjacent transfers.
+
+Limits of the models
+~~~~~~~~~~~~~~~~~~~~
+
+The message model has one partition, one sub-bank on each port (two of four), queues of 2 where the design has 8, and 2 record credits where it has 4. The sub-bank in it keeps operation order and reserves a record slot for each operation in flight, and its merging, holds and pipeline timing are left to the sub-bank model. Message delays are arbitrary, so every credit loop latency is covered, but throughput is not measured. Four flits per run did not finish in five minutes.
+
+The sub-bank model has 3 entries, 2 rows and a record buffer of 2 where the design has 4, and counts of 2 bits. Update lengths are 1, so the packet and byte deltas differ only after a write byte, and write packet count is left out as the mirror of write byte count. The ECC code is reduced to the status of each row. Five operations per run did not finish in five minutes. Scan, clock gating and the 256-row zeroing (2 rows in the model) are not modeled.
 
 Measured results
 ----------------
 
+In the table, first placement is the placement of scu_bank at depth 8 (runs/, record 'first placement'), made with an ideal clock, 5% OCV and a 10% derate on the SRAM. Its slack figures include paths to and from the SRAMs, which rest on the macro's typical-only view and are estimates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 44 22
 
    * - Figure
      - Value
-   * - Cells per partition and of the top (first synthesis)
-     - Not yet measured
-   * - Merge loop at SS, depth 16 and depth 24 (placed)
-     - Not yet measured
+     - Run
+   * - Cells per partition
+     - 25,265 synthesized with 4 SRAMs, 26,879 placed and 1,644 taps
+     - First placement
+   * - Cells of the top (own)
+     - Not yet recorded
+     -
+   * - Partition flops and clock gates
+     - 7,421 scan flops, 153 clock gates
+     - First placement
+   * - Partition standard-cell area
+     - 4,231 um\ :sup:`2` at the floorplan, 4,385 um\ :sup:`2` placed
+     - First placement
+   * - Partition size and utilization
+     - 100.656 x 132.84 um, 52.9% at the floorplan, 54.4% after repair
+     - First placement
+   * - Slack at SS, ``func``
+     - Setup +23.6 ps (TNS 0), hold +40.0 ps. Estimate.
+     - First placement
+   * - Slack at FF, ``func``
+     - Setup +264.1 ps, hold +10.8 ps at an SRAM address input. Estimate.
+     - First placement
+   * - Slack in ``shift``
+     - Setup +3,830 ps, hold +13.3 ps at FF. Estimate.
+     - First placement
+   * - Merge loop at SS
+     - 802 ps at depth 8 against 700 ps. Depth 24 not yet placed.
+     - First placement
+   * - Partition ports at SS
+     - 114 ps from input pin to register, 145 ps from register to output pin
+     - First placement
+   * - SLVT share of the partition
+     - 22 cells (0.1%)
+     - First placement
+   * - Scan chain lengths
+     - 3,711 and 3,710 flops per partition
+     - First placement
    * - Partition insertion delay and flat skew
      - Not yet measured
+     -
    * - Partition power on the sustained workload
      - Not yet measured
+     -
    * - IR drop of ``scu_bank`` and ``scu``
      - Not yet measured
-   * - Throughput on the sustained workload (``FIGURE throughput_pct``)
-     - Not yet measured
-   * - Scan chain lengths
-     - Not yet measured
-   * - Reset and flush cycle counts in the RTL
-     - Not yet confirmed
+     -
+   * - Throughput on the sustained workload (``bench_throughput_pct``)
+     - 100
+     - Top testbench, ``+test=workload``
+   * - Reset, flush and start-up cycle counts
+     - Derived from the RTL (see Resets)
+     -
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - State
+   * - Merge loop
+     - 802 ps at depth 8 against the budget of 700 ps (first placement). The loop meets the period with 28.4 ps of slack and misses its budget. Depth 24 has not been placed.
+   * - Setup reserve
+     - The worst setup slack at SS is +23.6 ps at placement (first placement), 1.4 ps short of the 25 ps reserve. The path ends at the clock-gate enable of a record-buffer slot. The reserve is judged on routed timing.
+   * - Partition size
+     - 26,879 placed cells against the 22,000 planned, kept as measured. The row gives 5.3:1, and the top floorplan sets the outline.
+   * - Not yet run
+     - Top synthesis record, top placement, clock trees and partition insertion delay, routing, power, IR analysis of ``scu_bank`` and ``scu``, gate-level simulation from all ones, four-state reset simulation, SLVT share check and timing after the kit update

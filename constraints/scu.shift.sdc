@@ -1,0 +1,70 @@
+source /opt/signoff/sdc.tcl
+
+# clk, scan shift at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mgmt_clk, scan shift at 100 MHz
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 60 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 8 [get_clocks mgmt_clk]
+
+# chains shifting, reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# ocv
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# lookup stream
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 400 [get_ports {lk_valid lk_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {lk_valid lk_data[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports lk_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports lk_ready]
+
+# export stream
+set mgmt_outside [at_mean_arrival mgmt_clk]
+set_output_delay {*}$mgmt_outside -max 1000 [get_ports {ex_valid ex_data[*]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {ex_valid ex_data[*]}]
+set_input_delay {*}$mgmt_outside -max 1000 [get_ports ex_ready]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports ex_ready]
+
+# scan, chains 0 to 16 on clk and chain 17 on mgmt_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
+set_input_delay {*}$core_outside -max 3000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 3000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$mgmt_outside -max 3000 [get_ports {scan_in[17]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$mgmt_outside -max 3000 [get_ports {scan_out[17]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[17]}]
+
+# With the synchronizers bypassed, both resets act directly. They are bounded
+# as in functional mode, to one core period and without a hold check.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
+
+# crossing between clk and mgmt_clk
+# The synchronizers are not scan flops, so the crossing keeps its functional
+# paths in shift mode. As in functional mode, each bit enters the other domain
+# through a two-flop synchronizer, or is read after its pointer has passed
+# one, so the paths are bounded to one core period without a hold check.
+set core_to_mgmt [get_cells {u_crossing.u_read.g_gray*.u_sync.capture_reg u_crossing.u_read.u_halt_sync.capture_reg}]
+set mgmt_to_core [get_cells {u_crossing.u_write.g_gray*.u_sync.capture_reg u_crossing.u_write.u_request_sync.capture_reg u_crossing.u_write.u_clear_sync.capture_reg u_crossing.u_write.u_mgmt_sync.capture_reg}]
+set fifo_entries [get_cells {u_crossing.g_entry*.entry_flit*_reg}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $core_to_mgmt
+set_max_delay 909 -ignore_clock_latency -from [get_clocks mgmt_clk] -to $mgmt_to_core
+set_max_delay 909 -ignore_clock_latency -from $fifo_entries -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks clk] -to $core_to_mgmt
+set_false_path -hold -from [get_clocks mgmt_clk] -to $mgmt_to_core
+set_false_path -hold -from $fifo_entries -to [get_clocks mgmt_clk]
