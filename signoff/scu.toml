@@ -2,6 +2,9 @@ include = "signoff/scu.limits.toml"
 design = "designs/scu.json"
 patience = 4
 
+[vars]
+views = "build/scu_bank/views"
+
 [files]
 synth = "build/scu/synth.v"
 odb = "build/scu/final.odb"
@@ -20,9 +23,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "scu_bank"
-lef = "build/scu_bank/views/scu_bank.lef"
+lef = "$views/scu_bank.lef"
 gds = "build/scu_bank/final.gds"
-lib = { slow = "build/scu_bank/views/scu_bank_SS.lib", typical = "build/scu_bank/views/scu_bank_TT.lib", fast = "build/scu_bank/views/scu_bank_FF.lib" }
+lib = { slow = "$views/scu_bank_SS.lib", typical = "$views/scu_bank_TT.lib", fast = "$views/scu_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+LEVELS := scu_bank scu
+
+.PHONY: all ci ci-function ci-flow ci-early ci-check bench model signoff clean
+
+all: scu_bank-place scu-place
+
+include flow/scu_bank.mk
+include flow/scu.mk
+-include model/model.mk
+
+# checks run on every landing
+ci: ci-function ci-flow ci-early ci-check
+
+ci-function:
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/scu_bank
+	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/scu
+
+ci-flow: build/scu_bank/stitch.odb build/scu/synth.v
+
+ci-early: build/scu_bank/stitch.odb build/scu/synth.v
+	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --early build/scu_bank/stitch.odb --out build/ci/scu_bank.early
+	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --early build/scu/synth.v --out build/ci/scu.early
+
+ci-check: build/scu_bank/stitch.odb
+	$(MAKE) scu_bank-check SCU_BANK_CHECKED=build/scu_bank/stitch.odb
+
+bench:
+	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only design,bench --out build/bench/scu_bank
+	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only design,bench --out build/bench/scu
+
+clean:
+	rm -rf build/*

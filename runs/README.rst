@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for hold, with 5% OCV. Runs before the clock tree use ideal clocks and placement parasitics, so their slack is an estimate. Overflow and DRC count stay empty until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+   * - `first_synthesis <first_synthesis.rst>`_
+     - ``scu_bank``, depths 8 to 24
+     - ``9594cc2``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 25,265 to 45,099 cells
+   * - `first_placement <first_placement.rst>`_
+     - ``scu_bank``, depth 8
+     - ``5ecc0d3``
+     - detailed placement
+     - +23.6
+     - 0
+     - +10.8
+     -
+     -
+     - 26,879 cells, 4,385 um2
+   * - `top_first_placement <top_first_placement.rst>`_
+     - ``scu``
+     - ``d34249c``
+     - detailed placement
+     - +113.0
+     - 0
+     - +10.2
+     -
+     -
+     - 16,138 own cells, 2,941 um2
