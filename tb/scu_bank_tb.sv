@@ -6,12 +6,18 @@ module scu_bank_tb;
 
   localparam int PORT_CREDITS = 8;
   localparam int RECORD_CREDITS = 4;
+  localparam int RECORD_QUEUE = 4;
+  localparam int COALESCE_DEPTH = 8;
   localparam int RESET_CYCLES = 32;
   localparam int ZEROING_LIMIT = 400;
   localparam int CREDIT_RETURN = 4;
   localparam int IDLE_RISE_LIMIT = 200;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int ERROR_LIMIT = 10;
+
+  // in_ready leaves room for the operation in the merge stage and one more, so a sub-bank
+  // takes one operation per cycle only while at most this many entries are valid.
+  localparam int FULL_RATE_ENTRIES = COALESCE_DEPTH - 2;
 
   // Outputs are ignored on the first three edges of a reset. The partition registers rst_n
   // once and its clock gates need an edge to open, so a record or credit formed before the
@@ -90,6 +96,10 @@ module scu_bank_tb;
   int        records_taken;
   int        records_returned;
   longint    return_at [$];
+  int        let_through;
+  int        byte_wraps [4];
+  bit        watch_order;
+  int        record_order [$];
 
   // reset, zeroing and idle
   int        reset_left;
@@ -257,6 +267,10 @@ module scu_bank_tb;
                           records_returned));
       records_taken++;
       last_progress = edge_count;
+      if (rec_data[79:77] == REC_WRAP && rec_data[57])
+        byte_wraps[rec_data[76:75]]++;
+      if (watch_order)
+        record_order.push_back(int'(rec_data[76:75]));
       sb.take_record(rec_data);
       return_at.push_back(edge_count + 1 + below(record_delay));
     end
@@ -417,10 +431,12 @@ module scu_bank_tb;
 
     // record credits
     rec_credit = 1'b0;
-    if (!hold_records && return_at.size() > 0 && return_at[0] <= edge_count) begin
+    if ((!hold_records || let_through > 0) && return_at.size() > 0 && return_at[0] <= edge_count) begin
       void'(return_at.pop_front());
       rec_credit = 1'b1;
       records_returned++;
+      if (hold_records)
+        let_through--;
     end
 
     if (!zeroing && !hold_records && edge_count - last_progress > PROGRESS_LIMIT && work_outstanding()) begin
@@ -484,6 +500,66 @@ module scu_bank_tb;
     end
   endtask
 
+  // Holds the record credits, spends those left and fills the record queue with replies, so
+  // that the next records of every sub-bank stay in its own record buffer.
+  task automatic fill_record_path(int row);
+    hold_records = 1;
+    for (int i = records_taken - records_returned; i < RECORD_CREDITS + RECORD_QUEUE; i++)
+      read(i % 4, row);
+    while (records_taken - records_returned < RECORD_CREDITS)
+      @(cycle_done);
+    cycles(40);
+  endtask
+
+  // Returns record credits while the record path is held.
+  task automatic let_records_through(int count);
+    let_through = count;
+    while (let_through > 0)
+      @(cycle_done);
+    cycles(30);
+  endtask
+
+  // Stops every pick of all four sub-banks and places the first update of one row in entry
+  // index of each coalescing buffer, with entries valid in all. Four error records fill each
+  // record buffer, and writes of rows with an injected error fill the entries below and
+  // above it, lowest free entry first. Rows row+1 to row+12 are used.
+  // Surplus fillers below are freed four records at a time. Each sub-bank lets one record
+  // go, picks its oldest filler and is closed again by that filler's record, so the row's
+  // entry stays behind the fillers left.
+  task automatic stall_at_entry(int row, int index, int length, int entries);
+    int fillers_below = index;
+    int fillers_above = entries > index + 1 ? entries - index - 1 : 0;
+    int surplus = index + 1 > entries ? index + 1 - entries : 0;
+    for (int subbank = 0; subbank < 4; subbank++)
+      for (int i = 1; i <= 4 + fillers_below + fillers_above; i++)
+        inject(subbank, row + i, random_mask(1));
+    drain();
+
+    fill_record_path(row + 12);
+    for (int i = 1; i <= 4; i++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        write_packet(subbank, row + i, 24'(random32()));
+    wait_sent();
+    cycles(30);
+    for (int i = 5; i < 5 + fillers_below; i++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        write_packet(subbank, row + i, 24'(random32()));
+    wait_sent();
+    cycles(10);
+    for (int subbank = 0; subbank < 4; subbank++)
+      update(subbank, row, length);
+    for (int i = 5 + fillers_below; i < 5 + fillers_below + fillers_above; i++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        write_packet(subbank, row + i, 24'(random32()));
+    wait_sent();
+    cycles(10);
+
+    repeat (surplus)
+      let_records_through(RECORD_CREDITS);
+    for (int wait_cycles = 0; sent_at[0].size() + sent_at[1].size() > 0 && wait_cycles < 100; wait_cycles++)
+      @(cycle_done);
+  endtask
+
   // tests
 
   task automatic test_uniform();
@@ -502,12 +578,12 @@ module scu_bank_tb;
     read_back_all();
   endtask
 
-  task automatic test_coalesce();
-    int source = below(2);
+  // One update per cycle to one row of each port. The row is held for seven cycles after
+  // each pick, so the port keeps its rate only while the updates merge. A sub-bank that
+  // stops merging fills its buffer within a few cycles and its credits come late.
+  task automatic one_row_per_port(int source, int destination);
     int source_row = below(256);
-    int destination = 2 + below(2);
     int destination_row = below(256);
-    record_delay = 2;
     write_packet(source, source_row, 24'hFFFF00);
     write_byte(source, source_row, 32'hFFF00000);
     write_packet(destination, destination_row, 24'hFFFE80);
@@ -518,7 +594,7 @@ module scu_bank_tb;
     latency_max = 0;
     dry[0] = 0;
     dry[1] = 0;
-    for (int i = 0; i < 3000; i++) begin
+    for (int i = 0; i < 2000; i++) begin
       if (i % 700 == 350) begin
         write_byte(source, source_row, 32'hFFFFF000);
         write_byte(destination, destination_row, 32'hFFFFFFFF);
@@ -527,15 +603,52 @@ module scu_bank_tb;
       update(destination, destination_row, random_length());
     end
     wait_sent();
-    $display("one row per port: credit latency at most %0d cycles, sender out of credits %0d and %0d cycles",
-             latency_max, dry[0], dry[1]);
+    $display("sub-banks %0d and %0d, one row each: credit latency at most %0d cycles, sender out of credits %0d and %0d cycles",
+             source, destination, latency_max, dry[0], dry[1]);
     if (dry[0] != 0 || dry[1] != 0)
-      sb.fail("one row per port at one update per cycle: the sender ran out of credits");
+      sb.fail($sformatf("one row in sub-banks %0d and %0d at one update per cycle: the sender ran out of credits", source,
+                        destination));
     latency_strict = 0;
     drain();
 
     read(source, source_row);
     read(destination, destination_row);
+    drain();
+  endtask
+
+  // With every pick stopped and FULL_RATE_ENTRIES entries valid, one row of a sub-bank on
+  // each port gets one update per cycle, its entry at each index in turn. An entry that does
+  // not merge costs one more entry, and the port falls to half rate.
+  task automatic merge_in_entry(int index);
+    int row = below(256 - 13);
+    stall_at_entry(row, index, random_length(), FULL_RATE_ENTRIES);
+    latency_strict = 1;
+    for (int select = 0; select < 2; select++) begin
+      dry[0] = 0;
+      dry[1] = 0;
+      for (int i = 0; i < 100; i++) begin
+        update(select, row, random_length());
+        update(2 + select, row, random_length());
+      end
+      wait_sent();
+      cycles(10);
+      if (dry[0] != 0 || dry[1] != 0)
+        sb.fail($sformatf("sub-banks %0d and %0d, entry %0d, every pick stopped: the sender ran out of credits", select,
+                          2 + select, index));
+    end
+    latency_strict = 0;
+    drain();
+    for (int subbank = 0; subbank < 4; subbank++)
+      read(subbank, row);
+    drain();
+  endtask
+
+  task automatic test_coalesce();
+    record_delay = 2;
+    for (int select = 0; select < 2; select++)
+      one_row_per_port(select, 2 + select);
+    for (int index = 0; index < COALESCE_DEPTH; index++)
+      merge_in_entry(index);
     for (int i = 0; i < 64; i++)
       read(below(4), below(256));
     drain();
@@ -830,7 +943,65 @@ module scu_bank_tb;
       sb.fail($sformatf("record path stalled for 2000 cycles, yet only %0d and %0d operations wait in the ports",
                         sent_at[0].size(), sent_at[1].size()));
     drain();
+    records_in_turn();
     read_back_all();
+  endtask
+
+  // Error records of all four sub-banks back up behind the stalled record path and are then
+  // let out slowly, so that every sub-bank keeps a record waiting. The arbiter serves the
+  // sub-banks in turn, so any four records in a row come from four different sub-banks. The
+  // first records were sent or queued before the release and are not judged, nor is the
+  // tail, where sub-banks run out.
+  task automatic records_in_turn();
+    localparam int ROWS = 16;
+    localparam int SKIPPED = RECORD_CREDITS + RECORD_QUEUE;
+    int row = below(256 - ROWS);
+    int left [4];
+    int last [4];
+    int judged = 0;
+    for (int subbank = 0; subbank < 4; subbank++)
+      for (int i = 0; i < ROWS; i++)
+        inject(subbank, row + i, random_mask(1));
+    drain();
+
+    hold_records = 1;
+    record_order.delete();
+    watch_order = 1;
+    for (int i = 0; i < ROWS; i++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        update(subbank, row + i, random_length());
+    cycles(200);
+    record_delay = 40;
+    hold_records = 0;
+    for (int wait_cycles = 0; record_order.size() < 4 * ROWS && wait_cycles < 2000; wait_cycles++)
+      @(cycle_done);
+    drain();
+    watch_order = 0;
+    record_delay = 2;
+
+    for (int subbank = 0; subbank < 4; subbank++) begin
+      left[subbank] = 0;
+      last[subbank] = SKIPPED - 1;
+    end
+    foreach (record_order[i])
+      left[record_order[i]]++;
+    if (record_order.size() != 4 * ROWS)
+      sb.fail($sformatf("%0d records from %0d updates of rows with an injected error", record_order.size(), 4 * ROWS));
+    foreach (record_order[i]) begin
+      int subbank = record_order[i];
+      left[subbank]--;
+      if (i < SKIPPED)
+        continue;
+      if (left[0] == 0 || left[1] == 0 || left[2] == 0 || left[3] == 0)
+        break;
+      judged++;
+      last[subbank] = i;
+      for (int other = 0; other < 4; other++)
+        if (i - last[other] >= 4)
+          sb.fail($sformatf("backed-up record %0d is from sub-bank %0d, and sub-bank %0d has had none of the last four",
+                            i, subbank, other));
+    end
+    $display("records in turn: %0d of %0d backed-up records judged", judged, record_order.size());
   endtask
 
   task automatic test_mixed();
@@ -994,27 +1165,41 @@ module scu_bank_tb;
     read_back_all();
   endtask
 
-  // Updates of 65,535 bytes to one row while full record buffers stop every pick of the
-  // sub-bank. Their sum is over 2^32, so one entry holding them all would carry out of its
-  // byte delta.
-  task automatic test_saturate();
-    int subbank = below(4);
-    int row = below(250);
-    record_delay = 2;
-    write_byte(subbank, row, 32'hF0000000);
-    for (int i = 1; i <= 6; i++)
-      inject(subbank, row + i, random_mask(1));
-    drain();
-    use_record_credits(subbank);
-    for (int i = 1; i <= 6; i++)
-      write_byte(subbank, row + i, random32());
-    for (int i = 0; i < 70000; i++)
-      update(subbank, row, 65535);
+  // The row's first entry at each index of every sub-bank in turn, with every pick stopped
+  // and each port alternating between its two sub-banks. The bytes pass 2^32 at the last
+  // update, so an entry that merged past bit 31 would carry out of its byte delta and lose
+  // a wrap. A correct buffer opens a second entry for the row.
+  // The packet delta reaches bit 23 only after 2^23 merged updates, too many for a bench
+  // run. The sub-bank model covers its saturation with 2-bit counts.
+  task automatic saturate_in_entry(int index);
+    localparam int UPDATES = 65538;
+    longint total = 64'hF0000000 + 64'(UPDATES) * 64'd65535;
+    int row = below(256 - 13);
+    for (int subbank = 0; subbank < 4; subbank++)
+      write_byte(subbank, row, 32'hF0000000);
+    stall_at_entry(row, index, 65535, FULL_RATE_ENTRIES - 1);
+    for (int subbank = 0; subbank < 4; subbank++)
+      byte_wraps[subbank] = 0;
+    for (int i = 1; i < UPDATES; i++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        update(subbank, row, 65535);
     wait_sent();
     cycles(50);
     drain();
-    read(subbank, row);
+
+    for (int subbank = 0; subbank < 4; subbank++)
+      read(subbank, row);
     drain();
+    for (int subbank = 0; subbank < 4; subbank++)
+      if (byte_wraps[subbank] != int'(total >> 32))
+        sb.fail($sformatf("sub-bank %0d, entry %0d: %0d byte wraps from %0d updates of 65535 bytes on 0xF0000000, expected %0d",
+                          subbank, index, byte_wraps[subbank], UPDATES, total >> 32));
+  endtask
+
+  task automatic test_saturate();
+    record_delay = 2;
+    for (int index = 0; index < COALESCE_DEPTH; index++)
+      saturate_in_entry(index);
   endtask
 
   initial begin
@@ -1040,7 +1225,7 @@ module scu_bank_tb;
 
     sb = new();
     edge_count = 0;
-    edge_limit = test == "saturate" ? 100000 : 60000;
+    edge_limit = test == "saturate" ? 1200000 : 60000;
     for (int port = 0; port < 2; port++) begin
       credits[port] = PORT_CREDITS;
       ops_sent[port] = 0;
@@ -1055,6 +1240,10 @@ module scu_bank_tb;
     record_delay = 2;
     records_taken = 0;
     records_returned = 0;
+    let_through = 0;
+    watch_order = 0;
+    for (int subbank = 0; subbank < 4; subbank++)
+      byte_wraps[subbank] = 0;
     reset_left = RESET_CYCLES;
     reset_edges = 0;
     resets_done = 0;
