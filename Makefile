@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := scu_bank scu
 
@@ -29,6 +29,7 @@ ci-early: build/scu_bank/stitch.odb build/scu/synth.v
 
 ci-check: build/scu_bank/stitch.odb
 	$(MAKE) scu_bank-check SCU_BANK_CHECKED=build/scu_bank/stitch.odb
+	$(MAKE) scu_bank-flowcheck SCU_BANK_FLOW_CHECKED=build/scu_bank/stitch.odb
 
 bench:
 	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only design,bench --out build/bench/scu_bank

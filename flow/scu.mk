@@ -22,7 +22,7 @@ scu_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new &
 scu_openroad = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # synthesis with the partition as a black box, then the scan swap
-SCU_RTL = $(sort rtl/scu.sv $(or $(wildcard $(shell cat $(SCU)/synth.files 2>/dev/null)),$(wildcard rtl/*.sv)))
+SCU_RTL = $(sort $(wildcard rtl/*.sv))
 
 $(SCU)/synth.sha: FORCE
 	@$(call scu_stamp,$(SCU_RTL) flow/scu/synth.tcl flow/common/kit.tcl)

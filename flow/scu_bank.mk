@@ -1,9 +1,16 @@
-SCU_BANK := build/scu_bank
 SCU_BANK_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scu_bank/config.tcl
 SCU_BANK_SDC := constraints/scu_bank.func.sdc constraints/scu_bank.shift.sdc
 OPENROAD ?= openroad
 YOSYS ?= yosys
 COALESCE_DEPTH ?=
+
+# A depth given on the command line is built apart, from synthesis to the
+# views, for the size and timing study.
+ifeq ($(COALESCE_DEPTH),)
+SCU_BANK := build/scu_bank
+else
+SCU_BANK := build/scu_bank/depth$(COALESCE_DEPTH)
+endif
 
 .PHONY: FORCE scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
   scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-report scu_bank-views scu_bank-check
@@ -13,22 +20,17 @@ COALESCE_DEPTH ?=
 # differ, and the stage's output depends on the stamp alone.
 scu_bank_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-scu_bank_openroad = $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+scu_bank_openroad = COALESCE_DEPTH=$(COALESCE_DEPTH) $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-# synthesis, apart for a depth given on the command line (size study)
-ifeq ($(COALESCE_DEPTH),)
-SCU_BANK_SYNTH := $(SCU_BANK)
-else
-SCU_BANK_SYNTH := $(SCU_BANK)/depth$(COALESCE_DEPTH)
-endif
-SCU_BANK_RTL = $(sort rtl/scu_bank.sv $(or $(wildcard $(shell cat $(SCU_BANK_SYNTH)/synth.files 2>/dev/null)),$(wildcard rtl/*.sv)))
+# synthesis
+SCU_BANK_RTL = $(sort $(wildcard rtl/*.sv))
 
-$(SCU_BANK_SYNTH)/synth.sha: FORCE
+$(SCU_BANK)/synth.sha: FORCE
 	@$(call scu_bank_stamp,$(SCU_BANK_RTL) flow/scu_bank/synth.tcl $(SCU_BANK_COMMON),depth=$(COALESCE_DEPTH))
-$(SCU_BANK_SYNTH)/synth.v: $(SCU_BANK_SYNTH)/synth.sha
+$(SCU_BANK)/synth.v: $(SCU_BANK)/synth.sha
 	COALESCE_DEPTH=$(COALESCE_DEPTH) $(YOSYS) -c flow/scu_bank/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/synth_stat.txt
-scu_bank-synth: $(SCU_BANK_SYNTH)/synth.v
+scu_bank-synth: $(SCU_BANK)/synth.v
 
 # floorplan, scan swap and core size
 $(SCU_BANK)/floorplan.sha: $(SCU_BANK)/synth.v FORCE
@@ -104,6 +106,18 @@ scu_bank-views: $(SCU_BANK)/views/scu_bank.lef
 # from stitching on (SCU_BANK_CHECKED=build/scu_bank/stitch.odb)
 SCU_BANK_CHECKED ?= $(SCU_BANK)/place.odb
 scu_bank-check: $(SCU_BANK)/floorplan.odb $(SCU_BANK_CHECKED)
-	PLACED_ODB=$(SCU_BANK_CHECKED) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	COALESCE_DEPTH=$(COALESCE_DEPTH) PLACED_ODB=$(SCU_BANK_CHECKED) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 FORCE:
+
+# constraints, macros and supplies of a placed database, one session a mode;
+# the log is searched for names that match nothing, which read_sdc only
+# warns about
+SCU_BANK_FLOW_CHECKED ?= $(SCU_BANK)/stitch.odb
+scu_bank-flowcheck: $(SCU_BANK_FLOW_CHECKED)
+	@for sdc in $(SCU_BANK_SDC); do \
+	  log=$(SCU_BANK)/flowcheck_$$(basename $$sdc .sdc).log; \
+	  DESIGN=scu_bank CHECKED_ODB=$< CHECKED_SDC=$$sdc $(OPENROAD) -no_splash -exit flow/common/flow_check.tcl > $$log 2>&1 || { grep -v "^  " $$log | tail -30; exit 1; }; \
+	  if grep -E "STA-036[0-9]|not found" $$log; then echo "$$sdc names objects that do not exist"; exit 1; fi; \
+	  tail -1 $$log; \
+	done

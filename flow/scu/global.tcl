@@ -26,4 +26,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# buffers added by the placer join the supply nets
+global_connect
+
 write_db $build_dir/global.odb

@@ -8,4 +8,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# buffers added by the placer join the supply nets
+global_connect
+
 write_db $build_dir/place.odb

@@ -92,4 +92,7 @@ foreach {clock chain} {clk 16 mgmt_clk 17} {
   puts "stitch: chain $chain, [llength $ordered] $clock flops"
 }
 
+# buffers added by the placer join the supply nets
+global_connect
+
 write_db $build_dir/stitch.odb

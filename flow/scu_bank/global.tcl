@@ -13,4 +13,7 @@ set_dont_use $kit_dont_use
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 
+# buffers added by the placer join the supply nets
+global_connect
+
 write_db $build_dir/global.odb
