@@ -1169,6 +1169,16 @@ module scu_tb;
       fail($sformatf("%0d queued flits not taken after %0d cycles", queued - queued_taken, cycles));
   endtask
 
+  // the block may lower lk_ready while the export stream is stalled, so wait without a verdict
+  task automatic settle_sends(int limit);
+    int cycles;
+    cycles = 0;
+    while ((queued_taken != queued || send_queue.size() > 0) && cycles < limit) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+  endtask
+
   task automatic drain();
     int cycles;
     traffic = TRAFFIC_OFF;
@@ -1443,7 +1453,7 @@ module scu_tb;
       send(command_flit(OP_INJECT, next_tag(), subbank_row(number), 32'(1 << (number % 8))));
     for (int number = 16; number < 30; number++)
       update_row(number);
-    flush_sends();
+    settle_sends(300);
     wait_clk(40);
   endtask
 
@@ -1477,7 +1487,7 @@ module scu_tb;
       end
     endcase
     send_idle(16);
-    flush_sends();
+    settle_sends(300);
   endtask
 
   // runs
@@ -1525,6 +1535,18 @@ module scu_tb;
       wait_clk(4);
       count_taken(120);
     end
+
+    // long merge into one entry of a sub-bank that picks nothing; the byte delta reaches bit 27,
+    // short of the bit 31 limit, which needs 32,769 updates and is left to the partition testbench
+    traffic = TRAFFIC_OFF;
+    write_counter(subbank_row(5), 24'd3, 32'hF000_0000);
+    stall_subbank();
+    for (int update = 0; update < 2500; update++)
+      send(lookup_flit(5, 5 ^ 3, 60, 65535));
+    settle_sends(3000);
+    export_mode = EXPORT_ON;
+    wait_quiet();
+    read_counter(subbank_row(5), 1'b0);
     finish_run(48);
   endtask
 
@@ -1584,14 +1606,16 @@ module scu_tb;
     for (int which = 0; which < 5; which++)
       for (int offset = 0; offset <= 12; offset++)
         subbank_case(which, offset);
-    for (int which = 0; which < 5; which++) begin
-      stall_subbank();
-      for (int offset = 0; offset <= 12; offset += 3)
+    for (int which = 0; which < 5; which++)
+      for (int offset = 0; offset <= 12; offset += 6) begin
+        stall_subbank();
         subbank_case(which, offset);
-      wait_clk(which * 3);
-      export_mode = EXPORT_ON;
-      wait_quiet();
-    end
+        if (offset < 12)
+          subbank_case(which, offset + 3);
+        wait_clk(which * 3);
+        export_mode = EXPORT_ON;
+        wait_quiet();
+      end
     finish_run(64);
   endtask
 
@@ -1680,7 +1704,7 @@ module scu_tb;
     send(command_flit(OP_INJECT, next_tag(), subbank_row(7), 32'h0000_0020));
     send(lookup_flit(7, 7 ^ 3, 61, 1));
     read_counter(subbank_row(7), 1'b0);
-    flush_sends();
+    settle_sends(300);
     wait_clk(100);
     export_mode = EXPORT_ON;
 
@@ -1721,24 +1745,46 @@ module scu_tb;
     finish_run(64);
   endtask
 
+  // counter of sub-bank 0 to 31 (matrix, then sub-bank bit, then partition) on a given interface
+  function automatic int subbank_counter(int subbank, int interface_number);
+    return counter_index(subbank / 16, interface_number, interface_number ^ (subbank % 16));
+  endfunction
+
   task automatic run_export_stall();
     int low_before;
+    int low_cycles;
     int flits_before;
     start_up();
-    set_region(0, 15, 0, 7);
-    traffic = TRAFFIC_MIXED;
-    read_percent = 40;
+
+    // reads wait in every coalescing buffer, one more at each level, and an update of one row
+    // of each sub-bank at each level takes the next entry, so every entry carries a delta once
     export_mode = EXPORT_OFF;
     wait_mgmt(2);
     flits_before = export_flits;
-    wait_clk(1700);
-    low_before = ready_low_cycles;
-    wait_clk(100);
-    if (ready_low_cycles - low_before != 100)
-      fail($sformatf("lk_ready high in %0d of the last 100 of 1800 cycles with the export stream stalled",
-                     100 - (ready_low_cycles - low_before)));
+    for (int level = 0; level < 26; level++) begin
+      for (int subbank = 0; subbank < 32; subbank++)
+        read_counter(subbank_counter(subbank, level), 1'b0);
+      for (int subbank = 0; subbank < 16; subbank++)
+        send(lookup_flit(40, 40 ^ subbank, 40 ^ subbank, below(65536)));
+    end
+    set_region(0, 15, 0, 7);
+    traffic = TRAFFIC_MIXED;
+    read_percent = 100;
+    low_cycles = 0;
+    for (int cycle = 0; cycle < 4000 && low_cycles < 100; cycle++) begin
+      @(posedge clk);
+      low_cycles = lk_ready ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 100)
+      fail("lk_ready never stayed low with the export stream stalled and reads offered in every cycle");
     if (export_flits != flits_before)
       fail("flits left while ex_ready was low");
+    export_mode = EXPORT_ON;
+    drain();
+    for (int subbank = 0; subbank < 32; subbank++)
+      read_counter(subbank_counter(subbank, 40), 1'b0);
+    traffic = TRAFFIC_MIXED;
+    read_percent = 40;
     export_mode = EXPORT_ON;
     wait_clk(200);
     export_mode = EXPORT_RANDOM;
@@ -1756,7 +1802,7 @@ module scu_tb;
     if (ready_low_cycles == low_before)
       fail("lk_ready stayed high while one sub-bank took nothing");
     export_mode = EXPORT_ON;
-    finish_run(320);
+    finish_run(128);
   endtask
 
   task automatic run_clear();
@@ -1817,7 +1863,7 @@ module scu_tb;
     export_mode = EXPORT_OFF;
     read_counter(index, 1'b0);
     send(config_flit(REG_CLEAR, 32'd1));
-    flush_sends();
+    settle_sends(300);
     wait_clk(100);
     export_mode = EXPORT_RANDOM;
     traffic = TRAFFIC_MIXED;
@@ -1885,7 +1931,7 @@ module scu_tb;
       export_mode = EXPORT_OFF;
       for (int read = 0; read < 6; read++)
         read_counter(counter_index(read & 1, 8 + read, 40 + step), 1'b0);
-      flush_sends();
+      settle_sends(300);
       wait_clk(200);
       if (!ex_valid || ex_data[63:61] != RECORD_REPLY)
         fail("no reply header waiting in the output stage with the export stream stalled");
