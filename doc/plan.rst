@@ -276,7 +276,7 @@ Each sub-bank has a record buffer of 4 entries, kept in pipeline order. An entry
 Record path
 ~~~~~~~~~~~
 
-Each sub-bank offers the record at the head of its record buffer with its sub-bank number and, for a reply, the counts from its reply register, which is freed when the reply leaves. The record arbiter takes one record per cycle from the four sub-banks in round-robin order and writes it into the record queue of 4 entries. The output register sends the head of the queue on ``rec_data`` when a record credit is available, with ``rec_valid`` high for one cycle for each record. The partition starts with 4 record credits and gains one for each ``rec_credit`` pulse, which is registered at the pin.
+Each sub-bank offers the record at the head of its record buffer with its sub-bank number and, for a reply, the counts from its reply register, which is freed when the reply leaves. The record arbiter takes one record per cycle from the four sub-banks in round-robin order and writes it into the record queue of 4 entries. While every sub-bank has a record waiting, any four records in a row come from four different sub-banks. The output register sends the head of the queue on ``rec_data`` when a record credit is available, with ``rec_valid`` high for one cycle for each record. The partition starts with 4 record credits and gains one for each ``rec_credit`` pulse, which is registered at the pin.
 
 A counter lives in one sub-bank. Its operations issue in arrival order, because no entry issues while an older entry of its row waits and updates merge only into the youngest entry of their row. Its records enter the record buffer in pipeline order, leave the sub-bank in that order, and keep it through the partition and the merge. This gives the order of records of one counter that the interface specification requires.
 
