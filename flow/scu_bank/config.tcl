@@ -1,5 +1,9 @@
 set design scu_bank
 set build_dir build/scu_bank
+# a depth given for a study is built apart, from synthesis on
+if {[info exists ::env(COALESCE_DEPTH)] && $::env(COALESCE_DEPTH) ne ""} {
+  set build_dir build/scu_bank/depth$::env(COALESCE_DEPTH)
+}
 set sram_master fakeram_256x64
 set threads 4
 
@@ -26,7 +30,15 @@ set tap_distance 25
 # placement and repair
 set corners {SS FF}
 set place_density 0.62
-set setup_margin 25
+# Setup is repaired to the 25 ps reserve at SS plus 50 ps that the clock
+# tree and routing take from the estimate at placement.
+set setup_margin 75
 set hold_margin 10
 # M1 holds only cell pins and rails
 set route_layers {M2 M5}
+
+# merge loop of the coalescing buffers, from the hit and delta registers to
+# the delta registers and their clock gates
+set merge_loop_budget 700
+set merge_loop_start {*u_coalesce.merge_hit*_reg *u_coalesce.entry_packet*_reg *u_coalesce.entry_bytes*_reg}
+set merge_loop_end {*u_coalesce.entry_packet*_reg/D *u_coalesce.entry_bytes*_reg/D *u_coalesce.g_entry*.u_delta.u_gate.u_icg/ENA}

@@ -68,6 +68,14 @@ foreach corner $corners {
     [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+
+set loop [lindex [find_timing_paths -path_delay max -scenes SS \
+  -from [get_cells -hierarchical $merge_loop_start] -to [get_pins -hierarchical $merge_loop_end]] 0]
+set loop_start [get_full_name [[[$loop path] start_path] pin]]
+puts $channel "\nMerge loop at SS (ps, budget $merge_loop_budget)"
+puts $channel [format "  arrival             %8.1f" [expr {1e12 * [$loop data_arrival_time]}]]
+puts $channel "  from                [regsub {/[^/]+$} $loop_start {}]"
+puts $channel "  to                  [get_full_name [$loop pin]]"
 close $channel
 
 report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -format end >> $report
@@ -78,4 +86,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 write_def $build_dir/place.def
 exec klayout -zz -r flow/common/image.py -rd def_file=$build_dir/place.def -rd png=$build_dir/place.png \
-  -rd width=600 -rd lefs=[join [concat $kit_tech_lef $kit_cell_lefs [kit_macro_lef $sram_master]]]
+  -rd width=1200 -rd lefs=[join [concat $kit_tech_lef $kit_cell_lefs [kit_macro_lef $sram_master]]]

@@ -2,13 +2,11 @@ yosys -import
 source flow/common/kit.tcl
 source flow/scu_bank/config.tcl
 
-set out_dir $build_dir
 set parameters {}
 if {[info exists ::env(COALESCE_DEPTH)] && $::env(COALESCE_DEPTH) ne ""} {
-  set out_dir $build_dir/depth$::env(COALESCE_DEPTH)
   lappend parameters -G COALESCE_DEPTH=$::env(COALESCE_DEPTH)
 }
-file mkdir $out_dir
+file mkdir $build_dir
 
 # kit cells and the sram as black boxes
 set liberty [concat [kit_liberty $synth_corner] [kit_macro_liberty $sram_master]]
@@ -18,12 +16,12 @@ foreach file $liberty {
 
 # The partition's own modules are found in rtl/ by name. Arrays are never
 # inferred as memories, because per-entry clock gates stop memory_map.
-tee -o $out_dir/synth_read.log read_slang --top $design -y rtl --no-implicit-memories --show-parsed-files {*}$parameters rtl/$design.sv
+tee -o $build_dir/synth_read.log read_slang --top $design -y rtl --no-implicit-memories --show-parsed-files {*}$parameters rtl/$design.sv
 set files {}
-foreach {match file} [regexp -all -inline {Parsing design file '([^']+)'} [read [open $out_dir/synth_read.log]]] {
+foreach {match file} [regexp -all -inline {Parsing design file '([^']+)'} [read [open $build_dir/synth_read.log]]] {
   lappend files rtl/[file tail $file]
 }
-set channel [open $out_dir/synth.files w]
+set channel [open $build_dir/synth.files w]
 puts $channel [join [lsort -unique $files] \n]
 close $channel
 
@@ -50,7 +48,7 @@ setundef -zero
 # Delay-driven mapping in LVT alone and without buffers. After placement,
 # repair_design buffers the long nets and timing repair moves critical
 # cells to SLVT, which keeps the SLVT share low.
-set constraints $out_dir/abc.constr
+set constraints $build_dir/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell [lindex $kit_buffer 0]"
 puts $channel "set_load 3.9"
@@ -91,6 +89,6 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 insbuf -buf {*}$kit_buffer
 
-tee -o $out_dir/synth_check.txt check -assert -mapped
-tee -o $out_dir/synth_stat.txt stat {*}$lib_args
-write_verilog -noexpr -noattr -nohex -nodec $out_dir/synth.v
+tee -o $build_dir/synth_check.txt check -assert -mapped
+tee -o $build_dir/synth_stat.txt stat {*}$lib_args
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v
