@@ -46,3 +46,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      - 16,138 own cells, 2,941 um2
+   * - `partition_repair_margin <partition_repair_margin.rst>`_
+     - ``scu_bank``, depth 8
+     - ``f10db67`` and next
+     - detailed placement
+     - +72.6
+     - 0
+     - +10.8
+     -
+     -
+     - 26,980 cells, 4,402 um2
