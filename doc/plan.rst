@@ -692,7 +692,7 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. The core 
    * - Setup reserve
      - At least 25 ps of setup slack at SS on ``clk``, kept for the kit update
 
-The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high. Placed at depth 8, the loop arrives at 802 ps at SS, 102 ps over its budget, with 28.4 ps of slack against the period (placement of scu_bank at depth 8, runs/, record 'first placement'). It meets the period and misses the budget, and stays open (see Open items). Depth 24 has not been placed.
+The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high. At the first placement at depth 8 the loop arrived at 802 ps at SS (runs/, record 'first placement'). Repair now takes the loop first under a 700 ps bound, and the loop arrives at 624.8 ps (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). Depth 24 has not been placed.
 
 The SRAM figures rest on the macro's typical-only model and are estimates. The constraints derate the SRAM's cells by 10% where the standard cells have 5%. The read path uses 240 ps and a short wire into a register placed beside the SRAM, well inside the period.
 
@@ -732,7 +732,7 @@ Clock structure
 Cells and thresholds
 --------------------
 
-LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 22 SLVT cells (0.1%) and 1,620 buffers (placement of scu_bank at depth 8, runs/, record 'first placement'). The setup reserve in the timing budgets is kept for the kit update.
+LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 248 SLVT cells (0.9%) and 1,720 buffers (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). The setup reserve in the timing budgets is kept for the kit update.
 
 The first implementation uses the kit as released, and its dont-use list holds only cells with a written reason.
 
@@ -954,8 +954,11 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
      - 25,265 synthesized with 4 SRAMs, 26,879 placed and 1,644 taps
      - First placement
    * - Cells of the top (own)
-     - Not yet recorded
-     -
+     - 15,107 synthesized, 16,138 placed, 5,619 flops, 73 clock gates
+     - Top first placement (runs/, record 'top first placement')
+   * - Top outline and slack
+     - 901.8 x 180.36 um, bands 23.76 um, channels 10.368 um. Setup +113.0 ps at SS, hold +10.2 ps at FF. Estimate.
+     - Top first placement
    * - Partition flops and clock gates
      - 7,421 scan flops, 153 clock gates
      - First placement
@@ -966,8 +969,8 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
      - 100.656 x 132.84 um, 52.9% at the floorplan, 54.4% after repair
      - First placement
    * - Slack at SS, ``func``
-     - Setup +23.6 ps (TNS 0), hold +40.0 ps. Estimate.
-     - First placement
+     - Setup +72.6 ps (TNS 0), hold +36.6 ps, after repair against the loop budget. Estimate.
+     - Partition repair margin
    * - Slack at FF, ``func``
      - Setup +264.1 ps, hold +10.8 ps at an SRAM address input. Estimate.
      - First placement
@@ -975,13 +978,13 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
      - Setup +3,830 ps, hold +13.3 ps at FF. Estimate.
      - First placement
    * - Merge loop at SS
-     - 802 ps at depth 8 against 700 ps. Depth 24 not yet placed.
+     - 624.8 ps at depth 8 against 700 ps, after repair against the loop budget (802 ps at the first placement). Depth 24 not yet placed.
      - First placement
    * - Partition ports at SS
      - 114 ps from input pin to register, 145 ps from register to output pin
      - First placement
    * - SLVT share of the partition
-     - 22 cells (0.1%)
+     - 248 cells (0.9%), after repair against the loop budget
      - First placement
    * - Scan chain lengths
      - 3,711 and 3,710 flops per partition
@@ -1012,10 +1015,10 @@ Open items
    * - Item
      - State
    * - Merge loop
-     - 802 ps at depth 8 against the budget of 700 ps (first placement). The loop meets the period with 28.4 ps of slack and misses its budget. Depth 24 has not been placed.
+     - 624.8 ps at depth 8 at placement, within the 700 ps budget (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). Depth 24 has not been placed, and the loop is judged again on routed timing.
    * - Setup reserve
-     - The worst setup slack at SS is +23.6 ps at placement (first placement), 1.4 ps short of the 25 ps reserve. The path ends at the clock-gate enable of a record-buffer slot. The reserve is judged on routed timing.
+     - The worst setup slack at SS is +72.6 ps at placement (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')), repaired with a 75 ps margin to leave room for the clock tree and routing. The reserve is judged on routed timing.
    * - Partition size
      - 26,879 placed cells against the 22,000 planned, kept as measured. The row gives 5.3:1, and the top floorplan sets the outline.
    * - Not yet run
-     - Top synthesis record, top placement, clock trees and partition insertion delay, routing, power, IR analysis of ``scu_bank`` and ``scu``, gate-level simulation from all ones, four-state reset simulation, SLVT share check and timing after the kit update
+     - Clock trees and partition insertion delay, routing, power, IR analysis of ``scu_bank`` and ``scu``, gate-level simulation from all ones, four-state reset simulation, SLVT share check and timing after the kit update
