@@ -979,13 +979,13 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
      - First placement
    * - Merge loop at SS
      - 624.8 ps at depth 8 against 700 ps, after repair against the loop budget (802 ps at the first placement). Depth 24 not yet placed.
-     - First placement
+     - Partition repair margin
    * - Partition ports at SS
      - 114 ps from input pin to register, 145 ps from register to output pin
      - First placement
    * - SLVT share of the partition
      - 248 cells (0.9%), after repair against the loop budget
-     - First placement
+     - Partition repair margin
    * - Scan chain lengths
      - 3,711 and 3,710 flops per partition
      - First placement
