@@ -56,7 +56,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The coalescing merge loop computed gate by gate at SS takes about 793 ps before derate in LVT. It fails 882 ps in RVT at every depth and in LVT at depth 24.
      - Medium
      - Loop budget of 700 ps, LVT flops, SLVT allowed in the loop's logic, the row compare may move one cycle early, checked at depth 24.
-     - Placed timing of ``scu_bank`` at SS at depth 8: 802 ps at the first placement, 624.8 ps after repair against the budget (runs/, records 'first placement' and 'partition repair margin'). Depth 24: not yet run.
+     - Placed timing of ``scu_bank`` at SS at depth 8: 802 ps at the first placement, 633.8 ps after repair against the budget (runs/, records 'first placement' and 'partition repair margin'). Depth 24: 697.5 ps at placement (record 'partition repair margin').
    * - R10
      - A path with 25 ps of slack that ends in SLVT flops loses about 30 ps when the kit update bans SLVT sequential cells and raises wire capacitance.
      - Low

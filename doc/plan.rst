@@ -692,7 +692,7 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. The core 
    * - Setup reserve
      - At least 25 ps of setup slack at SS on ``clk``, kept for the kit update
 
-The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high. At the first placement at depth 8 the loop arrived at 802 ps at SS (runs/, record 'first placement'). Repair now takes the loop first under a 700 ps bound, and the loop arrives at 624.8 ps (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). Depth 24 has not been placed.
+The merge loop budget of 700 ps leaves 182 ps of the 882 ps for 5% OCV on the loop (35 ps), the 25 ps reserve, and wire added by placement and routing. The budget must hold at depth 24 because ``COALESCE_DEPTH`` may be set that high. At the first placement at depth 8 the loop arrived at 802 ps at SS (runs/, record 'first placement'). Repair now takes the loop first under a 700 ps bound, and the loop arrives at 633.8 ps (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). At depth 24 it arrives at 697.5 ps.
 
 The SRAM figures rest on the macro's typical-only model and are estimates. The constraints derate the SRAM's cells by 10% where the standard cells have 5%. The read path uses 240 ps and a short wire into a register placed beside the SRAM, well inside the period.
 
@@ -732,7 +732,7 @@ Clock structure
 Cells and thresholds
 --------------------
 
-LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 248 SLVT cells (0.9%) and 1,720 buffers (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). The setup reserve in the timing budgets is kept for the kit update.
+LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 250 SLVT cells (0.9%) and 1,724 buffers (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). The setup reserve in the timing budgets is kept for the kit update.
 
 The first implementation uses the kit as released, and its dont-use list holds only cells with a written reason.
 
@@ -978,13 +978,13 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
      - Setup +3,830 ps, hold +13.3 ps at FF. Estimate.
      - First placement
    * - Merge loop at SS
-     - 624.8 ps at depth 8 against 700 ps, after repair against the loop budget (802 ps at the first placement). Depth 24 not yet placed.
+     - 633.8 ps at depth 8 against 700 ps, after repair against the loop budget (802 ps at the first placement). 697.5 ps at depth 24.
      - Partition repair margin
    * - Partition ports at SS
      - 114 ps from input pin to register, 145 ps from register to output pin
      - First placement
    * - SLVT share of the partition
-     - 248 cells (0.9%), after repair against the loop budget
+     - 250 cells (0.9%), after repair against the loop budget
      - Partition repair margin
    * - Scan chain lengths
      - 3,711 and 3,710 flops per partition
@@ -1015,7 +1015,7 @@ Open items
    * - Item
      - State
    * - Merge loop
-     - 624.8 ps at depth 8 at placement, within the 700 ps budget (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). Depth 24 has not been placed, and the loop is judged again on routed timing.
+     - 633.8 ps at depth 8 at placement, within the 700 ps budget (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). At depth 24 it arrives at 697.5 ps, and the loop is judged again on routed timing.
    * - Setup reserve
      - The worst setup slack at SS is +72.6 ps at placement (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')), repaired with a 75 ps margin to leave room for the clock tree and routing. The reserve is judged on routed timing.
    * - Partition size

@@ -55,4 +55,4 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +10.8
      -
      -
-     - 26,980 cells, 4,402 um2
+     - 26,984 cells, 4,402 um2

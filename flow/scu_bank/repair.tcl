@@ -19,18 +19,18 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [lindex $kit_buffer 0]
 repair_design
 
-# Merge loop first, against its budget. The exception takes the clock
-# uncertainty and the setup time off the budget as well, which keeps the
-# loop about 75 ps under it at placement, as the margin below keeps the
-# other paths.
 estimate_parasitics -placement
-set loop_start [get_cells -hierarchical $merge_loop_start]
-set loop_end [get_pins -hierarchical $merge_loop_end]
-set_max_delay $merge_loop_budget -from $loop_start -to $loop_end
-repair_timing -setup -repair_tns 100
-unset_path_exceptions -from $loop_start -to $loop_end
-
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Merge loop against its budget. The exception takes the clock uncertainty
+# and the setup time off the budget as well, so the repair aims about 75 ps
+# under it, like the margin for the other paths. It is left in place for the
+# hold repair, because unset_path_exceptions on these pin sets takes longer
+# than the whole repair at depth 24.
+set_max_delay $merge_loop_budget -from [get_cells -hierarchical $merge_loop_start] \
+  -to [get_pins -hierarchical $merge_loop_end]
+repair_timing -setup -repair_tns 100
+
 repair_timing -hold -hold_margin $hold_margin
 
 write_db $build_dir/repair.odb

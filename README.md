@@ -17,13 +17,13 @@ Figures come from the runs named in the last column, at commits `d34249c` to `f1
 | Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | WNS +393 ps | top first placement |
 | Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | constraints accepted by `signoff --early` at both levels | CI |
 | Setup reserve for the kit update | 25 ps at SS | +72.6 ps at placement, before the clock tree | partition repair margin |
-| Coalescing merge loop | at most 700 ps, also at depth 24 | 624.8 ps at depth 8; depth 24 not yet placed | partition repair margin |
+| Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8; 697.5 ps at depth 24 | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
 | SLVT share | at most 35% of cells at each level | 0.9% in `scu_bank`, 0.1% in `scu` | partition repair margin, top first placement |
 | Starting utilization of a partition | 53% | 52.9% | first placement |
 | Channels between partitions | at most 12 um | 10.368 um | top first placement |
 | Outline | 5:1 | 901.8 x 180.36 um | top first placement |
-| Cells | about 22,000 per partition, 13,000 of the top | 26,980 per partition at `COALESCE_DEPTH` 8, 16,138 of the top (open) | partition repair margin, top first placement |
+| Cells | about 22,000 per partition, 13,000 of the top | 26,984 per partition at `COALESCE_DEPTH` 8, 16,138 of the top (open) | partition repair margin, top first placement |
 | Core clock skew | at most 100 ps over the flat design | not yet measured (no clock tree) | |
 | Static IR drop | 1.0% in a partition, 2.0% at the top | not yet measured | |
 | Kit-update ECO | every target met, no banned cell | not yet started | |
