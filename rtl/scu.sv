@@ -19,6 +19,8 @@ module scu (
 
   logic        core_reset_n;
   logic        mgmt_reset_n;
+  logic        core_gate_n;
+  logic        mgmt_gate_n;
   logic        centre_rst_n;
   logic [2:0]  spine_rst_n;
   logic [7:0]  bank_rst_n;
@@ -83,14 +85,16 @@ module scu (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_n),
+    .gate_out_n  (core_gate_n)
   );
 
   scu_reset_sync u_mgmt_reset_sync (
     .clk         (mgmt_clk),
     .reset_in_n  (mgmt_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (mgmt_reset_n)
+    .reset_out_n (mgmt_reset_n),
+    .gate_out_n  (mgmt_gate_n)
   );
 
   scu_reset_pipe u_reset_pipe (
@@ -105,7 +109,7 @@ module scu (
   scu_intake u_intake (
     .clk        (clk),
     .rst_n      (centre_rst_n),
-    .port_rst_n (core_reset_n),
+    .port_rst_n (core_gate_n),
     .scan_en    (scan_en),
     .lk_valid   (lk_valid),
     .lk_data    (lk_data),
@@ -455,6 +459,7 @@ module scu (
   scu_export u_export (
     .mgmt_clk   (mgmt_clk),
     .rst_n      (mgmt_reset_n),
+    .port_rst_n (mgmt_gate_n),
     .scan_en    (scan_en),
     .fifo_valid (fifo_valid),
     .fifo_data  (fifo_data),

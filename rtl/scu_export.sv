@@ -1,6 +1,7 @@
 module scu_export (
   input  logic        mgmt_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        fifo_valid,
   input  logic [64:0] fifo_data,
@@ -37,7 +38,7 @@ module scu_export (
   endfunction
 
   // port register, valid gated by the reset as it asserts
-  assign ex_valid = offer & rst_n;
+  assign ex_valid = offer & port_rst_n;
   assign ex_data = head_data[63:0];
 
   // two-flit stage

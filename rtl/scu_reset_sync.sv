@@ -2,7 +2,8 @@ module scu_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic gate_out_n
 );
 
   logic capture;
@@ -19,5 +20,9 @@ module scu_reset_sync (
   end
 
   assign reset_out_n = test_mode ? reset_in_n : settled;
+
+  // The port gates take the synchronizer in test mode too, so that no reset
+  // pin reaches an output port through gates alone.
+  assign gate_out_n = settled;
 
 endmodule
