@@ -12,8 +12,9 @@ else
 SCU_BANK := build/scu_bank/depth$(COALESCE_DEPTH)
 endif
 
-.PHONY: FORCE scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
-  scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-report scu_bank-views scu_bank-check
+.PHONY: FORCE scu_bank-sources scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
+  scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-tree scu_bank-timing \
+  scu_bank-global-route scu_bank-route scu_bank-final scu_bank-report scu_bank-views scu_bank-check
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp holds their sha256 sums and is rewritten only when they
@@ -23,7 +24,8 @@ scu_bank_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.
 scu_bank_openroad = COALESCE_DEPTH=$(COALESCE_DEPTH) $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # synthesis
-SCU_BANK_RTL = $(sort $(wildcard rtl/*.sv))
+# the partition's own sources, as its design description lists them
+SCU_BANK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/scu_bank.json"))["files"]))')
 
 $(SCU_BANK)/synth.sha: FORCE
 	@$(call scu_bank_stamp,$(SCU_BANK_RTL) flow/scu_bank/synth.tcl $(SCU_BANK_COMMON),depth=$(COALESCE_DEPTH))
@@ -83,6 +85,50 @@ $(SCU_BANK)/place.odb: $(SCU_BANK)/place.sha
 	$(call scu_bank_openroad,flow/scu_bank/place.tcl,$(SCU_BANK)/place.log)
 scu_bank-place: $(SCU_BANK)/place.odb
 
+# clock tree, then repair with the tree's latencies
+$(SCU_BANK)/tree.sha: $(SCU_BANK)/place.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/tree.tcl flow/common/scan_reorder.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/tree.odb: $(SCU_BANK)/tree.sha
+	$(call scu_bank_openroad,flow/scu_bank/tree.tcl,$(SCU_BANK)/tree.log)
+scu_bank-tree: $(SCU_BANK)/tree.odb
+
+$(SCU_BANK)/timing.sha: $(SCU_BANK)/tree.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/timing.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/timing.odb: $(SCU_BANK)/timing.sha
+	$(call scu_bank_openroad,flow/scu_bank/timing.tcl,$(SCU_BANK)/timing.log)
+	@grep -E "^worst slack|^tns" $(SCU_BANK)/timing.log
+scu_bank-timing: $(SCU_BANK)/timing.odb
+
+# global and detailed routing
+$(SCU_BANK)/global_route.sha: $(SCU_BANK)/timing.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/global_route.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/global_route.odb: $(SCU_BANK)/global_route.sha
+	$(call scu_bank_openroad,flow/scu_bank/global_route.tcl,$(SCU_BANK)/global_route.log)
+	@grep -E "^worst slack|^tns|overflow" $(SCU_BANK)/global_route.log | tail -6
+scu_bank-global-route: $(SCU_BANK)/global_route.odb
+
+$(SCU_BANK)/route.sha: $(SCU_BANK)/global_route.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/route.tcl $(SCU_BANK_COMMON))
+$(SCU_BANK)/route.odb: $(SCU_BANK)/route.sha
+	$(call scu_bank_openroad,flow/scu_bank/route.tcl,$(SCU_BANK)/route.log)
+	@grep -E "violations" $(SCU_BANK)/route.log | tail -2
+scu_bank-route: $(SCU_BANK)/route.odb
+
+# fill, final database, netlist and GDS
+KLAYOUT ?= klayout
+SCU_BANK_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+$(SCU_BANK)/final.sha: $(SCU_BANK)/route.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/final.tcl flow/common/stream.py $(SCU_BANK_COMMON))
+$(SCU_BANK)/final.odb $(SCU_BANK)/final.def $(SCU_BANK)/final.v $(SCU_BANK)/final.spef &: $(SCU_BANK)/final.sha
+	$(call scu_bank_openroad,flow/scu_bank/final.tcl,$(SCU_BANK)/final.log)
+$(SCU_BANK)/final.gds: $(SCU_BANK)/final.def
+	$(KLAYOUT) -b -r flow/common/stream.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd def_file=$< -rd lefs="$$(cat $(SCU_BANK)/final.lefs)" -rd gds_files="$(SCU_BANK_GDS)" \
+	  -rd empty_cells=fakeram_256x64 -rd out=$@ > $(SCU_BANK)/stream.log 2>&1 || { tail -30 $(SCU_BANK)/stream.log; exit 1; }
+	@tail -1 $(SCU_BANK)/stream.log
+scu_bank-final: $(SCU_BANK)/final.gds
+
 # timing and size report, layout picture
 $(SCU_BANK)/report.sha: $(SCU_BANK)/place.odb FORCE
 	@$(call scu_bank_stamp,$< flow/scu_bank/report.tcl flow/common/image.py $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
@@ -91,10 +137,10 @@ $(SCU_BANK)/place.rpt: $(SCU_BANK)/report.sha
 	@sed -n '1,/^max_delay/p' $@ | head -n -1
 scu_bank-report: $(SCU_BANK)/place.rpt
 
-# Early abstract for the top, one corner a session. The LEF comes from the
-# last session, so that it is newer than every view.
-$(SCU_BANK)/views.sha: $(SCU_BANK)/place.odb FORCE
-	@$(call scu_bank_stamp,$< flow/scu_bank/views.tcl constraints/scu_bank.func.sdc $(SCU_BANK_COMMON))
+# Views of the routed partition for the top, one corner a session. The LEF
+# comes from the last session, so that it is newer than every view.
+$(SCU_BANK)/views.sha: $(SCU_BANK)/final.gds FORCE
+	@$(call scu_bank_stamp,$(SCU_BANK)/final.odb $(SCU_BANK)/final.spef flow/scu_bank/views.tcl constraints/scu_bank.func.sdc $(SCU_BANK_COMMON))
 $(SCU_BANK)/views/scu_bank.lef $(SCU_BANK)/views/scu_bank_SS.lib $(SCU_BANK)/views/scu_bank_TT.lib \
   $(SCU_BANK)/views/scu_bank_FF.lib &: $(SCU_BANK)/views.sha
 	for corner in SS FF TT; do \
@@ -121,3 +167,8 @@ scu_bank-flowcheck: $(SCU_BANK_FLOW_CHECKED)
 	  if grep -E "STA-036[0-9]|not found" $$log; then echo "$$sdc names objects that do not exist"; exit 1; fi; \
 	  tail -1 $$log; \
 	done
+
+# feed points of the partition's drop analysis, at the top's M8 crossings;
+# the generated file is committed
+scu_bank-sources: $(SCU_BANK)/pdn.odb
+	$(OPENROAD) -no_splash -exit scripts/partition_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/scu_bank.limits.toml"
+include = ["signoff/scu_bank.limits.toml", "signoff/scu_bank.sources.toml"]
 design = "designs/scu_bank.json"
 
 [files]

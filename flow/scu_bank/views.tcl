@@ -18,11 +18,12 @@ foreach line [split [read [open constraints/$design.func.sdc]] \n] {
 }
 close $channel
 
-read_db $build_dir/place.odb
+# routed database with its extracted parasitics and the built tree
+read_db $build_dir/final.odb
 read_kit_liberty [list $corner] $sram_master
+set ::clock_tree_built 1
 read_sdc $sdc
-set_kit_parasitics
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 if {$corner eq "TT"} {
