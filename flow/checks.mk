@@ -1,0 +1,206 @@
+CHECKS := build/checks
+STA ?= sta
+IVERILOG ?= iverilog
+VVP ?= vvp
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+
+# Each level's sign-off output, as 'make signoff' writes it
+SCU_BANK_SIGNOFF_OUT ?= build/signoff/scu_bank
+SCU_SIGNOFF_OUT ?= build/signoff/scu
+CHECK_BANK_NETLIST ?= $(SCU_BANK_SIGNOFF_OUT)/layout/final.v
+CHECK_TOP_NETLIST ?= $(SCU_SIGNOFF_OUT)/layout/final.v
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+CHECK_BANK_SPEF = $(SCU_BANK_SIGNOFF_OUT)/parasitics/$(1).spef
+CHECK_TOP_SPEF = $(SCU_SIGNOFF_OUT)/parasitics/$(1).spef
+
+# Before routing, CHECK_PLACED=1 points the checks at netlists written from
+# the placed databases. Flat timing is then run without parasitics and with
+# ideal clocks, and the skew check fails as not measured.
+ifeq ($(CHECK_PLACED),1)
+CHECK_BANK_NETLIST := $(CHECKS)/placed/scu_bank.v
+CHECK_TOP_NETLIST := $(CHECKS)/placed/scu.v
+CHECK_FLAT_ENV := FLAT_PARASITICS=none FLAT_CLOCKS=ideal
+CHECK_SPEFS :=
+else
+CHECK_FLAT_ENV :=
+CHECK_SPEFS := $(foreach corner,$(CHECK_CORNERS),$(call CHECK_BANK_SPEF,$(corner)) $(call CHECK_TOP_SPEF,$(corner)))
+endif
+
+.PHONY: checks check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x \
+  checks-bad check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad \
+  check-placed-netlists check-floorplan
+
+checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan
+
+checks-bad: check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad
+
+check_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The placed databases are read where they stand and are never a
+# prerequisite, so that no check starts a stage of the flow.
+placed_netlist = mkdir -p $(CHECKS)/placed && test -f build/$(1)/place.odb && \
+  echo "read_db build/$(1)/place.odb; write_verilog $(CHECKS)/placed/$(1).v" > $(CHECKS)/placed/$(1).tcl && \
+  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS)/placed/$(1).tcl > $(CHECKS)/placed/$(1).log 2>&1 || \
+  { tail -20 $(CHECKS)/placed/$(1).log; echo "FAIL: no netlist from build/$(1)/place.odb"; exit 1; }
+
+$(CHECKS)/placed/%.v:
+	@$(call placed_netlist,$*)
+
+check-placed-netlists:
+	@$(call placed_netlist,scu_bank)
+	@$(call placed_netlist,scu)
+
+# flat timing, one sta session for each mode and corner
+# A session that ends without a verdict line has not run, and its report is
+# removed so that the check fails. One that stops early on its inputs writes
+# a FAIL verdict and no slack.
+flat_session = rm -f $(5); $(CHECK_FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_TOP_NETLIST=$(3) FLAT_BANK_NETLIST=$(4) \
+  FLAT_TOP_SPEF=$(call CHECK_TOP_SPEF,$(2)) FLAT_BANK_SPEF=$(call CHECK_BANK_SPEF,$(2)) FLAT_REPORT=$(5) \
+  timeout 1800 $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(basename $(5)).log 2>&1; \
+  grep -q "flat_timing $(1) $(2):" $(5) 2>/dev/null || { tail -5 $(basename $(5)).log; rm -f $(5); \
+    echo "FAIL flat_timing $(1) $(2): the session did not finish, see $(basename $(5)).log"; exit 1; }
+
+FLAT_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).txt))
+
+$(CHECKS)/flat/inputs.sha: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) FORCE
+	@$(call check_stamp,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECK_SPEFS) scripts/flat_timing.tcl $(SCU_SDC) flow/common/kit.tcl,$(CHECK_FLAT_ENV))
+
+$(CHECKS)/flat/%.txt: $(CHECKS)/flat/inputs.sha
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECK_TOP_NETLIST),$(CHECK_BANK_NETLIST),$@)
+
+check-flat-timing: $(FLAT_REPORTS)
+	@grep -h "flat_timing" $^
+	@awk '$$1 == "slack" { if (!($$4 in worst) || $$5 < worst[$$4]) { worst[$$4] = $$5; at[$$4] = $$2 " " $$3 } if ($$5 < 0) failed = 1; count++ } \
+	  END { line = sprintf("%d of $(words $(FLAT_REPORTS)) sessions timed", count / 2); \
+	    if (count) line = sprintf("setup WNS %.1f ps (%s), hold WNS %.1f ps (%s), %s", worst["setup"], at["setup"], worst["hold"], at["hold"], line); \
+	    if (count != 2 * $(words $(FLAT_REPORTS)) || failed) { print "FAIL check-flat-timing: " line; exit 1 } print "PASS check-flat-timing: " line }' $^
+
+# core clock skew, from the functional sessions
+check-clock-skew: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
+	@grep -h "^arrival" $^ || true
+	@grep -h "clock_skew" $^ || true
+	@test "$$(grep -h '^PASS clock_skew' $^ | wc -l)" -eq 2 || { echo "FAIL check-clock-skew"; exit 1; }
+	@echo "PASS check-clock-skew"
+
+# SLVT share of each level's own cells
+check-slvt: $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	@SLVT_DESIGN=scu_bank SLVT_NETLIST=$(CHECK_BANK_NETLIST) $(STA) -no_splash -exit scripts/slvt_share.tcl 2>&1 | grep -E "^(PASS|FAIL|  )" > $(CHECKS)/slvt.txt; \
+	  SLVT_DESIGN=scu SLVT_NETLIST=$(CHECK_TOP_NETLIST) $(STA) -no_splash -exit scripts/slvt_share.tcl 2>&1 | grep -E "^(PASS|FAIL|  )" >> $(CHECKS)/slvt.txt; \
+	  cat $(CHECKS)/slvt.txt; \
+	  test "$$(grep -c '^PASS slvt_share' $(CHECKS)/slvt.txt)" -eq 2 || { echo "FAIL check-slvt"; exit 1; }
+	@echo "PASS check-slvt"
+
+# scan shift through every chain of the partition and of the top
+check-scan-shift: $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)/scan
+	@status=0; \
+	  $(PYTHON) scripts/scan_shift.py --level scu_bank --netlist $(CHECK_BANK_NETLIST) --work $(CHECKS)/scan/scu_bank \
+	    > $(CHECKS)/scan/scu_bank.txt 2>&1 || status=1; \
+	  tail -1 $(CHECKS)/scan/scu_bank.txt; \
+	  $(PYTHON) scripts/scan_shift.py --level scu --netlist $(CHECK_TOP_NETLIST) --bank-netlist $(CHECK_BANK_NETLIST) \
+	    --work $(CHECKS)/scan/scu > $(CHECKS)/scan/scu.txt 2>&1 || status=1; \
+	  tail -1 $(CHECKS)/scan/scu.txt; \
+	  if [ $$status -ne 0 ]; then echo "FAIL check-scan-shift"; exit 1; fi
+	@echo "PASS check-scan-shift"
+
+# four-state reset simulation of the top's RTL
+# The kit's SRAM model ORs each write into the old word and has a specify
+# block that Icarus rejects. The run uses a copy with both taken out.
+FAKERAM_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+SCU_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/scu.json"))["files"]))')
+
+$(CHECKS)/reset_x/fakeram_256x64.v: $(FAKERAM_MODEL)
+	@mkdir -p $(@D)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^ *specify/,/endspecify/d' $< > $@
+	@grep -q "mem\[addr_in\] <= wd_in;" $@ || { rm $@; echo "FAIL reset_x: the SRAM model was not corrected"; exit 1; }
+
+reset_x_run = mkdir -p $(1) && rm -f $(1)/sim.log && $(IVERILOG) -g2012 -o $(1)/sim -s scu_reset_x_tb $(2) $(CHECKS)/reset_x/fakeram_256x64.v \
+  tb/scu_reset_x_tb.sv > $(1)/compile.log 2>&1 && timeout 600 $(VVP) -n $(1)/sim > $(1)/sim.log 2>&1; \
+  grep -v "^VCD" $(1)/sim.log | tail -12
+
+check-reset-x: $(CHECKS)/reset_x/fakeram_256x64.v
+	@test -n "$(SCU_RTL_FILES)" || { echo "FAIL reset_x: no RTL listed in designs/scu.json"; exit 1; }
+	@$(call reset_x_run,$(CHECKS)/reset_x,$(SCU_RTL_FILES))
+	@grep -q "^PASS reset_x" $(CHECKS)/reset_x/sim.log || { echo "FAIL check-reset-x"; exit 1; }
+	@echo "PASS check-reset-x"
+
+# Each check is shown failing on an input broken at run time. A target
+# succeeds only when its check fails for the expected reason.
+check-flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	@mkdir -p $(CHECKS)/bad/flat
+	@$(call delay_chain,$(CHECK_TOP_NETLIST),$(CHECKS)/bad/flat/scu.v,u_bank3,src_valid,24)
+	@$(call flat_session,func,SS,$(CHECKS)/bad/flat/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/flat/func_SS.txt)
+	@grep "flat_timing" $(CHECKS)/bad/flat/func_SS.txt
+	@grep -q "^FAIL flat_timing func SS: setup WNS -" $(CHECKS)/bad/flat/func_SS.txt || { echo "FAIL check-flat-timing-bad: the delayed input was not caught"; exit 1; }
+	@echo "PASS check-flat-timing-bad: 24 delay cells ahead of u_bank3/src_valid fail setup"
+
+check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	@mkdir -p $(CHECKS)/bad/skew
+	@$(call delay_chain,$(CHECK_TOP_NETLIST),$(CHECKS)/bad/skew/scu.v,u_bank3,clk,12)
+	@$(call flat_session,func,SS,$(CHECKS)/bad/skew/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/skew/func_SS.txt)
+	@grep "clock_skew" $(CHECKS)/bad/skew/func_SS.txt
+	@grep -q "^FAIL clock_skew SS: [0-9.]* ps" $(CHECKS)/bad/skew/func_SS.txt || { echo "FAIL check-clock-skew-bad: the late partition clock was not caught"; exit 1; }
+	@echo "PASS check-clock-skew-bad: 12 delay cells ahead of u_bank3/clk break the skew limit"
+
+# A netlist copy with a chain of delay cells ahead of one pin of an instance
+# (netlist, copy, instance, pin, cells).
+delay_chain = awk -v instance='$(3)' -v pin='$(4)' -v cells=$(5) ' \
+  $$2 == instance { inside = 1 } \
+  inside && match($$0, "[.]" pin "[(][^)]*[)]") { \
+    source = substr($$0, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3); \
+    $$0 = substr($$0, 1, RSTART - 1) "." pin "(delay_chain_" cells ")" substr($$0, RSTART + RLENGTH); inside = 0 } \
+  /^endmodule/ && source != "" { \
+    for (i = 1; i <= cells; i++) print " wire delay_chain_" i ";"; \
+    for (i = 1; i <= cells; i++) print " HB4xp67_ASAP7_75t_L delay_cell_" i " (.A(" (i == 1 ? source : "delay_chain_" i - 1) "), .Y(delay_chain_" i "));"; \
+    done = 1 } \
+  { print } \
+  END { if (!done) exit 1 }' $(1) > $(2) || { echo "FAIL: no pin $(4) on $(3) in $(1)"; exit 1; }
+
+check-slvt-bad: $(CHECK_BANK_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	sed -E 's/^ ((INV|BUF|NAND|NOR|AND|OR|AO|OA|XOR|XNOR|A2O|O2A|MAJ)[A-Za-z0-9]*)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(CHECKS)/bad/scu_bank_slvt.v
+	@SLVT_DESIGN=scu_bank SLVT_NETLIST=$(CHECKS)/bad/scu_bank_slvt.v $(STA) -no_splash -exit scripts/slvt_share.tcl 2>&1 | grep -E "^(PASS|FAIL)" > $(CHECKS)/bad/slvt.txt || true
+	@cat $(CHECKS)/bad/slvt.txt
+	@grep -q "^FAIL slvt_share scu_bank: [0-9.]*% SLVT" $(CHECKS)/bad/slvt.txt || { echo "FAIL check-slvt-bad: the SLVT copy was not caught"; exit 1; }
+	@echo "PASS check-slvt-bad: combinational cells moved to SLVT fail the share"
+
+check-scan-shift-bad: $(CHECK_BANK_NETLIST)
+	@mkdir -p $(CHECKS)/bad/scan
+	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $< > $(CHECKS)/bad/scan/scu_bank_si.v
+	@! cmp -s $< $(CHECKS)/bad/scan/scu_bank_si.v
+	@$(PYTHON) scripts/scan_shift.py --level scu_bank --netlist $(CHECKS)/bad/scan/scu_bank_si.v --work $(CHECKS)/bad/scan/si \
+	  > $(CHECKS)/bad/scan/si.txt 2>&1 || true
+	@tail -1 $(CHECKS)/bad/scan/si.txt
+	@grep -q "^FAIL scan_shift scu_bank: chain [01] of scu_bank is broken" $(CHECKS)/bad/scan/si.txt || { echo "FAIL check-scan-shift-bad: the open scan input was not caught"; exit 1; }
+	sed -E "0,/\.SE\([^)]*\)/s//.SE(1'b0)/" $< > $(CHECKS)/bad/scan/scu_bank_se.v
+	@! cmp -s $< $(CHECKS)/bad/scan/scu_bank_se.v
+	@$(PYTHON) scripts/scan_shift.py --level scu_bank --netlist $(CHECKS)/bad/scan/scu_bank_se.v --work $(CHECKS)/bad/scan/se \
+	  > $(CHECKS)/bad/scan/se.txt 2>&1 || true
+	@tail -1 $(CHECKS)/bad/scan/se.txt
+	@grep -q "^FAIL scan_shift scu_bank: 2 chains .* [1-9][0-9]* mismatches" $(CHECKS)/bad/scan/se.txt || { echo "FAIL check-scan-shift-bad: the flop out of shift was not caught"; exit 1; }
+	@echo "PASS check-scan-shift-bad: an open scan input and a flop held out of shift both fail"
+
+check-reset-x-bad: $(CHECKS)/reset_x/fakeram_256x64.v
+	@mkdir -p $(CHECKS)/bad/reset_x
+	sed "/offer <= 1'b0;/d" rtl/scu_export.sv > $(CHECKS)/bad/reset_x/scu_export.sv
+	@! cmp -s rtl/scu_export.sv $(CHECKS)/bad/reset_x/scu_export.sv
+	@$(call reset_x_run,$(CHECKS)/bad/reset_x,$(subst rtl/scu_export.sv,$(CHECKS)/bad/reset_x/scu_export.sv,$(SCU_RTL_FILES)))
+	@grep -q "^FAIL reset_x: [1-9][0-9]* unknown" $(CHECKS)/bad/reset_x/sim.log || { echo "FAIL check-reset-x-bad: the missing reset was not caught"; exit 1; }
+	@echo "PASS check-reset-x-bad: the export offer register without its reset fails"
+
+# utilization, keep-outs, pins, channels and chains of the final databases,
+# read where they stand
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	  test -f build/scu_bank/final.odb && test -f build/scu/final.odb || { echo "FAIL check-floorplan: no final database"; exit 1; }; \
+	  PLACED_ODB=build/scu_bank/final.odb $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_scu_bank.txt 2>&1 || status=1; \
+	  PLACED_ODB=build/scu/final.odb $(OPENROAD) -no_splash -exit scripts/check_top_floorplan.tcl > $(CHECKS)/floorplan_scu.txt 2>&1 || status=1; \
+	  grep -hE "^FAIL|utilization|channel west|^check_" $(CHECKS)/floorplan_scu_bank.txt $(CHECKS)/floorplan_scu.txt; \
+	  if [ $$status -ne 0 ]; then echo "FAIL check-floorplan"; exit 1; fi
+	@echo "PASS check-floorplan"

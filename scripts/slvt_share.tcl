@@ -1,0 +1,69 @@
+source flow/common/kit.tcl
+
+foreach name {SLVT_NETLIST SLVT_DESIGN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL slvt_share: $name is not set"
+    exit 1
+  }
+}
+set netlist $::env(SLVT_NETLIST)
+set design $::env(SLVT_DESIGN)
+set limit 35.0
+if {![file readable $netlist]} {
+  puts "FAIL slvt_share $design: cannot read $netlist"
+  exit 1
+}
+
+# Cells are named from the netlist. Cells without a view in the session (the
+# partition at the top, SLVT sequential cells) are linked as black boxes and
+# still counted by name.
+foreach file [kit_liberty SS] {
+  read_liberty $file
+}
+read_liberty [kit_macro_liberty fakeram_256x64]
+read_verilog $netlist
+if {![link_design $design]} {
+  puts "FAIL slvt_share $design: $netlist does not link"
+  exit 1
+}
+
+# Standard cells of this level only: taps, fillers, decaps, tie cells, SRAMs
+# and partitions are left out, and so is every cell inside a partition.
+set counted 0
+set slvt 0
+set slvt_sequential {}
+set skipped 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(\w+?)_ASAP7_75t_(L|SL|R|SRAM)$} $master -> base vt]} {
+    incr skipped
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} $base]} {
+    incr skipped
+    continue
+  }
+  incr counted
+  if {$vt eq "SL"} {
+    incr slvt
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} {
+      lappend slvt_sequential [get_full_name $cell]
+    }
+  }
+}
+
+if {$counted == 0} {
+  puts "FAIL slvt_share $design: no standard cell counted in $netlist"
+  exit 1
+}
+set share [expr {100.0 * $slvt / $counted}]
+set figure [format "%.1f%% SLVT (%d of %d standard cells, %d other instances left out), %d SLVT sequential" \
+  $share $slvt $counted $skipped [llength $slvt_sequential]]
+if {$share > $limit || [llength $slvt_sequential]} {
+  puts "FAIL slvt_share $design: $figure, limit $limit% and no SLVT sequential cell"
+  foreach cell [lrange $slvt_sequential 0 4] {
+    puts "  SLVT sequential: $cell"
+  }
+  exit 1
+}
+puts "PASS slvt_share $design: $figure"
