@@ -87,7 +87,7 @@ scu_bank-place: $(SCU_BANK)/place.odb
 
 # clock tree, then repair with the tree's latencies
 $(SCU_BANK)/tree.sha: $(SCU_BANK)/place.odb FORCE
-	@$(call scu_bank_stamp,$< flow/scu_bank/tree.tcl flow/common/scan_reorder.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+	@$(call scu_bank_stamp,$< flow/scu_bank/tree.tcl flow/common/scan_reorder.tcl flow/common/clock_trim.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
 $(SCU_BANK)/tree.odb: $(SCU_BANK)/tree.sha
 	$(call scu_bank_openroad,flow/scu_bank/tree.tcl,$(SCU_BANK)/tree.log)
 scu_bank-tree: $(SCU_BANK)/tree.odb

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/clock_trim.tcl
 source flow/scu_bank/config.tcl
 set_thread_count $threads
 read_db $build_dir/place.odb
@@ -22,6 +23,12 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load -repair_clock_nets
+
+# The registers behind some clock gates came out about 45 ps ahead of the
+# median, most of the partition's spread, which the flat skew limit
+# shares with the top.
+set_propagated_clock [all_clocks]
+clock_trim clk SS BUFx4_ASAP7_75t_L 12
 
 scan_reorder {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
 
