@@ -564,9 +564,9 @@ The top has 18 scan chains, and no chain mixes clocks.
      - Top registers in ``mgmt_clk``
      - ``mgmt_clk``
 
-The synchronizer flops in ``scu_sync`` and ``scu_reset_sync`` are not in any chain. ``test_mode`` bypasses the reset synchronizers, so the reset pins control the resets in test. The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps every flop for its scan twin after synthesis, stitches the chains and lists the ports that it inserted.
+The synchronizer flops in ``scu_sync`` and ``scu_reset_sync`` are not in any chain. ``test_mode`` bypasses the reset synchronizers, so the reset pins control the resets in test. The gates on ``lk_ready`` and ``ex_valid`` take the synchronizer's own output in every mode (``gate_out_n``), so no reset pin reaches an output port through gates alone. Without that, ``mgmt_rst_n`` reached ``ex_valid`` combinationally in ``shift`` mode, and the path could not meet its 909 ps bound under the 1.0 ns output budget. The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps every flop for its scan twin after synthesis, stitches the chains and lists the ports that it inserted.
 
-A partition has no synchronizer, so every one of its flops is a scan flop. The flow stitches its two chains after global placement. The flops are split by x, chain 0 taking the west half (source sub-banks) and chain 1 the east half. Each chain runs north to south in horizontal bands of 5 um, turns at the end of each band, and starts at the end nearer its scan input pin. At depth 8 the partition has 7,421 scan flops in chains of 3,711 and 3,710 (placement of scu_bank at depth 8, runs/, record 'first placement').
+A partition has no synchronizer, so every one of its flops is a scan flop. The flow stitches its two chains after global placement. The flops are split by x, chain 0 taking the west half (source sub-banks) and chain 1 the east half. Each chain runs north to south in horizontal bands of 5 um, turns at the end of each band, and starts at the end nearer its scan input pin. Once the clock tree is built, each chain is ordered again along the tree: flops are taken by the location of their leaf buffer in 10 um bands and then by their own location in 5 um bands, so that neighbours in a chain mostly share a leaf and their shift paths need no hold buffer. Buffers that only served the old links are removed. At depth 8 the partition has 7,421 scan flops in chains of 3,711 and 3,710 (placement of scu_bank at depth 8, runs/, record 'first placement').
 
 Clock gates are ``scu_clock_gate`` instances with ``scan_en`` as test enable. They gate every register group that loads on an enable: each coalescing-buffer entry (one gate for the fields fixed at allocation and one for the deltas), each pipeline stage of a sub-bank, the queue and record entries, the merge and spine registers and each crossing FIFO entry. A partition at depth 8 has 153 clock gates (same run).
 
@@ -722,12 +722,16 @@ A partition has M1 and M2 rails and M5 straps. The straps are its supply pins an
      - 2.0%
      - Fed at points that model the chip's bumps over the block. Each ``scu_bank`` is loaded with its full power from the sustained workload, including 2.5 mW per SRAM, spread over its strap connections.
 
-The two limits add up to the 3% per rail allowed for the block. Feeding the partition only at the M8 crossings counts the M5 strap between two via stacks at the partition level, so no part of the path is left out of both analyses. The top's analysis fails if a partition has no power. The power of a partition from the workload is not yet measured. Its SRAMs alone take 10 mW.
+The partition's feed points are the crossings of its M5 straps with the top's M8 straps, a VDD strap 3 um above the partition's lower edge and every 12 um above it and a VSS strap 6 um above each, 209 points for each rail. They are written by ``scripts/partition_sources.tcl`` into ``signoff/scu_bank.sources.toml``. The two limits add up to the 3% per rail allowed for the block. Feeding the partition only at the M8 crossings counts the M5 strap between two via stacks at the partition level, so no part of the path is left out of both analyses. The top's analysis fails if a partition has no power. The power of a partition from the workload is not yet measured. Its SRAMs alone take 10 mW.
 
 Clock structure
 ---------------
 
-``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. The insertion delay of ``scu_bank`` is not yet measured. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
+``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
+
+The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
+
+The SRAM clock pins stay on the register tree, where the tree builder places them as ordinary sinks. Their 50 ps hold at the address, data and enable inputs is met by hold repair with delay cells on the paths from the input registers, which sit beside the SRAM on the same branch of the tree. On the register tree the SRAMs are clocked within the spread of the registers that drive them, so the hold repair only has to cover the 50 ps and the skew between neighbouring leaves.
 
 Cells and thresholds
 --------------------
