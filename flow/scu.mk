@@ -12,7 +12,8 @@ SCU_BANK_LEF := $(SCU_BANK_VIEWS)/scu_bank.lef
 SCU_BANK_LIBS := $(SCU_BANK_VIEWS)/scu_bank_SS.lib $(SCU_BANK_VIEWS)/scu_bank_FF.lib
 export SCU_BANK_VIEWS
 
-.PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-report scu-check
+.PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-report scu-check \
+  scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp holds their sha256 sums and is rewritten only when they
@@ -81,13 +82,65 @@ scu-place: $(SCU)/place.odb
 
 # timing and size report, layout picture
 $(SCU)/report.sha: $(SCU)/place.odb FORCE
-	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_LEF) flow/scu/report.tcl flow/common/image.py $(SCU_SDC) $(SCU_COMMON))
+	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_LEF) flow/scu/report.tcl flow/scu/clock.tcl flow/common/image.py $(SCU_SDC) $(SCU_COMMON))
 $(SCU)/place.rpt: $(SCU)/report.sha
 	$(call scu_openroad,flow/scu/report.tcl,$(SCU)/report.log)
 	$(KLAYOUT) -b -r flow/common/image.py -rd def_file=$(SCU)/place.def -rd width=2400 -rd png=$(SCU)/place.png \
 	  -rd lefs="$$(cat $(SCU)/place.lefs)" > $(SCU)/image.log 2>&1 || { tail -30 $(SCU)/image.log; exit 1; }
 	@sed -n '1,/^max_delay/p' $@ | head -n -1
 scu-report: $(SCU)/place.rpt
+
+# clock trees, then repair against them at the slow and fast corners
+$(SCU)/cts.sha: $(SCU)/place.odb FORCE
+	@$(call scu_stamp,$< $(SCU_BANK_LIBS) flow/scu/cts.tcl flow/scu/clock.tcl flow/common/scan_reorder.tcl $(SCU_SDC) $(SCU_COMMON))
+$(SCU)/cts.odb: $(SCU)/cts.sha
+	$(call scu_openroad,flow/scu/cts.tcl,$(SCU)/cts.log)
+	@grep -E "^redrive|^(trim|balance): .* buffers|^(clk|mgmt_clk) |setup WNS" $(SCU)/cts.log
+scu-cts: $(SCU)/cts.odb
+
+# global route and repair with its wires, then detailed route
+$(SCU)/global_route.sha: $(SCU)/cts.odb FORCE
+	@$(call scu_stamp,$< $(SCU_BANK_LIBS) flow/scu/global_route.tcl $(SCU_SDC) $(SCU_COMMON))
+$(SCU)/global_route.odb: $(SCU)/global_route.sha
+	$(call scu_openroad,flow/scu/global_route.tcl,$(SCU)/global_route.log)
+	@grep -E "overflow|setup WNS" $(SCU)/global_route.log | tail -8
+scu-global-route: $(SCU)/global_route.odb
+
+$(SCU)/route.sha: $(SCU)/global_route.odb FORCE
+	@$(call scu_stamp,$< flow/scu/route.tcl $(SCU_COMMON))
+$(SCU)/route.odb: $(SCU)/route.sha
+	$(call scu_openroad,flow/scu/route.tcl,$(SCU)/route.log)
+	@grep -E "^route:" $(SCU)/route.log
+scu-route: $(SCU)/route.odb
+
+# fill, the hand-off files, and the stream with the cells' and the
+# partition's layout
+SCU_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds build/scu_bank/final.gds
+$(SCU)/final.sha: $(SCU)/route.odb FORCE
+	@$(call scu_stamp,$< $(SCU_BANK_LEF) $(SCU_GDS) flow/scu/final.tcl flow/common/stream.py $(SCU_COMMON))
+$(SCU)/final.odb $(SCU)/final.def $(SCU)/final.v $(SCU)/final.gds &: $(SCU)/final.sha
+	$(call scu_openroad,flow/scu/final.tcl,$(SCU)/final.log)
+	$(KLAYOUT) -b -r flow/common/stream.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd def_file=$(SCU)/final.def -rd lefs="$$(cat $(SCU)/final.lefs)" -rd gds_files="$(SCU_GDS)" \
+	  -rd empty_cells=fakeram_256x64 -rd out=$(SCU)/final.gds > $(SCU)/stream.log 2>&1 || { tail -30 $(SCU)/stream.log; exit 1; }
+	@tail -1 $(SCU)/stream.log
+scu-final: $(SCU)/final.gds
+
+# timing, clock and size report of the routed top, and its picture
+$(SCU)/final_report.sha: $(SCU)/final.odb FORCE
+	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_LEF) flow/scu/report.tcl flow/scu/clock.tcl flow/common/image.py $(SCU_SDC) $(SCU_COMMON))
+$(SCU)/final.rpt: $(SCU)/final_report.sha
+	SCU_STAGE=final $(call scu_openroad,flow/scu/report.tcl,$(SCU)/final_report.log)
+	$(KLAYOUT) -b -r flow/common/image.py -rd def_file=$(SCU)/final_image.def -rd width=2400 -rd png=$(SCU)/final.png \
+	  -rd lefs="$$(cat $(SCU)/final_image.lefs)" > $(SCU)/final_image.log 2>&1 || { tail -30 $(SCU)/final_image.log; exit 1; }
+	@sed -n '1,/^max_delay/p' $@ | head -n -1
+scu-final-report: $(SCU)/final.rpt
+
+# feed points of the top's drop analysis, at the bumps over its M9 straps;
+# the generated file is committed
+scu-sources: $(SCU)/pdn.odb
+	$(OPENROAD) -no_splash -exit scripts/top_sources.tcl
 
 scu-check: $(SCU)/place.odb
 	$(OPENROAD) -no_splash -exit scripts/check_top_floorplan.tcl

@@ -1,4 +1,4 @@
-include = "signoff/scu.limits.toml"
+include = ["signoff/scu.limits.toml", "signoff/scu.sources.toml"]
 design = "designs/scu.json"
 patience = 4
 

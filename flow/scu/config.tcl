@@ -20,6 +20,14 @@ set place_density 0.60
 set hold_margin 10
 set route_layers {M2 M7}
 
+# clock trees, LVT buffers sized up toward the root
+set clock_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Setup is repaired from the tree on with the 25 ps that the first sign-off
+# keeps at SS for the kit update.
+set setup_margin 25
+
 # The SDC drives every input from the RVT buffer of the port budgets, so its
 # view is read in each corner. RVT cells never go into the design.
 proc read_driver_liberty {corners} {

@@ -75,19 +75,38 @@ foreach {clock chain} {clk 16 mgmt_clk 17} {
     }
   }
 
-  # The RTL ties the scan output low, so its tie cell goes.
+  # The RTL ties the scan output low. The cells that drove it, a tie cell
+  # and the buffer that synthesis may put behind it, are left without a load
+  # and go, or the netlist would keep a second driver under the port's name.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set old [$output getNet]
   $output disconnect
   $output connect $net
-  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+  set unloaded {}
+  if {$old ne "NULL"} {
+    lappend unloaded [$old getName]
+  }
+  while {[llength $unloaded]} {
+    set old [$block findNet [lindex $unloaded 0]]
+    set unloaded [lrange $unloaded 1 end]
+    if {$old eq "NULL" || [llength [$old getBTerms]]} continue
+    set loads 0
     foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-        odb::dbNet_destroy $old
-        break
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
+    if {$loads} continue
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend unloaded [[$input getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $old
   }
   puts "stitch: chain $chain, [llength $ordered] $clock flops"
 }

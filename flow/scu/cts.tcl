@@ -1,0 +1,320 @@
+source flow/common/kit.tcl
+source flow/common/load.tcl
+source flow/common/scan_reorder.tcl
+source flow/scu/config.tcl
+source flow/scu/clock.tcl
+set_thread_count $threads
+read_db $build_dir/place.odb
+read_kit_liberty $corners {}
+read_driver_liberty $corners
+read_bank_liberty $corners
+read_sdc constraints/$design.func.sdc
+set_kit_parasitics
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set_dont_use $kit_dont_use
+
+# The platform gives clock wires about the resistance of M2. The trees are
+# routed on M4 to M7, so they are estimated with that of M5.
+set_wire_rc -clock -layer $clock_layer
+
+# A buffer named clkbuf_NAME on the input net drives the named loads through
+# a net named clknet_NAME. The Verilog writer cannot tell an instance from a
+# net of the same name, so the two names differ.
+proc add_clock_buffer {name master input x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set bank_box [[$block findInst u_bank0] getBBox]
+set trunk_y [ord::dbu_to_microns [expr {([$bank_box yMax] + [$core yMax]) / 2}]]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set clock_net [[$block findBTerm clk] getNet]
+
+# The partition clock pins leave the net while the register trees are
+# built, so that the builder neither clusters them with the top's registers
+# nor counts them as its farthest sinks.
+set bank_pins {}
+for {set index 0} {$index < 8} {incr index} {
+  set iterm [[$block findInst u_bank$index] findITerm clk]
+  set box [$iterm getBBox]
+  lappend bank_pins [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  $iterm disconnect
+}
+
+# register trees of both clocks, with the clock gates balanced by the
+# builder, in LVT only
+set_dont_use *_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load -repair_clock_nets
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $kit_dont_use
+detailed_placement
+
+set_propagated_clock [all_clocks]
+
+# clk arrival at the top's registers in ps at one corner, by leaf net
+proc leaf_arrivals {corner} {
+  global bank_master
+  set leaves {}
+  dict for {pin arrival} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] eq $bank_master} continue
+    dict lappend leaves [[$inst findITerm CLK] getNet] [expr {1e12 * [dict get $arrival $corner]}]
+  }
+  return $leaves
+}
+
+# the clock port that a clock net hangs from, through buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The builder gives the free registers of both bands one tree, rooted in
+# the centre channel, so a leaf in the north band can hang on a branch of the
+# south band and arrive 100 ps after the gated registers. A leaf of free
+# registers that is late against the 90th percentile is driven instead from
+# the clock input of the nearest clock gate, which is early, and the trim
+# below brings it back to the target.
+set trim_buffer [lindex $clock_buffers 1]
+set trim_tolerance 15.0
+estimate_parasitics -placement
+set leaves [leaf_arrivals SS]
+set times [lsort -real [concat {*}[dict values $leaves]]]
+set target [lindex $times [expr {int(0.9 * [llength $times])}]]
+set gate_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm CLK] getNet]
+    if {[clock_port $input] eq "clk"} {
+      lappend gate_inputs [list $inst $input]
+    }
+  }
+}
+set redriven 0
+dict for {net values} $leaves {
+  if {[mean $values] - $target <= $trim_tolerance || [clock_port $net] ne "clk"} continue
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set nearest ""
+  foreach entry $gate_inputs {
+    lassign $entry gate input
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $input
+      set best $distance
+    }
+  }
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect $nearest
+  incr redriven
+}
+
+# Branch buffers left without a load go now, because they would load their
+# parent net until the scan reorder removes them and so make its leaves
+# early after the trim.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "redrive: $redriven late leaves of free registers, $removed buffers left without a load removed"
+
+# Skew trim. The builder balances the gated and the free registers only
+# coarsely, so a leaf net whose registers arrive early against the 90th
+# percentile of the top's registers gets a buffer after its driver, one more
+# in each round, until none is early by more than the tolerance. A net that
+# drives more than registers is left as it is, because a buffer there would
+# delay its late branches too.
+set trims 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals SS]
+  set times [lsort -real [concat {*}[dict values $leaves]]]
+  if {$round == 0} {
+    set target [lindex $times [expr {int(0.9 * [llength $times])}]]
+  }
+  set early {}
+  dict for {net values} $leaves {
+    if {$target - [mean $values] <= $trim_tolerance} continue
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      lappend early $net
+    }
+  }
+  puts [format "trim: round %d, registers %.1f to %.1f ps, target %.1f, %d of %d leaves early" $round \
+    [lindex $times 0] [lindex $times end] $target [llength $early] [dict size $leaves]]
+  if {![llength $early]} {
+    break
+  }
+  foreach net $early {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    add_clock_buffer trim_$trims $trim_buffer $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads
+    incr trims
+  }
+}
+puts "trim: $trims buffers"
+
+# Partition trunk in the north band, straight from the clock port to a
+# buffer between each half's four partitions, then to a buffer between each
+# pair and to one above each clock pin. Every branch of a level has the same
+# length.
+set trunk_root [add_clock_buffer bank_root $clock_root_buffer $clock_net $clock_x $trunk_y {}]
+set pin_buffer [lindex $clock_buffers end]
+foreach {half first} {west 0 east 4} {
+  set pins [lrange $bank_pins $first [expr {$first + 3}]]
+  set half_x [mean [lmap pin $pins {lindex $pin 1}]]
+  set half [add_clock_buffer bank_$half $clock_root_buffer [[$trunk_root findITerm Y] getNet] $half_x $trunk_y {}]
+  foreach pair {0 2} {
+    set pair_pins [lrange $pins $pair [expr {$pair + 1}]]
+    set pair_x [mean [lmap pin $pair_pins {lindex $pin 1}]]
+    set pair_buffer [add_clock_buffer bank_pair[expr {$first + $pair}] $pin_buffer [[$half findITerm Y] getNet] \
+      $pair_x $trunk_y {}]
+    foreach pin $pair_pins {
+      lassign $pin iterm pin_x
+      set index [string range [[$iterm getInst] getName] end end]
+      add_clock_buffer bank_pin$index $pin_buffer [[$pair_buffer findITerm Y] getNet] $pin_x $trunk_y [list $iterm]
+    }
+  }
+}
+
+# Arrival windows at one corner: the top's registers, and the partitions'
+# registers as their pin arrival plus the least and the greatest insertion
+# of the view.
+proc windows {corner} {
+  lassign [clock_arrivals clk $corner] own banks
+  lassign [bank_insertion $corner] least greatest
+  return [list [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] \
+    [expr {[tcl::mathfunc::min {*}$banks] + $least}] [expr {[tcl::mathfunc::max {*}$banks] + $greatest}]]
+}
+
+# The two windows are centred on each other at the slow corner by delay
+# buffers at the clock port, one at a time ahead of whichever branch arrives
+# early, until the centres lie within half a buffer. The builder's trees
+# hang from the port by more than one root, so the top's branch is every
+# load of the port but the trunk's.
+set delay_buffer [lindex $clock_buffers 0]
+set balance_tolerance 8.0
+set delays 0
+set bank_branch [$trunk_root findITerm A]
+for {set step 0} {$step < 40} {incr step} {
+  estimate_parasitics -placement
+  lassign [windows SS] own_early own_late bank_early bank_late
+  set gap [expr {($bank_early + $bank_late - $own_early - $own_late) / 2}]
+  puts [format "balance: top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps, centres %.1f ps apart" \
+    $own_early $own_late $bank_early $bank_late $gap]
+  if {abs($gap) < $balance_tolerance} {
+    break
+  }
+  if {$gap > 0} {
+    set loads {}
+    foreach iterm [$clock_net getITerms] {
+      if {[[$iterm getInst] getName] ne [[$bank_branch getInst] getName]} {
+        lappend loads $iterm
+      }
+    }
+    add_clock_buffer delay_$delays $delay_buffer $clock_net $clock_x $trunk_y $loads
+  } else {
+    set buffer [add_clock_buffer delay_$delays $delay_buffer $clock_net $clock_x $trunk_y [list $bank_branch]]
+    set bank_branch [$buffer findITerm A]
+  }
+  incr delays
+}
+puts "balance: $delays buffers"
+
+detailed_placement
+scan_reorder {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+set_max_transition 320 [current_design]
+estimate_parasitics -placement
+foreach corner $corners {
+  lassign [windows $corner] own_early own_late bank_early bank_late
+  puts [format "clk %s: top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps, flat skew %.1f ps" \
+    $corner $own_early $own_late $bank_early $bank_late \
+    [expr {max($own_late, $bank_late) - min($own_early, $bank_early)}]]
+  lassign [clock_arrivals mgmt_clk $corner] own
+  puts [format "mgmt_clk %s: registers %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
+}
+report_clock_skew -setup -digits 1
+
+# scan enable and test mode free, as in the repair before the tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $corner max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $corner min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+}
+
+write_db $build_dir/cts.odb
