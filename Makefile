@@ -19,8 +19,8 @@ ci: ci-function ci-flow ci-early ci-check
 
 ci-function:
 	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/scu_bank
-	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/scu
+	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/scu_bank
+	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/scu
 
 ci-flow: build/scu_bank/stitch.odb build/scu/synth.v
 

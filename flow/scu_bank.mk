@@ -12,7 +12,7 @@ else
 SCU_BANK := build/scu_bank/depth$(COALESCE_DEPTH)
 endif
 
-.PHONY: FORCE scu_bank-sources scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
+.PHONY: FORCE scu_bank-picture scu_bank-sources scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
   scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-tree scu_bank-timing \
   scu_bank-global-route scu_bank-route scu_bank-final scu_bank-report scu_bank-views scu_bank-check
 
@@ -128,6 +128,12 @@ $(SCU_BANK)/final.gds: $(SCU_BANK)/final.def
 	  -rd empty_cells=fakeram_256x64 -rd out=$@ > $(SCU_BANK)/stream.log 2>&1 || { tail -30 $(SCU_BANK)/stream.log; exit 1; }
 	@tail -1 $(SCU_BANK)/stream.log
 scu_bank-final: $(SCU_BANK)/final.gds
+
+# picture of the routed partition
+$(SCU_BANK)/final.png: $(SCU_BANK)/final.def
+	$(KLAYOUT) -zz -r flow/common/image.py -rd def_file=$< -rd png=$@ -rd width=1200 \
+	  -rd lefs="$$(cat $(SCU_BANK)/final.lefs)" > $(SCU_BANK)/final_image.log 2>&1 || { tail -30 $(SCU_BANK)/final_image.log; exit 1; }
+scu_bank-picture: $(SCU_BANK)/final.png
 
 # timing and size report, layout picture
 $(SCU_BANK)/report.sha: $(SCU_BANK)/place.odb FORCE

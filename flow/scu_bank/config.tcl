@@ -25,6 +25,13 @@ set sram_keepout_y 1.08
 # pins and grid
 set pin_layer M5
 set supply_layer M5
+# M5 strap pairs, VSS first, centres offset + 5.4 k and 0.192 to the east
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+# least gap from a signal pin to a strap
+set strap_clearance 0.1
 set tap_distance 25
 
 # placement and repair

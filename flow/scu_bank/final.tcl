@@ -4,7 +4,16 @@ source flow/scu_bank/config.tcl
 set_thread_count $threads
 read_db $build_dir/route.odb
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells fill the wide gaps, which keeps the instance count down and
+# adds capacitance to the grid. The placer fills beside each threshold's
+# implant with cells of that threshold, so both sets are given.
+set fill_cells {}
+foreach threshold {L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$threshold
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -30,6 +30,17 @@ set track_pitch 0.048
 set pin_pitch [expr {8 * $track_pitch}]
 set group_gap 2.0
 
+# A pin beside an M5 strap breaks the end-of-line and spacing rules, which
+# the router cannot mend since both shapes are fixed, so such tracks are
+# skipped.
+proc near_strap {x} {
+  global strap_width strap_spacing strap_pitch strap_offset strap_clearance
+  set reach [expr {$strap_width / 2 + 0.012 + $strap_clearance}]
+  set pair [expr {$strap_width + $strap_spacing}]
+  set phase [expr {fmod($x - $strap_offset + $strap_pitch, $strap_pitch)}]
+  return [expr {$phase < $reach || $phase > $strap_pitch - $reach || abs($phase - $pair) < $reach}]
+}
+
 set placed {}
 foreach {edge groups} [list N $north S $south] {
   set span [expr {([llength [concat {*}$groups]] - [llength $groups]) * $pin_pitch + ([llength $groups] - 1) * $group_gap}]
@@ -41,6 +52,10 @@ foreach {edge groups} [list N $north S $south] {
         error "no port $pin"
       }
       set track_x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+      while {[near_strap $track_x]} {
+        set track_x [expr {$track_x + $track_pitch}]
+      }
+      set x $track_x
       place_pin -pin_name $pin -layer $pin_layer -location [list $track_x $y] \
         -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
       lappend placed $pin
