@@ -52,12 +52,15 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[17]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# Both resets assert asynchronously, through the clear of their synchronizer
-# and straight onto lk_ready and ex_valid, and are released in step with
-# their clock. Their paths are bounded to one core period, and have no hold
-# check because the release is synchronized inside.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
+# Both resets assert asynchronously, through the clear of their
+# synchronizer, and are released in step with their clock. Their paths are
+# bounded to one core period, and have no hold check because the release is
+# synchronized inside.
+# The bound counts from the pin and not from the mean clock arrival,
+# because the reset has no phase relation to the clock, and with the top's
+# tree the reference pin alone took 650 ps of the 909.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock mgmt_clk 0 [get_ports mgmt_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
 

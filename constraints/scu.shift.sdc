@@ -49,8 +49,11 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[17]}]
 
 # With the synchronizers bypassed, both resets act directly. They are bounded
 # as in functional mode, to one core period and without a hold check.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
+# The bound counts from the pin and not from the mean clock arrival,
+# because the reset has no phase relation to the clock, and with the top's
+# tree the reference pin alone took 650 ps of the 909.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock mgmt_clk 0 [get_ports mgmt_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
 

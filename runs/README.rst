@@ -56,3 +56,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      - 26,984 cells, 4,402 um2
+   * - `scu_bank_route <scu_bank_route.rst>`_
+     - ``scu_bank``, depth 8
+     - ``3014ab2``
+     - GDS, whole sign-off
+     - +40.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 28,798 cells, 4,741 um2
