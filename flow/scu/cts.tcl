@@ -242,24 +242,29 @@ proc windows {corner} {
 }
 
 # The two windows are centred on each other at the slow corner by delay
-# buffers at the clock port, one at a time ahead of whichever branch arrives
-# early, until the centres lie within half a buffer. The builder's trees
-# hang from the port by more than one root, so the top's branch is every
-# load of the port but the trunk's.
+# buffers at the clock port, one at a time ahead of the branch that arrives
+# early. Only that branch is delayed, and the loop stops once the centres
+# lie within half a buffer or have changed order, because delaying both
+# branches in turn only raised the latency. The builder's trees hang from
+# the port by more than one root, so the top's branch is every load of the
+# port but the trunk's.
 set delay_buffer [lindex $clock_buffers 0]
-set balance_tolerance 8.0
+set balance_tolerance 12.0
 set delays 0
 set bank_branch [$trunk_root findITerm A]
+set early_side ""
 for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
   lassign [windows SS] own_early own_late bank_early bank_late
   set gap [expr {($bank_early + $bank_late - $own_early - $own_late) / 2}]
   puts [format "balance: top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps, centres %.1f ps apart" \
     $own_early $own_late $bank_early $bank_late $gap]
-  if {abs($gap) < $balance_tolerance} {
+  set side [expr {$gap > 0 ? "top" : "bank"}]
+  if {abs($gap) < $balance_tolerance || ($early_side ne "" && $side ne $early_side)} {
     break
   }
-  if {$gap > 0} {
+  set early_side $side
+  if {$side eq "top"} {
     set loads {}
     foreach iterm [$clock_net getITerms] {
       if {[[$iterm getInst] getName] ne [[$bank_branch getInst] getName]} {
