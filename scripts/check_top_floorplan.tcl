@@ -176,11 +176,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > 7} {
-        lappend high [plain [$net getName]]
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] &&
+        [layer_number [[$decoder getLayer] getName]] > 7} {
+      lappend high [plain [$net getName]]
+      break
     }
   }
 }
