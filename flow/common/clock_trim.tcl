@@ -4,9 +4,12 @@
 # buffer after its driver in each round, until none is early by more than
 # the tolerance. Late leaves stay as they are. The buffer takes only the
 # registers of a leaf, so that clock gates and macros on it keep their time.
-proc clock_trim {clock corner buffer tolerance {rounds 6}} {
+# It is a copy of the leaf's own driver, since a BUFx4 driving a leaf of 30
+# registers gave 72 ps of clock-pin slew at TT, over the 60 ps limit. The
+# given buffer serves where the driver is not a buffer.
+proc clock_trim {clock corner buffer tolerance {rounds 8}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer]
+  set fallback [[ord::get_db] findMaster $buffer]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
@@ -43,6 +46,10 @@ proc clock_trim {clock corner buffer tolerance {rounds 6}} {
     # the buffer stands at the leaf's driver
     foreach net $early {
       set driver [$net getFirstOutput]
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master $fallback
+      }
       set name clock_trim_$added
       set inst [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_clk]
