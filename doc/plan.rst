@@ -727,7 +727,7 @@ The partition's feed points are the crossings of its M5 straps with the top's M8
 Clock structure
 ---------------
 
-``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
+``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
@@ -942,6 +942,11 @@ The message model has one partition, one sub-bank on each port (two of four), qu
 
 The sub-bank model has 3 entries, 2 rows and a record buffer of 2 where the design has 4, and counts of 2 bits. Update lengths are 1, so the packet and byte deltas differ only after a write byte, and write packet count is left out as the mirror of write byte count. The ECC code is reduced to the status of each row. Five operations per run did not finish in five minutes. Scan, clock gating and the 256-row zeroing (2 rows in the model) are not modeled.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``972c759``, after the first layout of both levels and their sign-off runs. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in a record under runs/. The outline stays as the plan derives it: a die of 901.8 x 180.36 um, 162,648.6 um\ :sup:`2`, which sign-off reports as ``die_area_um2``.
+
 Measured results
 ----------------
 
@@ -993,15 +998,30 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
    * - Scan chain lengths
      - 3,711 and 3,710 flops per partition
      - First placement
-   * - Partition insertion delay and flat skew
-     - Not yet measured
-     -
+   * - Routed partition, sign-off at SS and FF
+     - Setup +40.0 ps at SS, hold +3.3 ps at FF, 28,798 placed cells, 4,741 um\ :sup:`2` of cells, 57.1% utilization, no router or DRC marker
+     - Partition route (runs/, record 'scu_bank route')
+   * - Partition clock tree
+     - Insertion 251 ps mean at SS (198.6 to 265.3 ps in the Liberty view), skew 43.9 ps, port registers within 7.4 ps of the mean. Clock-pin slew 71.7 ps at TT on 26 pins, over the 60 ps limit.
+     - Partition route
    * - Partition power on the sustained workload
-     - Not yet measured
-     -
-   * - IR drop of ``scu_bank`` and ``scu``
-     - Not yet measured
-     -
+     - 29.9 mW, of which 22.4 mW in the four SRAMs. Estimate, from the SRAM's typical-only view.
+     - Partition route
+   * - IR drop of ``scu_bank``
+     - 0.51% (3.55 mV), fed at the M8 crossings, limit 1.0%
+     - Partition route
+   * - Routed top, sign-off
+     - Setup +12.1 ps at SS on ``clk`` and +366.5 ps on ``mgmt_clk``, hold -29.9 ps at FF on 32 partition inputs, no router marker
+     - Top route (runs/, record 'scu route')
+   * - Top clock tree
+     - Top registers at 586 to 706 ps (late) at SS; partition registers 604 to 668 ps in the east half and 676 to 758 ps in the west half. Flat skew 172.8 ps at SS and 141.4 ps at FF, limit 100 ps. Clock-pin slew 193.6 ps at TT on 131 pins.
+     - Top route, flat check
+   * - IR drop of ``scu``
+     - 5.03% on VDD and 5.93% on VSS, at the middle of the partitions, limit 2.0%
+     - Top route
+   * - SLVT share
+     - 1.0% in ``scu_bank``, 3.5% in ``scu``, no SLVT sequential cell
+     - SLVT check on the routed netlists
    * - Throughput on the sustained workload (``bench_throughput_pct``)
      - 100
      - Top testbench, ``+test=workload``
@@ -1018,11 +1038,15 @@ Open items
 
    * - Item
      - State
-   * - Merge loop
-     - 633.8 ps at depth 8 at placement, within the 700 ps budget (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). At depth 24 it arrives at 697.5 ps, and the loop is judged again on routed timing.
-   * - Setup reserve
-     - The worst setup slack at SS is +72.6 ps at placement (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')), repaired with a 75 ps margin to leave room for the clock tree and routing. The reserve is judged on routed timing.
-   * - Partition size
-     - 26,879 placed cells against the 22,000 planned, kept as measured. The row gives 5.3:1, and the top floorplan sets the outline.
+   * - Flat clock skew
+     - 172.8 ps at SS against 100 ps. The trunk's halves differ by about 90 ps once extracted, and the top's own registers spread by 120 ps. The tree was balanced on placement estimates, which overstate long clock wires; the next pass balances on extracted parasitics (top route record).
+   * - Hold at the partition inputs
+     - -29.9 ps at FF on 32 endpoints, from the same skew.
+   * - Clock-pin slew
+     - 71.7 ps at TT in ``scu_bank`` behind BUFx4 trim buffers, changed but not yet rerun, and 193.6 ps at the top.
+   * - Top IR drop
+     - 5.03% and 5.93% against 2.0%.
+   * - Setup reserve at the top
+     - +12.1 ps at SS, short of the 25 ps kept for the kit update; the partition has +40.0 ps.
    * - Not yet run
-     - Clock trees and partition insertion delay, routing, power, IR analysis of ``scu_bank`` and ``scu``, gate-level simulation from all ones, four-state reset simulation, SLVT share check and timing after the kit update
+     - The kit-update ECO, and the own skew check's failure on a broken input (its clean run fails too).
