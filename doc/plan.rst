@@ -1049,4 +1049,4 @@ Open items
    * - Setup reserve at the top
      - +12.1 ps at SS, short of the 25 ps kept for the kit update; the partition has +40.0 ps.
    * - Not yet run
-     - The kit-update ECO, and the own skew check's failure on a broken input (its clean run fails too).
+     - The kit-update ECO.

@@ -131,35 +131,32 @@ check-reset-x: $(CHECKS)/reset_x/fakeram_256x64.v
 
 # Each check is shown failing on an input broken at run time. A target
 # succeeds only when its check fails for the expected reason.
-check-flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+# The broken copies keep every net, so that the SPEF still annotates them:
+# cells are swapped for weaker ones of the same pins. Each must read worse
+# than the clean run by a clear step, because the clean run may fail too.
+check-flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/func_SS.txt
 	@mkdir -p $(CHECKS)/bad/flat
-	@$(call delay_chain,$(CHECK_TOP_NETLIST),$(CHECKS)/bad/flat/scu.v,u_bank3,src_valid,24)
+	sed -E 's/^ BUFx12f_ASAP7_75t_SL / BUFx2_ASAP7_75t_SL /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/flat/scu.v
+	@! cmp -s $(CHECK_TOP_NETLIST) $(CHECKS)/bad/flat/scu.v
 	@$(call flat_session,func,SS,$(CHECKS)/bad/flat/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/flat/func_SS.txt)
 	@grep "flat_timing" $(CHECKS)/bad/flat/func_SS.txt
-	@grep -q "^FAIL flat_timing func SS: setup WNS -" $(CHECKS)/bad/flat/func_SS.txt || { echo "FAIL check-flat-timing-bad: the delayed input was not caught"; exit 1; }
-	@echo "PASS check-flat-timing-bad: 24 delay cells ahead of u_bank3/src_valid fail setup"
+	@clean=$$(awk '$$1 == "slack" && $$4 == "setup" {print $$5}' $(CHECKS)/flat/func_SS.txt); \
+	  bad=$$(awk '$$1 == "slack" && $$4 == "setup" {print $$5}' $(CHECKS)/bad/flat/func_SS.txt); \
+	  grep -q "^FAIL flat_timing func SS: setup WNS -" $(CHECKS)/bad/flat/func_SS.txt && awk -v c="$$clean" -v b="$$bad" 'BEGIN { exit !(b < c - 100) }' || \
+	    { echo "FAIL check-flat-timing-bad: the weakened buffers were not caught (setup WNS $$bad ps, clean $$clean ps)"; exit 1; }; \
+	  echo "PASS check-flat-timing-bad: the top's BUFx12f SLVT buffers weakened to BUFx2 fail setup ($$bad ps, clean $$clean ps)"
 
-check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/func_SS.txt
 	@mkdir -p $(CHECKS)/bad/skew
-	@$(call delay_chain,$(CHECK_TOP_NETLIST),$(CHECKS)/bad/skew/scu.v,u_bank3,clk,12)
+	sed -E 's/^ BUFx12f_ASAP7_75t_L clkbuf_bank_pin3 / BUFx2_ASAP7_75t_L clkbuf_bank_pin3 /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/skew/scu.v
+	@! cmp -s $(CHECK_TOP_NETLIST) $(CHECKS)/bad/skew/scu.v
 	@$(call flat_session,func,SS,$(CHECKS)/bad/skew/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/skew/func_SS.txt)
 	@grep "clock_skew" $(CHECKS)/bad/skew/func_SS.txt
-	@grep -q "^FAIL clock_skew SS: [0-9.]* ps" $(CHECKS)/bad/skew/func_SS.txt || { echo "FAIL check-clock-skew-bad: the late partition clock was not caught"; exit 1; }
-	@echo "PASS check-clock-skew-bad: 12 delay cells ahead of u_bank3/clk break the skew limit"
-
-# A netlist copy with a chain of delay cells ahead of one pin of an instance
-# (netlist, copy, instance, pin, cells).
-delay_chain = awk -v instance='$(3)' -v pin='$(4)' -v cells=$(5) ' \
-  $$2 == instance { inside = 1 } \
-  inside && match($$0, "[.]" pin "[(][^)]*[)]") { \
-    source = substr($$0, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3); \
-    $$0 = substr($$0, 1, RSTART - 1) "." pin "(delay_chain_" cells ")" substr($$0, RSTART + RLENGTH); inside = 0 } \
-  /^endmodule/ && source != "" { \
-    for (i = 1; i <= cells; i++) print " wire delay_chain_" i ";"; \
-    for (i = 1; i <= cells; i++) print " HB4xp67_ASAP7_75t_L delay_cell_" i " (.A(" (i == 1 ? source : "delay_chain_" i - 1) "), .Y(delay_chain_" i "));"; \
-    done = 1 } \
-  { print } \
-  END { if (!done) exit 1 }' $(1) > $(2) || { echo "FAIL: no pin $(4) on $(3) in $(1)"; exit 1; }
+	@clean=$$(sed -n 's/^[A-Z]* clock_skew SS: \([0-9.]*\) ps.*/\1/p' $(CHECKS)/flat/func_SS.txt); \
+	  bad=$$(sed -n 's/^[A-Z]* clock_skew SS: \([0-9.]*\) ps.*/\1/p' $(CHECKS)/bad/skew/func_SS.txt); \
+	  grep -q "^FAIL clock_skew SS: [0-9.]* ps" $(CHECKS)/bad/skew/func_SS.txt && awk -v c="$$clean" -v b="$$bad" 'BEGIN { exit !(b > c + 20) }' || \
+	    { echo "FAIL check-clock-skew-bad: the late partition clock was not caught ($$bad ps, clean $$clean ps)"; exit 1; }; \
+	  echo "PASS check-clock-skew-bad: a BUFx2 at u_bank3's clock pin raises the skew to $$bad ps (clean $$clean ps)"
 
 check-slvt-bad: $(CHECK_BANK_NETLIST)
 	@mkdir -p $(CHECKS)/bad

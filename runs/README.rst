@@ -66,3 +66,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 28,798 cells, 4,741 um2
+   * - `scu_route <scu_route.rst>`_
+     - ``scu``
+     - ``49f1d46``
+     - GDS, whole sign-off, own checks
+     - +12.1
+     - 0
+     - -29.9
+     - 0
+     - 0
+     - 20,561 own cells
+   * - `reset_port_gate <reset_port_gate.rst>`_
+     - ``scu``, RTL
+     - ``972c759``
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -

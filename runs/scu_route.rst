@@ -58,6 +58,8 @@ The project's checks on the sign-off netlists and SPEF (``make -k checks``):
      - PASS: 2 chains in ``scu_bank``; 18 chains at the top (16 of 3,710 or 3,711, 5,439 and 144 flops), no mismatch in 134,471 bits
    * - Four-state reset simulation
      - PASS
+   * - Each check on a broken input (``make -k checks-bad``)
+     - Flat timing: the top's SLVT ``BUFx12f`` swapped for ``BUFx2`` reads -236.8 ps against -8.5 ps clean. Skew: a ``BUFx2`` at ``u_bank3``'s clock pin reads 206.6 ps against 172.8 ps. SLVT: combinational cells moved to SLVT read 70.1%. Scan: an open scan input and a flop held out of shift both fail. Reset: the export offer register without its reset fails.
    * - Floorplan checks on the final databases
      - PASS after the wire-decoder fix of the top check, which first stopped on the routed wires
 
