@@ -35,7 +35,17 @@ Sign-off (``build/signoff/scu``) failed these checks:
 - ``ir``: 5.03% on VDD at ``u_bank4`` and 5.93% on VSS at ``u_bank2``, limit 2.0%. The worst points lie at the middle of the partitions, between the top's feed points.
 - ``crossings`` and ``structure`` failed for want of entries (2,178 crossings, 8 unread inputs). With the entries added in commit ``ba70cf6``, both pass on this layout (8 and 7 items).
 
-It passed lock, design, bench, coverage, gatesim, size, equiv, rtl, placement, grid, macros, routing, lvs, corners, parasitics, constrained, exceptions, sdc and power.
+- ``levels``: the partition's whole run says FAIL (clocks).
+- ``record``: ``runs/signoff.csv`` had no row for the top; the rows were recorded afterwards from the same layout.
+
+It passed lock, design, bench, coverage (100% of lines, 99.6% of branches), mutants (86.7%), gatesim, size, equiv, rtl, placement, grid, macros, routing, lvs, drc (on 346 of 1,729 windows; 107,929 markers in 17 rules that stock blocks break too), corners, parasitics, constrained, exceptions, sdc, power and goals.
+
+Sign-off figures (``build/signoff/scu/report.json``)::
+
+  setup_slack_ns=0.012063 hold_slack_ns=-0.029915 clock_latency_ns=0.5857 clock_skew_ns=0.1092 port_skew_ns=0.0292
+  die_area_um2=162648.648 placed_cells=20562 utilisation_pct=68.8 all_levels_cells=216064 router_violations=0 drc_violations=0
+  power_mw=244.48 ir_drop_pct=5.93 lines_percent=100.0 branches_percent=99.6 mutants_percent=86.7 bench_throughput_pct=100
+  SIGNOFF FAIL scu (not signed off): 22 passed; failed: structure, crossings, ir, slack, clocks, electrical, levels, record
 
 The project's checks on the sign-off netlists and SPEF (``make -k checks``):
 
