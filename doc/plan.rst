@@ -601,7 +601,7 @@ The stacked SRAMs take 84 um of the 132.84 um edge. The 116 spine wires on each 
 Partition size and coalescing depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition height is fixed at 132.84 um (core 132.3 um), and the width follows from the cells at a starting utilization of 53%, counting standard cells and SRAMs over the core area. At depth 8 the floorplan holds 4,231 um\ :sup:`2` of standard cells after the scan swap and 2,809 um\ :sup:`2` of SRAM (4 x 16.72 x 42.0 um). At 53% this needs 13,283 um\ :sup:`2`, which over the core height gives 100.40 um, rounded up to 100.656 um on the 0.432 um grid of sites and M5 tracks. The utilization is 52.9% at the floorplan and 54.4% after repair (placement of scu_bank at depth 8, runs/, record 'first placement').
+The partition height is fixed at 132.84 um (core 132.3 um), and the width was set from the cells of the first synthesis at a starting utilization of 53%, counting standard cells and SRAMs over the core area. At depth 8 that floorplan held 4,231 um\ :sup:`2` of standard cells after the scan swap and 2,809 um\ :sup:`2` of SRAM (4 x 16.72 x 42.0 um). At 53% this needs 13,283 um\ :sup:`2`, which over the core height gives 100.40 um, rounded up to 100.656 um on the 0.432 um grid of sites and M5 tracks (placement of scu_bank at depth 8, runs/, record 'first placement'). The outline of 100.656 x 132.84 um is now fixed, because the top's row, channels and grid are built on it. With the xp33 cells allowed, the synthesis holds 4,171 um\ :sup:`2` of standard cells, and the same outline starts at 52.4%.
 
 ``COALESCE_DEPTH`` was to be set within 8 to 24 to come nearest 22,000 cells per partition. The depth study below synthesized the partition at each depth.
 
@@ -736,7 +736,7 @@ The SRAM clock pins stay on the register tree, where the tree builder places the
 Cells and thresholds
 --------------------
 
-LVT is the primary threshold and serves all flip-flops, latches, clock gates and the clock tree. SLVT is used for combinational cells only, at most 35% of the cells at each level, because the kit update bans SLVT sequential cells. The flow never reads the SLVT sequential library. Synthesis maps the logic in LVT alone and without buffers. After placement, repair buffers the long nets and moves critical cells to SLVT. The placed partition at depth 8 has 250 SLVT cells (0.9%) and 1,724 buffers (placement of scu_bank at depth 8 after repair against the loop budget (runs/, record 'partition repair margin')). The setup reserve in the timing budgets is kept for the kit update.
+LVT is the primary threshold. Synthesis maps the logic and the flip-flops in LVT alone and without buffers, and the clock trees use LVT buffers only. After placement, repair buffers the long nets and may move any cell on a critical path to SLVT, a flip-flop included, since the first implementation reads the kit as released, with both sequential libraries. SLVT stays below 35% of the cells at each level. Flip-flops start in LVT for two reasons of this design. An SLVT flip-flop has a shorter clock-to-output, which takes hold margin from the many short register-to-register paths at FF (the port queues, the record buffers and the SRAM inputs, which need 50 ps of hold), and it leaks several times as much as the LVT flip-flop. The xp33 cells serve synthesis and repair like any other drive. The xp33 cells and the SLVT flip-flops, latches and clock gates that the signed-off netlists hold are counted by ``make check-slvt``, because they are the work list of the kit update. The setup reserve in the timing budgets is kept for the kit update.
 
 The first implementation uses the kit as released, and its dont-use list holds only cells with a written reason.
 
@@ -747,9 +747,6 @@ The first implementation uses the kit as released, and its dont-use list holds o
    * - Cells
      - Where
      - Reason
-   * - ``*xp33*``
-     - Every stage
-     - Banned by the kit update
    * - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``
      - Every stage
      - No scan twin, so the scan swap could not convert them. The top's synthesis allows ``DFFASRHQNx1``, which its reset synchronizers need.

@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $area / ([microns $block [$core dx]] * [microns $block [$core dy]])}]
-check [expr {abs($target_utilization - 0.53) < 0.001}] \
-  "target utilization setting is 53% ([expr {100 * $target_utilization}]%)"
+set outline [$block getDieArea]
+check [expr {abs([microns $block [$outline dx]] - $die_width) < 0.001 && abs([microns $block [$outline dy]] - $die_height) < 0.001}] \
+  [format "outline %.3f x %.3f um is the fixed %.3f x %.3f um" [microns $block [$outline dx]] [microns $block [$outline dy]] $die_width $die_height]
 check [expr {abs($utilization - 53.0) <= 1.5}] \
   [format "start utilization %.1f%% is within 1.5 points of 53%%" $utilization]
 

@@ -32,6 +32,8 @@ if {![link_design $design]} {
 set counted 0
 set slvt 0
 set slvt_sequential {}
+set kinds {flop 0 latch 0 gate 0}
+set xp33 0
 set skipped 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
@@ -44,10 +46,20 @@ foreach cell [get_cells *] {
     continue
   }
   incr counted
+  if {[string match *xp33 $base]} {
+    incr xp33
+  }
   if {$vt eq "SL"} {
     incr slvt
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} {
       lappend slvt_sequential [get_full_name $cell]
+      if {[regexp {^(DHL|DLL)} $base]} {
+        dict incr kinds latch
+      } elseif {[regexp {^ICG} $base]} {
+        dict incr kinds gate
+      } else {
+        dict incr kinds flop
+      }
     }
   }
 }
@@ -57,13 +69,12 @@ if {$counted == 0} {
   exit 1
 }
 set share [expr {100.0 * $slvt / $counted}]
-set figure [format "%.1f%% SLVT (%d of %d standard cells, %d other instances left out), %d SLVT sequential" \
-  $share $slvt $counted $skipped [llength $slvt_sequential]]
-if {$share > $limit || [llength $slvt_sequential]} {
-  puts "FAIL slvt_share $design: $figure, limit $limit% and no SLVT sequential cell"
-  foreach cell [lrange $slvt_sequential 0 4] {
-    puts "  SLVT sequential: $cell"
-  }
+set figure [format "%.1f%% SLVT (%d of %d standard cells, %d other instances left out); kit-update work list: %d xp33 cells, %d SLVT flip-flops, %d SLVT latches, %d SLVT clock gates" \
+  $share $slvt $counted $skipped $xp33 [dict get $kinds flop] [dict get $kinds latch] [dict get $kinds gate]]
+# The kit as released allows SLVT sequential cells and xp33 cells; they are
+# counted here as the kit update's work list. The share limit binds always.
+if {$share > $limit} {
+  puts "FAIL slvt_share $design: $figure, limit $limit%"
   exit 1
 }
 puts "PASS slvt_share $design: $figure"

@@ -73,3 +73,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 162648.0
+max = 162649.5

@@ -25,3 +25,8 @@ top_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 13371.0
+max = 13371.5

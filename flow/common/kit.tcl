@@ -10,8 +10,10 @@ set kit_tie_low {TIELOx1_ASAP7_75t_L L}
 set kit_tie_high {TIEHIx1_ASAP7_75t_L H}
 set kit_buffer {BUFx2_ASAP7_75t_L A Y}
 
-# LVT is the primary threshold. SLVT serves combinational cells only, so
-# its sequential library is never read.
+# The kit as released: LVT and SLVT, combinational and sequential. LVT is
+# the primary threshold. Synthesis maps flops in LVT (kit_seq_liberty), and
+# repair may move a cell of any kind to SLVT. The LVT sequential library
+# comes last, so that a lookup by name finds the LVT flop first.
 proc kit_liberty {corner} {
   global kit_lib_dir
   set files {}
@@ -20,8 +22,15 @@ proc kit_liberty {corner} {
       lappend files {*}[glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
     }
   }
-  lappend files $kit_lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  lappend files $kit_lib_dir/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib
+  lappend files [kit_seq_liberty $corner]
   return $files
+}
+
+# sequential cells in the primary threshold, for flop mapping in synthesis
+proc kit_seq_liberty {corner} {
+  global kit_lib_dir
+  return $kit_lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
 }
 
 # fakeram ships one typical view, used at every corner
@@ -37,8 +46,6 @@ proc kit_macro_lef {name} {
 
 # dont-use cells, each with its reason
 set kit_dont_use {}
-# the kit update bans every xp33 cell
-lappend kit_dont_use *xp33_ASAP7_75t_*
 # flops and latches without a scan twin (Q output, asynchronous set and reset)
 lappend kit_dont_use DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 lappend kit_dont_use DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*

@@ -1,5 +1,9 @@
 set design scu
 set build_dir build/scu
+# a study runs a stage on copies in a folder of its own
+if {[info exists ::env(SCU_BUILD_DIR)] && $::env(SCU_BUILD_DIR) ne ""} {
+  set build_dir $::env(SCU_BUILD_DIR)
+}
 set bank_master scu_bank
 set threads 4
 

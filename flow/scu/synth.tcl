@@ -73,7 +73,7 @@ foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 
-dfflibmap -liberty [lindex $liberty end] {*}$dont_use_args
+dfflibmap -liberty [kit_seq_liberty $synth_corner] {*}$dont_use_args
 opt
 setundef -zero
 

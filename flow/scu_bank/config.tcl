@@ -4,6 +4,10 @@ set build_dir build/scu_bank
 if {[info exists ::env(COALESCE_DEPTH)] && $::env(COALESCE_DEPTH) ne ""} {
   set build_dir build/scu_bank/depth$::env(COALESCE_DEPTH)
 }
+# a study runs a stage on copies in a folder of its own
+if {[info exists ::env(SCU_BANK_BUILD_DIR)] && $::env(SCU_BANK_BUILD_DIR) ne ""} {
+  set build_dir $::env(SCU_BANK_BUILD_DIR)
+}
 set sram_master fakeram_256x64
 set threads 4
 
@@ -12,11 +16,11 @@ set synth_corner SS
 set synth_period 909
 
 # floorplan
-set target_utilization 0.53
+# The outline was sized from the first synthesis at 53% and is now fixed,
+# because the top's row and floorplan are built on it.
+set die_width 100.656
 set die_height 132.84
 set core_margin 0.27
-# the width is a multiple of both the site (0.054) and the M5 pitch (0.048)
-set width_grid 0.432
 # Beside the sram pin edge the keep-out leaves room for the M4 escape, four
 # rows above and below keep cells off the macro edge.
 set sram_keepout_x 3.0

@@ -12,9 +12,8 @@ link_design $design
 # the partition has no synchronizer, so every flop is swapped
 scan_swap scan_en
 
-# Core area from the cells at the target utilization, height fixed by the
-# partition row. One row is left free at the top and bottom, because pdngen
-# drops the vias of a rail that lies on the die edge.
+# One row is left free at the top and bottom, because pdngen drops the vias
+# of a rail that lies on the die edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -31,8 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {ceil(($cell_area + $sram_area) / $target_utilization / $core_height / $width_grid) * $width_grid}]
-set core_width [format %.3f $core_width]
+set core_width [format %.3f $die_width]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $core_width $die_height] \
   -core_area [list 0 $core_margin $core_width [expr {$die_height - $core_margin}]]

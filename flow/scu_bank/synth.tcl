@@ -41,7 +41,7 @@ foreach pattern $kit_synth_dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 
-dfflibmap -liberty [lindex [kit_liberty $synth_corner] end] {*}$dont_use_args
+dfflibmap -liberty [kit_seq_liberty $synth_corner] {*}$dont_use_args
 opt
 setundef -zero
 
