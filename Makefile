@@ -12,6 +12,7 @@ all: scu_bank-final scu_bank-views scu-final
 include flow/scu_bank.mk
 include flow/scu.mk
 include flow/checks.mk
+include flow/kit_update.mk
 -include model/model.mk
 
 # checks run on every landing

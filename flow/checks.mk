@@ -10,7 +10,7 @@ SCU_BANK_SIGNOFF_OUT ?= build/signoff/scu_bank
 SCU_SIGNOFF_OUT ?= build/signoff/scu
 CHECK_BANK_NETLIST ?= $(SCU_BANK_SIGNOFF_OUT)/layout/final.v
 CHECK_TOP_NETLIST ?= $(SCU_SIGNOFF_OUT)/layout/final.v
-CHECK_CORNERS := SS FF
+CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 CHECK_BANK_SPEF = $(SCU_BANK_SIGNOFF_OUT)/parasitics/$(1).spef
 CHECK_TOP_SPEF = $(SCU_SIGNOFF_OUT)/parasitics/$(1).spef
@@ -30,7 +30,7 @@ endif
 
 .PHONY: checks check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x \
   checks-bad check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad \
-  check-placed-netlists check-floorplan
+  check-placed-netlists check-floorplan cell-breakdown
 
 checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan
 
@@ -201,3 +201,13 @@ check-floorplan:
 	  grep -hE "^FAIL|utilization|channel west|^check_" $(CHECKS)/floorplan_scu_bank.txt $(CHECKS)/floorplan_scu.txt; \
 	  if [ $$status -ne 0 ]; then echo "FAIL check-floorplan"; exit 1; fi
 	@echo "PASS check-floorplan"
+
+# placed cells of each level by kind, from the routed databases
+cell-breakdown:
+	@mkdir -p $(CHECKS)
+	@status=0; rm -f $(CHECKS)/cells.txt; \
+	for level in scu_bank scu; do \
+	  BREAKDOWN_ODB=build/$$level/final.odb $(OPENROAD) -no_splash -exit scripts/cell_breakdown.tcl > $(CHECKS)/cells_$$level.log 2>&1 || status=1; \
+	  grep -E "^(cell_breakdown|FAIL|  )" $(CHECKS)/cells_$$level.log >> $(CHECKS)/cells.txt || status=1; \
+	done; \
+	cat $(CHECKS)/cells.txt; exit $$status
