@@ -766,7 +766,141 @@ The first implementation uses the kit as released, and its dont-use list holds o
 Kit update
 ----------
 
-The kit update bans all xp33 cells and all SLVT flip-flops and latches, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. It is taken as an ECO on the signed-off databases. A script writes the updated kit views, and the ECO swaps and resizes cells, inserts buffers and reroutes. Outline, pins, partitions and macros stay where they are. The ECO has a separate sign-off configuration with the same limits, a frozen table and its own platform views.
+After the first sign-off the kit owner releases an update. It bans every xp33 cell in any threshold and every SLVT flip-flop and latch, and it raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7, with resistance unchanged. The update is taken as an ECO on the signed-off databases of both levels. The ECO reads the signed-off database, swaps the banned cells, times on the new capacitance, repairs and reroutes. Outline, pins, partitions and macros stay where they are.
+
+Updated views
+~~~~~~~~~~~~~
+
+``scripts/kit_update.py`` writes the updated views into ``build/kit_update`` at build time (``make kit-update``). It reads the installed kit in place and is rerun when the content of a kit file it reads, or of the script, changes. Nothing of the kit is committed.
+
+.. list-table:: Updated views
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Read from the kit
+     - Change
+   * - ``lib/``, Liberty at SS, TT and FF
+     - SIMPLE, AO, OA and INVBUF in LVT and SLVT, SEQ in LVT, INVBUF in RVT
+     - Banned cells removed, every other cell kept as it is
+   * - ``rcx_patterns.rules``
+     - ``rcx_patterns.rules``, used by the flow's extraction and by sign-off
+     - Coupling and fringe capacitance scaled per layer
+   * - ``setRC.tcl``
+     - ``setRC.tcl``, the flow's estimates
+     - Capacitance of ``set_layer_rc`` scaled per layer, of ``set_wire_rc`` by 1.10
+   * - ``banned.txt``
+     -
+     - Every removed cell with its kind, read by the banned-cell check
+
+The SLVT sequential library is not written, because every cell in it is banned. The RVT buffer library is included because the top's constraints drive its inputs from ``BUFx2_ASAP7_75t_R``, and its one xp33 cell is removed like the others. No cell LEF is written, because no configuration needs one. The kit's LEFs still hold the banned cells, so the banned-cell check keeps them out of the databases.
+
+Banned cells
+~~~~~~~~~~~~
+
+An integrated clock gate holds its enable in a level-sensitive latch. The kit's Liberty models ``ICGx*_ASAP7_75t_SL`` as a ``latch_posedge_precontrol`` clock gate with a state table on the internal node ``IQ``. The SLVT clock gates therefore count as SLVT latches and are banned. The design loses nothing by it, because its clock gates are ``ICGx1_ASAP7_75t_L`` from the ``scu_clock_gate`` wrapper and its clock trees are LVT. Repair may still have moved a clock gate to SLVT, since the flow reads the SLVT sequential library of the kit as released, and such a gate is swapped back by the ECO.
+
+.. list-table:: Cells removed at each corner (make kit-update)
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Kind
+     - Cells
+     - Threshold
+   * - xp33
+     - 61
+     - 30 LVT, 30 SLVT, 1 RVT (``INVxp33``)
+   * - SLVT flip-flop
+     - 17
+     - ``DFF*``, ``SDF*``
+   * - SLVT latch
+     - 6
+     - ``DHLx*``, ``DLLx*``
+   * - SLVT clock gate
+     - 10
+     - ``ICGx*``
+
+Of the 441 cells in the eleven kit libraries read at each corner, 347 remain. The same cells are removed at SS, TT and FF.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+Each ``Metal N`` table of the extraction rules describes a wire on routing level N (M1 to M9, then Pad). Rows of the ``OVER``, ``UNDER``, ``OVERUNDER`` and ``DIAGUNDER`` tables hold a spacing, a coupling capacitance, a fringe capacitance and a resistance. Only the two capacitance columns are scaled, by the factor of the wire's own layer, whatever lies above or below it. ``RESOVER`` tables hold spacings and resistance only and are kept as they are.
+
+.. list-table:: Capacitance factors
+   :header-rows: 1
+   :widths: 20 15 25 40
+
+   * - Layer
+     - Factor
+     - Rule rows scaled
+     - Estimate
+   * - M1, M2, M3
+     - 1.10
+     - 160, 244, 304
+     - ``set_layer_rc``
+   * - M4, M5, M6, M7
+     - 1.06
+     - 340, 352, 327, 278
+     - ``set_layer_rc``
+   * - M8, M9, Pad
+     - 1.00
+     - none
+     - not set by the kit
+   * - ``set_wire_rc -signal``, ``-clock``
+     - 1.10
+     -
+     - averaged over layers
+
+The ``set_wire_rc`` values average the layers in shares that the kit does not give. Both are raised by the larger factor, so that estimates before routing do not fall short. Stages that estimate the clock wires on one layer (``set_wire_rc -clock -layer M5``) take that layer's factor. The kit sets M1 capacitance to 1e-10, which the update scales like any other value.
+
+The routed partition was extracted twice by hand, once with the kit's rules and once with the updated ones (scu_bank route database). The capacitance of every net rose by a factor between 1.060 and 1.100 (median 1.100, 8.7% over the partition), and the resistance of all 29,161 nets was unchanged.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Check
+   * - ``make kit-update-check``
+     - ``scripts/kit_update_check.py`` compares every capacitance value of the rules and of the estimates with the kit's, layer by layer, within one part per million of the factor. Spacings, resistance and vias must be equal. Every kit cell must be present but the banned ones, and ``sta`` must read each corner's files.
+   * - ``make check-banned``
+     - ``scripts/banned_cells.py`` on each level's ECO netlist fails on any banned instance and lists the counts by kind and the first names. At the top the partition is a black box and is checked at its own level.
+   * - ``make kit-update-check-bad``
+     - Rules with M5 raised by a further 2% and estimates with a changed M3 resistance must each fail on that layer.
+   * - ``make check-banned-bad``
+     - The signed-off partition netlist with one xp33 inverter, one SLVT scan flop and one SLVT clock gate swapped in must fail with exactly those three. The design has no latch to swap.
+
+ECO sign-off
+~~~~~~~~~~~~
+
+``signoff/scu_bank_eco.toml`` and ``signoff/scu_eco.toml`` include the locked limits of the ECO, which equal those of the first sign-off, and carry over the modes, macros, port budgets, scan insertion, crossings and allowances of the first sign-off. Each has three corners that read the updated Liberty and rules from ``build/kit_update``, and a frozen table that starts from the signed-off database (``build/scu_bank/final.odb``, ``build/scu/final.odb``) and keeps the logic, ports, pins, pin order and outline.
+
+The ECO writes ``final.odb``, ``final.gds``, ``final.v`` and ``final.def`` into ``build/scu_bank_eco`` and ``build/scu_eco``, and the partition's views into ``build/scu_bank_eco/views``. The top reads those views and the partition's ECO layout, and its levels check reads the partition's ECO sign-off run, so the partition is signed off first. The synthesized netlists stay those of the first implementation, because the ECO changes no function.
+
+The present partition database (scu_bank route) was built with xp33 cells as dont-use and holds no banned cell, so it was also timed through the updated views as it stands, in a run of a copy of the partition's ECO configuration with its files pointed at ``build/scu_bank`` (parasitics and slack only). Setup slack at SS fell from +40.0 ps to +25.3 ps, a loss of 14.7 ps against the 25 ps setup reserve, and hold slack at FF was +3.7 ps against +3.3 ps. Both figures include paths through the SRAM and are estimates. The top was not timed in this way.
+
+.. list-table:: Partition slack, signed-off database (scu_bank route, and the run above)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Kit as released
+     - Updated views
+   * - Setup at SS, ``func``
+     - +40.0 ps
+     - +25.3 ps
+   * - Setup at TT, ``func``
+     - +168.5 ps
+     - +165.3 ps
+   * - Hold at FF
+     - +3.3 ps
+     - +3.7 ps
+
+Sign-off's corners check passed (17 of 17 items) in the same kind of run. Sign-off applies to the updated SEQ library the same correction of the clock-gate pulse-width conditions that it applies to the kit's.
 
 Protocol model results
 ----------------------
