@@ -706,7 +706,7 @@ The west spine stage 2 sits between the middles of partitions 1 and 2. From the 
 Power grid and IR drop
 ----------------------
 
-A partition has M1 and M2 rails and M5 straps. The straps are its supply pins and reach the M4 stripes of the SRAMs. The top has separate rails and straps in the bands and channels, and an M8 and M9 mesh. The M8 straps cross the partitions at a fixed pitch of at most 15 um and drop stacked vias onto the partition straps where they cross.
+A partition has M1 and M2 rails and M5 straps of 0.12 um, one pair every 5.4 um. The straps reach the M4 stripes of the SRAMs and form the partition's supply pins. The top has separate rails and straps in the bands and channels, and an M8 and M9 mesh of 1.6 um straps, M8 every 12 um and M9 every 24 um for each rail. The M8 straps cross the partitions at a fixed pitch of at most 15 um, a VDD strap 3 um above the partition's lower edge and every 12 um above it and a VSS strap 6 um above each. Where they cross a partition strap of their rail they drop a stack of vias onto it, six cuts a level.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -720,9 +720,13 @@ A partition has M1 and M2 rails and M5 straps. The straps are its supply pins an
      - Fed only at the crossing points of the top's M8 straps, at 2.5 mW per SRAM
    * - ``scu``
      - 2.0%
-     - Fed at points that model the chip's bumps over the block. Each ``scu_bank`` is loaded with its full power from the sustained workload, including 2.5 mW per SRAM, spread over its strap connections.
+     - Fed at points that model the chip's bumps over the block. Each ``scu_bank`` is loaded with its full power from the sustained workload, including 2.5 mW per SRAM.
 
-The partition's feed points are the crossings of its M5 straps with the top's M8 straps, a VDD strap 3 um above the partition's lower edge and every 12 um above it and a VSS strap 6 um above each, 209 points for each rail. They are written by ``scripts/partition_sources.tcl`` into ``signoff/scu_bank.sources.toml``. The two limits add up to the 3% per rail allowed for the block. Feeding the partition only at the M8 crossings counts the M5 strap between two via stacks at the partition level, so no part of the path is left out of both analyses. The top's analysis fails if a partition has no power. The power of a partition from the workload is not yet measured. Its SRAMs alone take 10 mW.
+The two limits add up to the 3% per rail allowed for the block. The partition's feed points are the crossings of its M5 straps with the top's M8 straps, 209 points for each rail. They are written by ``scripts/partition_sources.tcl`` into ``signoff/scu_bank.sources.toml``. The top's feed points model a bump of each rail every 48 um along rows 50 um apart, the VSS rows halfway between the VDD rows and the VSS bumps 12 um east of the VDD bumps. A bump's 16 um pad is three points 8 um apart on its M9 strap. They are written by ``scripts/top_sources.tcl`` into ``signoff/scu.sources.toml``.
+
+The top's analysis loads a hardened block at the middle of each shape of its supply pins. The partition therefore gives each M5 strap to its pins in pieces that meet halfway between two M8 crossings, so that its current enters the top's grid at the crossings. The top's analysis then ends where the partition's begins, and the M5 strap between two crossings is counted only in the partition. Drawn as whole straps, the pins put each strap's current 3.42 um of strap away from the nearest crossing, and the top read 5.03% on VDD and 5.93% on VSS (runs/, record 'Static IR drop at the top'). With the pins in pieces the top reads 1.39% on VDD and 1.43% on VSS, and the partition 0.51% on both rails, as before (same record, study B). If the M8 pitch or offset moves, the pieces and the partition's feed points move with it.
+
+The top's analysis fails if a partition has no power. Each partition is loaded with the 29.87 mW of its own run from the workload, of which its SRAMs take 10 mW.
 
 Clock structure
 ---------------

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M8 straps cross every partition at the same place in its own frame: VDD centres 3 um above
 # its lower edge and then every 12 um, VSS centres 6 um above each VDD centre. The partition feeds
-# its own drop analysis at these crossings.
+# its own drop analysis at these crossings, and its supply pin shapes are centred on them.
 set strap_pitch 12.0
 set strap_width 1.6
 set bank_y {}
