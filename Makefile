@@ -13,6 +13,7 @@ include flow/scu_bank.mk
 include flow/scu.mk
 include flow/checks.mk
 include flow/kit_update.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # checks run on every landing
