@@ -12,7 +12,7 @@ SCU_BANK_LEF := $(SCU_BANK_VIEWS)/scu_bank.lef
 SCU_BANK_LIBS := $(SCU_BANK_VIEWS)/scu_bank_SS.lib $(SCU_BANK_VIEWS)/scu_bank_FF.lib
 export SCU_BANK_VIEWS
 
-.PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-report scu-check \
+.PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-eco scu-report scu-check \
   scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources
 
 # A stage is redone when the content of its inputs changes, not their
@@ -113,11 +113,20 @@ $(SCU)/route.odb: $(SCU)/route.sha
 	@grep -E "^route:" $(SCU)/route.log
 scu-route: $(SCU)/route.odb
 
+# post-route ECO on extracted parasitics, as at the partition; it reads the
+# TT view too
+$(SCU)/eco.sha: $(SCU)/route.odb FORCE
+	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_VIEWS)/scu_bank_TT.lib flow/scu/eco.tcl flow/common/eco.tcl $(SCU_SDC) $(SCU_COMMON))
+$(SCU)/eco.odb: $(SCU)/eco.sha
+	$(call scu_openroad,flow/scu/eco.tcl,$(SCU)/eco.log)
+	@grep -E "^eco" $(SCU)/eco.log
+scu-eco: $(SCU)/eco.odb
+
 # fill, the hand-off files, and the stream with the cells' and the
 # partition's layout
 SCU_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds build/scu_bank/final.gds
-$(SCU)/final.sha: $(SCU)/route.odb FORCE
+$(SCU)/final.sha: $(SCU)/eco.odb FORCE
 	@$(call scu_stamp,$< $(SCU_BANK_LEF) $(SCU_GDS) flow/scu/final.tcl flow/common/stream.py $(SCU_COMMON))
 $(SCU)/final.odb $(SCU)/final.def $(SCU)/final.v $(SCU)/final.gds &: $(SCU)/final.sha
 	$(call scu_openroad,flow/scu/final.tcl,$(SCU)/final.log)

@@ -14,7 +14,7 @@ endif
 
 .PHONY: FORCE scu_bank-picture scu_bank-sources scu_bank-synth scu_bank-floorplan scu_bank-macros scu_bank-pins scu_bank-pdn \
   scu_bank-global scu_bank-stitch scu_bank-repair scu_bank-place scu_bank-tree scu_bank-timing \
-  scu_bank-global-route scu_bank-route scu_bank-final scu_bank-report scu_bank-views scu_bank-check
+  scu_bank-global-route scu_bank-route scu_bank-eco scu_bank-final scu_bank-report scu_bank-views scu_bank-check
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp holds their sha256 sums and is rewritten only when they
@@ -114,11 +114,20 @@ $(SCU_BANK)/route.odb: $(SCU_BANK)/route.sha
 	@grep -E "violations" $(SCU_BANK)/route.log | tail -2
 scu_bank-route: $(SCU_BANK)/route.odb
 
+# post-route ECO on extracted parasitics: repair, spacing faults, and the
+# nets that either touches routed again
+$(SCU_BANK)/eco.sha: $(SCU_BANK)/route.odb FORCE
+	@$(call scu_bank_stamp,$< flow/scu_bank/eco.tcl flow/common/eco.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
+$(SCU_BANK)/eco.odb: $(SCU_BANK)/eco.sha
+	$(call scu_bank_openroad,flow/scu_bank/eco.tcl,$(SCU_BANK)/eco.log)
+	@grep -E "^eco" $(SCU_BANK)/eco.log
+scu_bank-eco: $(SCU_BANK)/eco.odb
+
 # fill, final database, netlist and GDS
 KLAYOUT ?= klayout
 SCU_BANK_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
-$(SCU_BANK)/final.sha: $(SCU_BANK)/route.odb FORCE
+$(SCU_BANK)/final.sha: $(SCU_BANK)/eco.odb FORCE
 	@$(call scu_bank_stamp,$< flow/scu_bank/final.tcl flow/common/stream.py $(SCU_BANK_COMMON))
 $(SCU_BANK)/final.odb $(SCU_BANK)/final.def $(SCU_BANK)/final.v $(SCU_BANK)/final.spef &: $(SCU_BANK)/final.sha
 	$(call scu_bank_openroad,flow/scu_bank/final.tcl,$(SCU_BANK)/final.log)

@@ -1,0 +1,212 @@
+# Extraction rewrites the wire of every routed net and drops the router's
+# patches, after which detailed_route finds violations on nearly every net
+# and routes the whole design again. The routed database is therefore
+# extracted in a session of its own, before the ECO session reads it.
+proc eco_extract {odb rules spef} {
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel [list read_db $odb]
+  puts $channel {define_process_corner -ext_model_index 0 X}
+  puts $channel [list extract_parasitics -ext_model_file $rules]
+  puts $channel [list write_spef $spef]
+  close $channel
+  file delete -force $spef
+  exec [info nameofexecutable] -no_splash -exit $script > [file rootname $spef]_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $odb wrote no $spef"
+  }
+}
+
+# one extraction serves every corner, as in sign-off
+proc eco_read_spef {corners spef} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report_timing {label corners} {
+  foreach corner $corners {
+    puts [format "eco %s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+  puts [format "eco %s: %d slew, %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# masters, places and net pins before the repairs
+proc eco_snapshot {} {
+  global eco_cells eco_pins
+  set block [ord::get_db_block]
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  set eco_pins {}
+  foreach net [$block getNets] {
+    dict set eco_pins [$net getName] [eco_net_pins $net]
+  }
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Cells that kept their master are locked while the new and resized ones
+# are legalized, so that no routed pin moves, and get their status back
+# afterwards.
+proc eco_place {} {
+  global eco_cells
+  set block [ord::get_db_block]
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_cells $name]} {
+      incr added
+      continue
+    }
+    if {[lindex [dict get $eco_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: $added cells added, $resized resized, [llength $locked] locked for legalization"
+}
+
+# Only nets with a new, moved or resized pin are routed again, together
+# with the nets of the cells beside such a pin. The resizer already drops
+# the wire of a net that it splits, and the rest of these lose theirs here.
+# Every other net keeps its routing, and detailed_route checks it in place.
+# The neighbours are released because a new cell can take the access point
+# of a pin next to it, and the router stops with DRT-1231 when it later
+# rips up that pin's net (seen after 68 minutes on the partition).
+proc eco_release_wires {{extra_nets {}}} {
+  global eco_cells eco_pins
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu 1.0]
+  set changed {}
+  set spans {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name]} {
+      lassign [dict get $eco_cells $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+    }
+    dict set changed $name 1
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+
+  # standard cells in the same row and the rows above and below
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} continue
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach row [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $spans $row]} continue
+      foreach span [dict get $spans $row] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          dict set neighbours [$inst getName] 1
+          break
+        }
+      }
+    }
+  }
+
+  set dirty 0
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[dict exists $changed $inst_name] || [dict exists $neighbours $inst_name]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {!$touched && $name in $extra_nets} {
+      set touched 1
+    }
+    if {!$touched} continue
+    incr dirty
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts "eco: [dict size $changed] cells new, moved or resized, [dict size $neighbours] beside them,\
+    $dirty nets to route, of which $released lost their wires here"
+  return $dirty
+}
+
+proc eco_route {drc_report} {
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1
+  set channel [open $drc_report]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  puts "eco: $markers routing violations"
+}
+
+# The router can end at zero violations while its own checker, run over the
+# finished layout, still finds spacing faults between two nets (two on M1 in
+# the first routed partition, seen by sign-off's routing check). The layout
+# is checked in tiles, since one check over the whole partition took 32 GB,
+# and the nets of each fault between two objects are routed again.
+proc eco_drc_nets {report_dir {tile 20.0}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set step [ord::microns_to_dbu $tile]
+  set nets {}
+  set faults 0
+  set index 0
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
+      set report $report_dir/eco_check_$index.rpt
+      drt::check_drc -box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] \
+        -output_file $report -marker_name eco_check_$index
+      set channel [open $report]
+      set type ""
+      foreach line [split [read $channel] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
+        if {$type ni {"Metal Spacing" "Short"} || ![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        if {[llength $sources] < 2} continue
+        incr faults
+        foreach source $sources {
+          if {[string match net:* $source]} {
+            dict set nets [string map {\\ {}} [string range $source 4 end]] 1
+          }
+        }
+      }
+      close $channel
+      file delete $report
+      incr index
+    }
+  }
+  puts "eco: $faults spacing faults or shorts between two objects in $index tiles, [dict size $nets] nets to route again"
+  return [dict keys $nets]
+}
