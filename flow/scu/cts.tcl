@@ -202,7 +202,13 @@ for {set round 0} {$round < 8} {incr round} {
         lappend loads $iterm
       }
     }
-    add_clock_buffer trim_$trims $trim_buffer $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads
+    # The trim buffer copies the leaf's driver. A weaker one left up to 30
+    # registers at 194 ps of clock slew at TT.
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster $trim_buffer]
+    }
+    add_clock_buffer trim_$trims [$master getName] $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads
     incr trims
   }
 }
@@ -247,7 +253,7 @@ proc windows {corner} {
 # lie within half a buffer or have changed order, because delaying both
 # branches in turn only raised the latency. The builder's trees hang from
 # the port by more than one root, so the top's branch is every load of the
-# port but the trunk's.
+# port but the trunk's, and its delay buffer is the root buffer.
 set delay_buffer [lindex $clock_buffers 0]
 set balance_tolerance 12.0
 set delays 0
@@ -271,7 +277,7 @@ for {set step 0} {$step < 40} {incr step} {
         lappend loads $iterm
       }
     }
-    add_clock_buffer delay_$delays $delay_buffer $clock_net $clock_x $trunk_y $loads
+    add_clock_buffer delay_$delays $clock_root_buffer $clock_net $clock_x $trunk_y $loads
   } else {
     set buffer [add_clock_buffer delay_$delays $delay_buffer $clock_net $clock_x $trunk_y [list $bank_branch]]
     set bank_branch [$buffer findITerm A]
