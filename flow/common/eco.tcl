@@ -164,8 +164,36 @@ proc eco_release_wires {{extra_nets {}}} {
   return $dirty
 }
 
+# The router stops with DRT-1231 when a pin beside the changes has lost its
+# access points, also on nets that were not touched (once after 68 minutes
+# and once after 23 minutes on the partition). The pin's net loses its wire
+# too, and the router runs again, at most three times.
 proc eco_route {drc_report} {
-  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # the error carries only its number, so the pin is read from the output
+    set output [file rootname $drc_report]_route.log
+    if {![catch {tee -file $output {detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1}} message]} {
+      break
+    }
+    set channel [open $output]
+    set text [read $channel]
+    close $channel
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin after: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: no routed net at $pin after: $message"
+    }
+    puts "eco: $pin has no access point, [$net getName] is routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
   set channel [open $drc_report]
   set markers [regexp -all {violation type} [read $channel]]
   close $channel

@@ -10,8 +10,9 @@ set eco_rules $kit_dir/rcx_patterns.rules
 # Setup is repaired to the 25 ps reserve alone, because these parasitics
 # are the ones sign-off reads.
 set eco_setup_margin 25
-# Hold inside the partition reads a few ps worse in flat timing than here.
-set eco_hold_margin 5
+# Hold is repaired to zero alone. With a margin of 5 ps, four hold buffers
+# took the access point of an untouched flop's pin and the route stopped.
+set eco_hold_margin 0
 
 set start [clock seconds]
 eco_extract $build_dir/route.odb $eco_rules $build_dir/eco_input.spef
