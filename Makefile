@@ -14,6 +14,7 @@ include flow/scu.mk
 include flow/checks.mk
 include flow/kit_update.mk
 include flow/handoff.mk
+include formal/formal.mk
 -include model/model.mk
 
 # checks run on every landing

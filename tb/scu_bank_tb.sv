@@ -98,6 +98,7 @@ module scu_bank_tb;
   longint    return_at [$];
   int        let_through;
   int        byte_wraps [4];
+  int        packet_wraps [4];
   bit        watch_order;
   int        record_order [$];
 
@@ -269,6 +270,8 @@ module scu_bank_tb;
       last_progress = edge_count;
       if (rec_data[79:77] == REC_WRAP && rec_data[57])
         byte_wraps[rec_data[76:75]]++;
+      if (rec_data[79:77] == REC_WRAP && rec_data[56])
+        packet_wraps[rec_data[76:75]]++;
       if (watch_order)
         record_order.push_back(int'(rec_data[76:75]));
       sb.take_record(rec_data);
@@ -1169,8 +1172,8 @@ module scu_bank_tb;
   // and each port alternating between its two sub-banks. The bytes pass 2^32 at the last
   // update, so an entry that merged past bit 31 would carry out of its byte delta and lose
   // a wrap. A correct buffer opens a second entry for the row.
-  // The packet delta reaches bit 23 only after 2^23 merged updates, too many for a bench
-  // run. The sub-bank model covers its saturation with 2-bit counts.
+  // The packet delta reaches bit 23 only after 2^23 merged updates, which test_saturate_packets
+  // drives outside the signed-off runs.
   task automatic saturate_in_entry(int index);
     localparam int UPDATES = 65538;
     longint total = 64'hF0000000 + 64'(UPDATES) * 64'd65535;
@@ -1202,6 +1205,49 @@ module scu_bank_tb;
       saturate_in_entry(index);
   endtask
 
+  // Kept out of the signed-off runs, since it takes 2^24 cycles. One row of sub-banks 1 and 3
+  // gets 2^24 + 4096 updates of 0 bytes with every pick stopped. The first entry stops merging
+  // when its packet delta reaches 2^23, a second takes the next 2^23 and a third the rest. From
+  // 0xFFF000 the count wraps in the first and the last addition and ends at zero. A delta that
+  // merged past bit 23 would carry out at 2^24 and lose a wrap.
+  task automatic test_saturate_packets();
+    localparam int UPDATES = (1 << 24) + 4096;
+    localparam logic [23:0] START = 24'hFFF000;
+    localparam int EXPECTED_WRAPS = 2;
+    int row = below(256 - 13);
+    int sent = 1;
+    record_delay = 2;
+    for (int subbank = 0; subbank < 4; subbank++)
+      write_packet(subbank, row, START);
+    stall_at_entry(row, 0, 0, FULL_RATE_ENTRIES - 1);
+    for (int subbank = 0; subbank < 4; subbank++)
+      packet_wraps[subbank] = 0;
+
+    while (sent < UPDATES) begin
+      while (to_send[0].size() < 64 && sent < UPDATES) begin
+        update(1, row, 0);
+        update(3, row, 0);
+        sent++;
+        if (sent % (1 << 22) == 0)
+          $display("%0d updates sent to each sub-bank at edge %0d", sent, edge_count);
+      end
+      @(cycle_done);
+    end
+    wait_sent();
+    cycles(50);
+    drain();
+
+    for (int subbank = 0; subbank < 4; subbank++)
+      read(subbank, row);
+    drain();
+    for (int subbank = 1; subbank < 4; subbank += 2) begin
+      $display("sub-bank %0d: %0d packet wraps from %0d updates on 0x%06h", subbank, packet_wraps[subbank], UPDATES, START);
+      if (packet_wraps[subbank] != EXPECTED_WRAPS)
+        sb.fail($sformatf("sub-bank %0d: %0d packet wraps from %0d updates on 0x%06h, expected %0d", subbank,
+                          packet_wraps[subbank], UPDATES, START, EXPECTED_WRAPS));
+    end
+  endtask
+
   initial begin
     clk = 1'b0;
     rst_n = 1'b0;
@@ -1225,7 +1271,7 @@ module scu_bank_tb;
 
     sb = new();
     edge_count = 0;
-    edge_limit = test == "saturate" ? 1200000 : 60000;
+    edge_limit = test == "saturate" ? 1200000 : test == "saturate_packets" ? 40000000 : 60000;
     for (int port = 0; port < 2; port++) begin
       credits[port] = PORT_CREDITS;
       ops_sent[port] = 0;
@@ -1242,8 +1288,10 @@ module scu_bank_tb;
     records_returned = 0;
     let_through = 0;
     watch_order = 0;
-    for (int subbank = 0; subbank < 4; subbank++)
+    for (int subbank = 0; subbank < 4; subbank++) begin
       byte_wraps[subbank] = 0;
+      packet_wraps[subbank] = 0;
+    end
     reset_left = RESET_CYCLES;
     reset_edges = 0;
     resets_done = 0;
@@ -1278,6 +1326,7 @@ module scu_bank_tb;
       "mixed":    test_mixed();
       "findings": test_findings();
       "saturate": test_saturate();
+      "saturate_packets": test_saturate_packets();
       default:    sb.fail($sformatf("unknown test %s", test));
     endcase
     drain();

@@ -822,8 +822,13 @@ module scu_tb;
     end
   endfunction
 
+  bit          order_on;
+  logic [63:0] order_first [$];
+
   function automatic void record_arrived(logic [63:0] first, logic [63:0] second);
     records_seen = records_seen + 1;
+    if (order_on)
+      order_first.push_back(first);
     if (capture_case)
       case_received.push_back({first, second});
     case (first[63:61])
@@ -1802,6 +1807,8 @@ module scu_tb;
     if (ready_low_cycles == low_before)
       fail("lk_ready stayed high while one sub-bank took nothing");
     export_mode = EXPORT_ON;
+
+    merge_turns();
     finish_run(128);
   endtask
 
@@ -1876,6 +1883,8 @@ module scu_tb;
     wait_clk(400);
     export_mode = EXPORT_ON;
     wait_clk(300);
+
+    intake_skid();
     send(config_flit(REG_REPORT, 32'd0));
     finish_run(128);
   endtask
@@ -2044,6 +2053,28 @@ module scu_tb;
       wait_ready();
       drain();
     end
+
+    // scan capture conditions, entered under both resets: test_mode high, scan_en low and
+    // the resets straight from the pins
+    #0.131;
+    fork
+      core_reset(minimum_reset());
+      mgmt_reset(minimum_reset());
+      begin
+        wait_clk(4);
+        test_mode = 1'b1;
+      end
+    join
+    wait_ready();
+    traffic = TRAFFIC_MIXED;
+    wait_clk(300);
+    traffic = TRAFFIC_OFF;
+    drain();
+    #0.217;
+    core_reset(minimum_reset());
+    wait_ready();
+    traffic = TRAFFIC_MIXED;
+    wait_clk(200);
     finish_run(128);
   endtask
 
@@ -2097,6 +2128,133 @@ module scu_tb;
     wait_clk(1500);
     send(config_flit(REG_REPORT, 32'd0));
     finish_run(160);
+  endtask
+
+  // counters of one partition, over its four sub-banks
+  function automatic int partition_counter(int partition, int number);
+    return counter_index(number & 1, partition, 8 * ((number >> 1) & 7));
+  endfunction
+
+  function automatic int record_partition(logic [63:0] first);
+    return int'(first[48:46] ^ first[42:40]);
+  endfunction
+
+  // Every partition backs up with error records behind a stalled export stream, which is then
+  // released. The order is free at the interface, but each merge node gives the chain one turn
+  // per partition upstream and then its own slots one, so a partition with records waiting
+  // sees only a few records of the rest of its half between two of its own.
+  task automatic merge_turns();
+    localparam int ROUNDS = 4;
+    localparam int NUMBERS = 8;
+    localparam int GAP_LIMIT = 8;
+    int left [8];
+    int since [8];
+    int worst [8];
+    int partition;
+    int judged;
+    traffic = TRAFFIC_OFF;
+    export_mode = EXPORT_ON;
+    drain();
+
+    // a double-bit error armed in each counter, so that every later inject reads one
+    for (int partition_number = 0; partition_number < 8; partition_number++)
+      for (int number = 0; number < NUMBERS; number++)
+        send(command_flit(OP_INJECT, next_tag(), partition_counter(partition_number, number), 32'h0000_0003));
+    drain();
+
+    export_mode = EXPORT_OFF;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int number = 0; number < NUMBERS; number++)
+        for (int partition_number = 0; partition_number < 8; partition_number++)
+          send(command_flit(OP_INJECT, next_tag(), partition_counter(partition_number, number), 32'h0000_0003));
+    settle_sends(1500);
+    wait_clk(200);
+    order_first.delete();
+    order_on = 1'b1;
+    export_mode = EXPORT_ON;
+    drain();
+    order_on = 1'b0;
+
+    // gaps between records of one partition, counted in records of its own half
+    for (int partition_number = 0; partition_number < 8; partition_number++) begin
+      left[partition_number] = 0;
+      since[partition_number] = 0;
+      worst[partition_number] = 0;
+    end
+    foreach (order_first[i])
+      if (order_first[i][63:61] == RECORD_ERROR)
+        left[record_partition(order_first[i])]++;
+    judged = 0;
+    foreach (order_first[i]) begin
+      if (order_first[i][63:61] != RECORD_ERROR)
+        continue;
+      partition = record_partition(order_first[i]);
+      left[partition]--;
+      since[partition] = 0;
+      judged++;
+      for (int other = 0; other < 8; other++)
+        if (other / 4 == partition / 4 && other != partition && left[other] > 0) begin
+          since[other]++;
+          if (since[other] > worst[other])
+            worst[other] = since[other];
+        end
+    end
+    $display("merge turns: %0d error records after the release, longest gaps %p", judged, worst);
+    if (judged < 8 * NUMBERS)
+      fail($sformatf("only %0d error records left after the export stream was released", judged));
+    for (int partition_number = 0; partition_number < 8; partition_number++)
+      if (worst[partition_number] > GAP_LIMIT)
+        fail($sformatf("partition %0d waited through %0d records of its half with records of its own waiting",
+                       partition_number, worst[partition_number]));
+  endtask
+
+  // A second CLEAR waits at the decoder for the whole zeroing of the first, so nothing leaves
+  // the intake. Two flits, a pause and a third are offered. The pin register and the skid
+  // buffer hold three flits, and lk_ready rises again while they hold two, so the third flit
+  // is taken within a few cycles. take_flit fails a fourth behind the held CLEAR.
+  task automatic intake_skid();
+    localparam int PAUSE = 4;
+    localparam int TAKE_LIMIT = 8;
+    int taken_before;
+    int cycles;
+    traffic = TRAFFIC_OFF;
+    export_mode = EXPORT_ON;
+    drain();
+    send(config_flit(REG_CLEAR, 32'd1));
+    send(config_flit(REG_CLEAR, 32'd1));
+    flush_sends();
+    wait_clk(30);
+
+    for (int step = 0; step < 2; step++) begin
+      taken_before = flits_taken;
+      send(lookup_flit(9, 10 + step, 11, 1));
+      send(lookup_flit(9, 10 + step, 11, 2));
+      send_idle(PAUSE + step);
+      send(lookup_flit(9, 10 + step, 11, 3));
+      send(lookup_flit(9, 10 + step, 11, 4));
+      cycles = 0;
+      while (flits_taken < taken_before + 2 && cycles < 100) begin
+        @(posedge clk);
+        cycles = cycles + 1;
+      end
+      cycles = 0;
+      while (flits_taken < taken_before + 3 && cycles < 100) begin
+        @(posedge clk);
+        cycles = cycles + 1;
+      end
+      $display("intake: third flit behind a held CLEAR taken %0d cycles after the second", cycles);
+      if (cycles > PAUSE + step + TAKE_LIMIT)
+        fail($sformatf("third flit behind a held CLEAR taken only %0d cycles after the second", cycles));
+      flush_sends();
+      wait_quiet();
+      wait_clk(20);
+      if (step == 0) begin
+        send(config_flit(REG_CLEAR, 32'd1));
+        send(config_flit(REG_CLEAR, 32'd1));
+        flush_sends();
+        wait_clk(30);
+      end
+    end
   endtask
 
   initial begin
@@ -2160,6 +2318,7 @@ module scu_tb;
     watch_on = 1'b0;
     watch_flit = 64'd0;
     watch_seen = 1'b0;
+    order_on = 1'b0;
     probe_intake = 0.0;
     probe_arrival = 0.0;
     probe_tag = 64;
