@@ -43,7 +43,9 @@ set_global_routing_layer_adjustment M7 0.15
 # takes the extracted values, read after the estimate. Estimates from the
 # global route fail here, because the routes rebuilt from the router's
 # guides miss pins (EST-0026, then RSZ-0074 in repair_design).
-set drc_nets [eco_drc_nets $build_dir]
+# The tiled check of the finished layout is left to the partition, where
+# the router left spacing faults. At the top it would take about 400 tiles.
+set drc_nets {}
 
 remove_fillers
 global_route -start_incremental
