@@ -142,7 +142,9 @@ $(SCU)/final_report.sha: $(SCU)/final.odb FORCE
 $(SCU)/final.rpt: $(SCU)/final_report.sha
 	SCU_STAGE=final $(call scu_openroad,flow/scu/report.tcl,$(SCU)/final_report.log)
 	$(KLAYOUT) -b -r flow/common/image.py -rd def_file=$(SCU)/final_image.def -rd width=2400 -rd png=$(SCU)/final.png \
-	  -rd lefs="$$(cat $(SCU)/final_image.lefs)" > $(SCU)/final_image.log 2>&1 || { tail -30 $(SCU)/final_image.log; exit 1; }
+	  -rd lefs="$$(cat $(SCU)/final_image.lefs)" -rd inner_defs="scu_bank=build/scu_bank/final.def" \
+	  -rd inner_lefs="$$(cat build/scu_bank/final.lefs)" -rd clock_nets='^clk$$|^clknet_bank|^clknet_delay' \
+	  > $(SCU)/final_image.log 2>&1 || { tail -30 $(SCU)/final_image.log; exit 1; }
 	@sed -n '1,/^max_delay/p' $@ | head -n -1
 scu-final-report: $(SCU)/final.rpt
 
