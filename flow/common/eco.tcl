@@ -194,10 +194,14 @@ proc eco_route {drc_report} {
     puts "eco: $pin has no access point, [$net getName] is routed again"
     odb::dbWire_destroy [$net getWire]
   }
-  set channel [open $drc_report]
-  set markers [regexp -all {violation type} [read $channel]]
+  # the router writes no report when it ends without a marker
+  set channel [open $output]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
   close $channel
-  puts "eco: $markers routing violations"
+  if {![llength $counts]} {
+    error "eco: no violation count in $output"
+  }
+  puts "eco: [lindex $counts end] routing violations"
 }
 
 # The router can end at zero violations while its own checker, run over the
