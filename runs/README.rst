@@ -86,3 +86,53 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      -
+   * - `scu_ir_drop <scu_ir_drop.rst>`_
+     - ``scu``, grid study
+     - ``cfa0c01`` and next
+     - sign-off ``ir`` on copies of the scu route layout
+     -
+     -
+     -
+     -
+     -
+     - 1.39% VDD, 1.43% VSS (was 5.03%, 5.93%)
+   * - `post_route_eco <post_route_eco.rst>`_
+     - both levels, ECO study
+     - ``cfa0c01`` and next
+     - ECO repair on copies of the first routed layouts
+     -
+     -
+     - +10.0 at the top, before routing
+     -
+     -
+     - 141 cells added at the top
+   * - `scu_clock_trunk <scu_clock_trunk.rst>`_
+     - ``scu``, clock study
+     - ``1b7f522`` and next
+     - global route (detailed route stopped)
+     - -127.2
+     -
+     - +7.4
+     - 0
+     -
+     - not taken into the flow
+   * - `scu_bank_second_pass <scu_bank_second_pass.rst>`_
+     - ``scu_bank``, depth 8
+     - ``c323396``
+     - GDS, whole sign-off, recorded
+     - +49.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 28,296 cells, 4,685 um2
+   * - `mutant_survivors <mutant_survivors.rst>`_
+     - both levels, benches and proofs
+     - ``2242236``
+     - bench, mutants, SBY
+     -
+     -
+     -
+     -
+     -
+     - ``scu`` mutants 28 of 30
