@@ -636,6 +636,54 @@ The partition height is fixed at 132.84 um (core 132.3 um), and the width was se
 
 Every depth is over 22,000 cells, and depth 8 comes nearest, so ``COALESCE_DEPTH`` is 8. Each step of four entries adds 1,400 to 1,600 flops. Placed at depth 8 the partition has 26,879 cells and 1,644 taps (placement of scu_bank at depth 8, runs/, record 'first placement'), 22% over the planned 22,000. The plan keeps this size as measured. Depth 8 still carries both sustained loads, which never fill the buffer (see Sub-bank rates), and the top testbench measures full throughput on the sustained workload (``+test=workload``).
 
+Measured size
+~~~~~~~~~~~~~
+
+The size was estimated at about 22,000 cells per partition, 13,000 of the top's own and 190,000 in all. The estimate is kept as it was, and the design is built at the measured size below. Placed cells are counted without taps, end caps, fill and decap cells, as sign-off counts them, by ``make cell-breakdown`` on the routed databases (partition: runs/, record 'Partition, second pass on the kit as released'; top: runs/, record 'Top, second pass').
+
+.. list-table:: Placed cells by kind
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Kind
+     - ``scu_bank``
+     - ``scu``, own cells
+     - All levels
+   * - Logic
+     - 17,274
+     - 9,404
+     - 147,596
+   * - Scan flip-flops and synchronizers
+     - 7,421
+     - 5,619
+     - 64,987
+   * - Clock gates
+     - 153
+     - 73
+     - 1,297
+   * - Clock tree buffers
+     - 1,105
+     - 1,434
+     - 10,274
+   * - Hold buffers
+     - 961
+     - 2,171
+     - 9,859
+   * - Repair buffers (slew, setup, ports)
+     - 1,382
+     - 2,163
+     - 13,219
+   * - Placed cells
+     - 28,296
+     - 20,864
+     - 247,232
+   * - Taps and end caps, not counted above
+     - 1,644
+     - 12,352
+     - 25,504
+
+The partition is 29% over its estimate, the top's own cells 60% and all levels 30%. The partition's 7,421 scan flip-flops alone are a third of its estimate, and logic takes 61% of its cells. At the top, hold and repair buffers make 21% of the own cells. The tie cell is counted with the repair buffers.
+
 Die
 ~~~
 

@@ -130,6 +130,15 @@ The top's setup repair found 14 endpoints under the 25 ps margin and moved the w
 
 The first top run was ended by the kernel's out-of-memory killer at the start of the first routing iteration, while other runs held most of the machine's memory. It was started again with its out-of-memory score raised, so that it is the first to go if memory runs out again.
 
+In the flow
+-----------
+
+The stage went into both levels' flows with two additions. The partition's finished layout is checked in tiles of 20 um with the router's own checker (``drt::check_drc``), and the nets of every spacing fault or short between two objects lose their wires. One check over the whole partition took 32 GB, a 20 um tile 11 s and 2.3 GB. The top skips this check, which would take about 400 tiles. When the router stops with ``DRT-1231``, the named pin's net loses its wire and the router runs again, at most three times. The error carries only its number, so the pin is read from the router's output through ``tee``.
+
+On the partition's second pass the check found the two M1 faults that sign-off's routing check had reported, and no other. The detailed route then stopped with ``DRT-1231`` at pins that no change had touched, first with four hold buffers added (5 ps hold margin) and then three more times with no cell changed and only the two nets released. Each retry started with more markers (421, 842, 1,263), and each took 20 to 25 minutes on a loaded machine. The partition's final stage reads the routed database again, and the partition's ECO stage stays a target of its own (record 'Partition, second pass on the kit as released').
+
+@TOP_ECO@
+
 Weaknesses
 ----------
 

@@ -272,7 +272,8 @@ def build_cells(work, yosys):
             if not found:
                 raise NetlistError(f"no {group} {vt} Liberty in {kit}")
             files.append(os.path.join(kit, found[-1]))
-    files.append(os.path.join(kit, "asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib"))
+    for vt in ("LVT", "SLVT"):
+        files.append(os.path.join(kit, f"asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib"))
     cells = os.path.join(work, "cells.v")
     script = " ".join(f"read_liberty -ignore_miss_func {f};" for f in files) + f" write_verilog -noattr {cells}"
     result = subprocess.run([yosys, "-q", "-p", script], capture_output=True, text=True)
