@@ -137,7 +137,7 @@ The stage went into both levels' flows with two additions. The partition's finis
 
 On the partition's second pass the check found the two M1 faults that sign-off's routing check had reported, and no other. The detailed route then stopped with ``DRT-1231`` at pins that no change had touched, first with four hold buffers added (5 ps hold margin) and then three more times with no cell changed and only the two nets released. Each retry started with more markers (421, 842, 1,263), and each took 20 to 25 minutes on a loaded machine. The partition's final stage reads the routed database again, and the partition's ECO stage stays a target of its own (record 'Partition, second pass on the kit as released').
 
-@TOP_ECO@
+On the top's second pass the stage met its targets before sign-off (record 'Top, second pass'). On the extracted parasitics of the routed top it read hold -24.5, -23.6 and -26.9 ps at SS, TT and FF and 109 pins over the 320 ps slew limit. It added 255 cells and resized 8, released 3,006 nets, and its detailed route ended at no marker after 33 minutes. After the ECO, hold was +22.4, +14.5 and +2.5 ps, setup at SS +37.7 ps (+43.7 before), and 5 pins were still over the slew limit, inputs of buffers on long dispatch nets that the repair had judged on placement estimates. Sign-off's slack check then passed at every corner and mode. The first run of the stage on that database ended at no marker too, but stopped on the missing report file of a router that ends clean, so the marker count is now read from the router's output. In that run and the second one, ``tee`` was given the router command in braces, so the router's report went to a file literally named ``$drc_report`` in the working folder. The command is now built as a list, which changes only where the report is written.
 
 Weaknesses
 ----------

@@ -173,7 +173,7 @@ proc eco_route {drc_report} {
   for {set attempt 1} {1} {incr attempt} {
     # the error carries only its number, so the pin is read from the output
     set output [file rootname $drc_report]_route.log
-    if {![catch {tee -file $output {detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1}} message]} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1]} message]} {
       break
     }
     set channel [open $output]
