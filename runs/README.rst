@@ -136,3 +136,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      - ``scu`` mutants 28 of 30
+   * - `scu_second_pass <scu_second_pass.rst>`_
+     - ``scu``
+     - ``c7f9860``
+     - GDS, whole sign-off, own checks, recorded
+     - +37.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 20,864 own cells, 3,561 um2
