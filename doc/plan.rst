@@ -779,7 +779,7 @@ The top's analysis fails if a partition has no power. Each partition is loaded w
 Clock structure
 ---------------
 
-``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
+``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
@@ -1202,9 +1202,21 @@ In the table, first placement is the placement of scu_bank at depth 8 (runs/, re
    * - IR drop of ``scu``
      - 5.03% on VDD and 5.93% on VSS, at the middle of the partitions, limit 2.0%
      - Top route
-   * - SLVT share
+   * - SLVT share, first pass
      - 1.0% in ``scu_bank``, 3.5% in ``scu``, no SLVT sequential cell
      - SLVT check on the routed netlists
+   * - Routed partition, second pass on the kit as released
+     - Setup +49.1 ps at SS, hold +21.8, +12.6 and +4.2 ps at SS, TT and FF, 28,296 placed cells, 4,685 um\ :sup:`2` of cells, 56.6% utilization. Clock-pin slew 56.8 ps at TT, skew 39.1 ps, latency 234 ps. IR drop 0.51%. Two M1 spacing faults fail the routing check.
+     - Partition second pass (runs/, record 'Partition, second pass on the kit as released')
+   * - Routed top, second pass
+     - Setup +37.7 ps at SS, hold +22.4, +14.5 and +2.5 ps at SS, TT and FF, ``mgmt_clk`` setup +406.8 ps. IR drop 1.60% on VDD and 1.93% on VSS. Clock-pin slew 199.8 ps at TT on 141 pins, 5 pins over the 320 ps slew limit.
+     - Top second pass (runs/, record 'Top, second pass')
+   * - Flat design, second pass
+     - Flat timing met in ``func`` and ``shift`` at SS, TT and FF (setup +37.7 ps, hold +2.5 ps). Flat skew 162.9 ps at SS and 116.9 ps at FF, from the top's own registers (484.6 to 719.9 ps at SS). The partitions lie within 10 ps of each other.
+     - ``make checks`` on the second passes
+   * - SLVT share and kit-update work list, second pass
+     - 1.5% in ``scu_bank`` with 7,792 xp33 cells and 71 SLVT flip-flops, 0.1% in ``scu`` with 5,213 xp33 cells and 4 SLVT flip-flops, no SLVT latch or clock gate
+     - ``make check-slvt`` on the routed netlists
    * - Throughput on the sustained workload (``bench_throughput_pct``)
      - 100
      - Top testbench, ``+test=workload``
@@ -1222,14 +1234,12 @@ Open items
    * - Item
      - State
    * - Flat clock skew
-     - 172.8 ps at SS against 100 ps. The trunk's halves differ by about 90 ps once extracted, and the top's own registers spread by 120 ps. The tree was balanced on placement estimates, which overstate long clock wires; the next pass balances on extracted parasitics (top route record).
-   * - Hold at the partition inputs
-     - -29.9 ps at FF on 32 endpoints, from the same skew.
-   * - Clock-pin slew
-     - 71.7 ps at TT in ``scu_bank`` behind BUFx4 trim buffers, changed but not yet rerun, and 193.6 ps at the top.
-   * - Top IR drop
-     - 5.03% and 5.93% against 2.0%.
-   * - Setup reserve at the top
-     - +12.1 ps at SS, short of the 25 ps kept for the kit update; the partition has +40.0 ps.
+     - 162.9 ps at SS and 116.9 ps at FF against 100 ps. The partitions now lie within 10 ps of each other, and the spread comes from the top's own registers (484.6 to 719.9 ps at SS). A trunk with taps per band and column was studied and missed too (about 116 ps at global route, runs/, record 'Top clock trunk study').
+   * - Clock-pin slew at the top
+     - 199.8 ps at TT on 141 pins, the worst at the merge nodes of the south band. The partition meets its limit (56.8 ps).
+   * - Data slew at the top
+     - 5 pins over 320 ps on dispatch output nets after the post-route ECO (71 before it).
+   * - Partition routing
+     - Two M1 spacing faults that the router left at zero markers. The post-route ECO's route stopped four times with ``DRT-1231``, so the partition's final stage reads the routed database.
    * - Not yet run
-     - The kit-update ECO.
+     - The kit-update ECO stage. Its updated views, checks and sign-off configurations are in place.

@@ -8,7 +8,7 @@ The block is not signed off. Both levels were built again on the kit as released
 
 ## Targets and results
 
-The partition's figures come from the flow of commit `c323396`, the top's from commit `c7f9860`, and both sign-off runs from commit `bc7c785` (records in `runs/`). Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
+The partition's figures come from the flow of commit `c323396`, the top's from commit `c7f9860`, the partition's sign-off run from commit `5bb75ab` and the top's from commit `bc7c785` (records in `runs/`). Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
