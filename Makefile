@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 THREADS ?= 8
+SIGNOFF_THREADS ?= 4
 SIGNOFF ?= signoff
 LEVELS := scu_bank scu
 
@@ -13,6 +14,7 @@ include flow/scu_bank.mk
 include flow/scu.mk
 include flow/checks.mk
 include flow/kit_update.mk
+include flow/kit_eco.mk
 include flow/handoff.mk
 include formal/formal.mk
 -include model/model.mk
@@ -39,19 +41,27 @@ bench:
 	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --only design,bench --out build/bench/scu_bank
 	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only design,bench --out build/bench/scu
 
-# Both levels from a clean checkout to GDS, the whole sign-off at each
-# level, partition first, and the project's own checks. Every step runs,
-# and the target fails if any of them failed.
+# Both levels from a clean checkout to GDS, then the kit-update ECO of
+# both, the whole sign-off of all four, partition before top, and the
+# project's own checks on the signed-off design and on its ECO. Every step
+# runs, and the target fails if any of them failed. The signed-off design
+# and its ECO are judged side by side, four threads each.
 signoff:
 	$(MAKE) scu_bank-final scu_bank-views
 	$(MAKE) scu-final
+	$(MAKE) kit-eco
 	$(MAKE) signoff-runs
 
 signoff-runs:
-	@status=0; \
-	$(SIGNOFF) run signoff/scu_bank.toml -j $(THREADS) --out build/signoff/scu_bank || status=1; \
-	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --out build/signoff/scu || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	signoff_pair() { pair=0; for name in "$$@"; do \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 || pair=1; \
+	  echo "$$name: $$(tail -1 build/signoff/$$name.log)"; done; return $$pair; }; \
+	signoff_pair scu_bank scu & first=$$!; \
+	signoff_pair scu_bank_eco scu_eco & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 clean:

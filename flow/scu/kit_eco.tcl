@@ -1,0 +1,111 @@
+source flow/common/kit.tcl
+source flow/common/load.tcl
+source flow/common/kit_update.tcl
+source flow/common/eco.tcl
+source flow/common/kit_eco.tcl
+source flow/scu/config.tcl
+set_thread_count $threads
+
+# the port budgets' RVT buffer, as updated
+proc read_driver_liberty {corners} {
+  global kit_update_dir
+  foreach corner $corners {
+    read_liberty -corner $corner [glob $kit_update_dir/lib/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+  }
+  set_dont_use *_ASAP7_75t_R
+}
+
+set start_odb $::env(KIT_ECO_START)
+set eco_corners {SS TT FF}
+set eco_setup_margin 10
+
+# the signed-off wires on the updated rules
+set start [clock seconds]
+eco_extract $start_odb $kit_rules $build_dir/eco_input.spef
+puts "eco: extraction [expr {[clock seconds] - $start}] s"
+
+read_db $start_odb
+eco_snapshot
+kit_swap_apply [kit_swap_read $::env(KIT_SWAPS)]
+
+read_kit_liberty $eco_corners {}
+read_driver_liberty $eco_corners
+read_bank_liberty $eco_corners
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_dont_use [concat $kit_dont_use $kit_banned]
+set_max_transition 320 [current_design]
+
+# clock nets on M4 to M7, as in the global route stage
+set clock_route_layers {M4 M7}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+
+# scan enable and test mode free, as in the earlier repairs
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# global route adjustments as in the global route stage
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
+# Starting point: the replaced cells on the signed-off wires, extracted on
+# the updated rules, with the partitions' ECO views and placement estimates
+# for the nets of the split gates.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+eco_read_spef $eco_corners $build_dir/eco_input.spef
+eco_report_timing start $eco_corners
+
+# repair, with the slew margin of the top's post-route ECO
+set start [clock seconds]
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+eco_report_timing repaired $eco_corners
+eco_place
+check_placement -verbose
+set dirty [eco_release_wires]
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+global_connect
+puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
+
+# routing alone runs on eight threads, as in the route stage
+set start [clock seconds]
+set_thread_count 8
+eco_clear_rules
+eco_route $build_dir/eco_drc.rpt
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+set_thread_count $threads
+puts "eco: [kit_banned_count $kit_banned] banned instances left"
+
+# fill as in the final stage
+set fill_cells {}
+foreach threshold {L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$threshold
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# database and DEF first, because extraction drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+set channel [open $build_dir/final.lefs w]
+puts $channel [concat $kit_tech_lef $kit_cell_lefs [file normalize $bank_lef]]
+close $channel
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rules
+write_spef $build_dir/final.spef
+eco_read_spef $eco_corners $build_dir/final.spef
+eco_report_timing after $eco_corners
