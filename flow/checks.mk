@@ -28,9 +28,18 @@ CHECK_FLAT_ENV :=
 CHECK_SPEFS := $(foreach corner,$(CHECK_CORNERS),$(call CHECK_BANK_SPEF,$(corner)) $(call CHECK_TOP_SPEF,$(corner)))
 endif
 
+# FLAT_KIT_UPDATE names an updated kit, whose cell Liberty the flat sessions
+# then read in place of the kit's.
+FLAT_KIT_UPDATE ?=
+CHECK_KIT_FILES :=
+ifneq ($(FLAT_KIT_UPDATE),)
+CHECK_FLAT_ENV += FLAT_KIT_UPDATE=$(FLAT_KIT_UPDATE)
+CHECK_KIT_FILES := $(sort $(wildcard $(FLAT_KIT_UPDATE)/lib/*)) $(FLAT_KIT_UPDATE)/banned.txt flow/common/kit_update.tcl
+endif
+
 .PHONY: checks check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x \
   checks-bad check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad \
-  check-placed-netlists check-floorplan cell-breakdown
+  check-placed-netlists check-floorplan cell-breakdown checks-eco checks-eco-bad check-macros-eco check-macros-eco-bad
 
 checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan
 
@@ -67,7 +76,7 @@ flat_session = rm -f $(5); $(CHECK_FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 FLAT_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).txt))
 
 $(CHECKS)/flat/inputs.sha: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) FORCE
-	@$(call check_stamp,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECK_SPEFS) scripts/flat_timing.tcl $(SCU_SDC) flow/common/kit.tcl,$(CHECK_FLAT_ENV))
+	@$(call check_stamp,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECK_SPEFS) scripts/flat_timing.tcl $(SCU_SDC) flow/common/kit.tcl $(CHECK_KIT_FILES),$(CHECK_FLAT_ENV))
 
 $(CHECKS)/flat/%.txt: $(CHECKS)/flat/inputs.sha
 	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECK_TOP_NETLIST),$(CHECK_BANK_NETLIST),$@)
@@ -211,3 +220,68 @@ cell-breakdown:
 	  grep -E "^(cell_breakdown|FAIL|  )" $(CHECKS)/cells_$$level.log >> $(CHECKS)/cells.txt || status=1; \
 	done; \
 	cat $(CHECKS)/cells.txt; exit $$status
+
+# The kit-update ECO of both levels. Flat timing, skew and SLVT share run on
+# its sign-off outputs with the updated Liberty, into a folder of their own.
+ECO_CHECKS ?= build/checks_eco
+ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) SCU_BANK_SIGNOFF_OUT=build/signoff/scu_bank_eco SCU_SIGNOFF_OUT=build/signoff/scu_eco \
+  FLAT_KIT_UPDATE=$(KIT_UPDATE)
+MACRO_BANK_START ?= build/scu_bank/final.odb
+MACRO_BANK_ECO ?= build/scu_bank_eco/final.odb
+MACRO_TOP_START ?= build/scu/final.odb
+MACRO_TOP_ECO ?= build/scu_eco/final.odb
+
+checks-eco:
+	@status=0; \
+	  $(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-flat-timing check-clock-skew check-slvt || status=1; \
+	  $(MAKE) --no-print-directory check-banned || status=1; \
+	  $(MAKE) --no-print-directory check-macros-eco || status=1; \
+	  if [ $$status -ne 0 ]; then echo "FAIL checks-eco"; exit 1; fi
+	@echo "PASS checks-eco"
+
+checks-eco-bad:
+	@status=0; \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-slvt-bad || status=1; \
+	  $(MAKE) --no-print-directory check-banned-bad BANNED_BAD_NETLIST=$(BANNED_BANK_NETLIST) || status=1; \
+	  $(MAKE) --no-print-directory check-macros-eco-bad || status=1; \
+	  if [ $$status -ne 0 ]; then echo "FAIL checks-eco-bad"; exit 1; fi
+	@echo "PASS checks-eco-bad"
+
+# block instances of the start and the ECO: SRAMs in the partition, the
+# partitions at the top
+macro_places = MACRO_LEVEL=$(1) MACRO_COUNT=$(2) MACRO_START=$(3) MACRO_ECO=$(4) \
+  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/macro_places.tcl > $(5) 2>&1; \
+  grep -E "^(PASS|FAIL|  )" $(5) || tail -5 $(5)
+
+check-macros-eco:
+	@mkdir -p $(ECO_CHECKS)
+	@$(call macro_places,scu_bank,4,$(MACRO_BANK_START),$(MACRO_BANK_ECO),$(ECO_CHECKS)/macros_scu_bank.txt)
+	@$(call macro_places,scu,8,$(MACRO_TOP_START),$(MACRO_TOP_ECO),$(ECO_CHECKS)/macros_scu.txt)
+	@test "$$(cat $(ECO_CHECKS)/macros_scu_bank.txt $(ECO_CHECKS)/macros_scu.txt | grep -c '^PASS macro_places')" -eq 2 || \
+	  { echo "FAIL check-macros-eco"; exit 1; }
+	@echo "PASS check-macros-eco"
+
+# The first SRAM by name is moved 1 um east in a copy of the partition ECO.
+# Its status is FIRM, which the database refuses to move, so it is placed,
+# moved and set FIRM again.
+MACRO_BAD := $(ECO_CHECKS)/bad/macros
+
+check-macros-eco-bad:
+	@mkdir -p $(MACRO_BAD)
+	@rm -f $(MACRO_BAD)/scu_bank_moved.odb
+	@printf '%s\n' 'read_db $(MACRO_BANK_ECO)' 'set block [ord::get_db_block]' 'set names {}' \
+	  'foreach inst [$$block getInsts] { if {[[$$inst getMaster] isBlock]} { lappend names [$$inst getName] } }' \
+	  'set inst [$$block findInst [lindex [lsort -dictionary $$names] 0]]' \
+	  'set units [$$block getDbUnitsPerMicron]' 'lassign [$$inst getLocation] x y' \
+	  '$$inst setPlacementStatus PLACED' '$$inst setLocation [expr {$$x + $$units}] $$y' '$$inst setPlacementStatus FIRM' \
+	  'puts [format "moved %s at %.3f %.3f, was %.3f %.3f" [$$inst getName] [expr {double($$x + $$units) / $$units}] \
+	    [expr {double($$y) / $$units}] [expr {double($$x) / $$units}] [expr {double($$y) / $$units}]]' \
+	  'write_db $(MACRO_BAD)/scu_bank_moved.odb' > $(MACRO_BAD)/move.tcl
+	@$(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit $(MACRO_BAD)/move.tcl > $(MACRO_BAD)/move.log 2>&1 && \
+	  test -f $(MACRO_BAD)/scu_bank_moved.odb && grep "^moved " $(MACRO_BAD)/move.log || \
+	  { tail -5 $(MACRO_BAD)/move.log; echo "FAIL check-macros-eco-bad: no moved copy of $(MACRO_BANK_ECO)"; exit 1; }
+	@$(call macro_places,scu_bank,4,$(MACRO_BANK_START),$(MACRO_BAD)/scu_bank_moved.odb,$(MACRO_BAD)/macros.txt)
+	@moved="$$(sed -n 's/^moved /  moved       /p' $(MACRO_BAD)/move.log)"; \
+	  grep -qF -x "$$moved" $(MACRO_BAD)/macros.txt && grep -q "^FAIL macro_places scu_bank: .* [1-9][0-9]* moved," $(MACRO_BAD)/macros.txt || \
+	    { echo "FAIL check-macros-eco-bad: the moved SRAM was not caught"; exit 1; }; \
+	  echo "PASS check-macros-eco-bad: an SRAM moved 1 um east fails"

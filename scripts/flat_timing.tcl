@@ -44,13 +44,36 @@ if {$with_parasitics} {
   set bank_spef [need_file [required FLAT_BANK_SPEF]]
 }
 
+# An updated kit replaces the cell Liberty only. The SRAM keeps the kit's
+# typical view, because the update writes no view of it.
+set cell_lib_dir $kit_lib_dir
+if {[info exists ::env(FLAT_KIT_UPDATE)] && $::env(FLAT_KIT_UPDATE) ne ""} {
+  set ::env(KIT_UPDATE_DIR) $::env(FLAT_KIT_UPDATE)
+  if {[catch {source flow/common/kit_update.tcl} message]} {
+    stop "no updated kit in $::env(FLAT_KIT_UPDATE) ($message)"
+  }
+  set cell_lib_dir $::env(FLAT_KIT_UPDATE)/lib
+}
+
 # libraries, one corner
-foreach file [kit_liberty $corner] {
+if {[catch {kit_liberty $corner} cell_libs]} {
+  stop $cell_libs
+}
+# the constraints drive the inputs from an RVT buffer
+set driver_lib [glob -nocomplain $cell_lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+if {[llength $driver_lib] != 1} {
+  stop "[llength $driver_lib] INVBUF RVT files at $corner in $cell_lib_dir"
+}
+foreach file [concat $cell_libs [list [kit_macro_liberty fakeram_256x64]] $driver_lib] {
+  if {![file readable $file]} {
+    stop "cannot read $file"
+  }
+}
+foreach file $cell_libs {
   read_liberty $file
 }
 read_liberty [kit_macro_liberty fakeram_256x64]
-# the constraints drive the inputs from an RVT buffer
-read_liberty [lindex [glob $kit_lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz] 0]
+read_liberty [lindex $driver_lib 0]
 
 # both levels, linked flat
 read_verilog $bank_netlist
@@ -61,6 +84,19 @@ if {![link_design scu]} {
 set banks [get_cells u_bank*]
 if {[llength $banks] != 8} {
   stop "[llength $banks] partitions in the top"
+}
+
+# A cell missing from the Liberty is linked as a black box, and the paths
+# through it drop out of the timing silently. Any such cell stops the session.
+set unbound {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+    dict incr unbound [get_property $cell ref_name]
+  }
+}
+if {[dict size $unbound]} {
+  set count [tcl::mathop::+ {*}[dict values $unbound]]
+  stop "$count instances of [dict size $unbound] cells without a timing view, such as [join [lrange [lsort [dict keys $unbound]] 0 2] {, }]"
 }
 
 if {$with_parasitics} {
