@@ -114,10 +114,8 @@ $(SCU_BANK)/route.odb: $(SCU_BANK)/route.sha
 	@grep -E "violations" $(SCU_BANK)/route.log | tail -2
 scu_bank-route: $(SCU_BANK)/route.odb
 
-# Post-route ECO on extracted parasitics: repair, spacing faults, and the
-# nets that either touches routed again. It is kept out of the partition's
-# chain, because its detailed route stopped four times with DRT-1231 on
-# pins that no change had touched.
+# post-route ECO on extracted parasitics: repair, spacing faults, and the
+# nets that either touches routed again
 $(SCU_BANK)/eco.sha: $(SCU_BANK)/route.odb FORCE
 	@$(call scu_bank_stamp,$< flow/scu_bank/eco.tcl flow/common/eco.tcl $(SCU_BANK_SDC) $(SCU_BANK_COMMON))
 $(SCU_BANK)/eco.odb: $(SCU_BANK)/eco.sha
@@ -129,7 +127,7 @@ scu_bank-eco: $(SCU_BANK)/eco.odb
 KLAYOUT ?= klayout
 SCU_BANK_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
-$(SCU_BANK)/final.sha: $(SCU_BANK)/route.odb FORCE
+$(SCU_BANK)/final.sha: $(SCU_BANK)/eco.odb FORCE
 	@$(call scu_bank_stamp,$< flow/scu_bank/final.tcl flow/common/stream.py $(SCU_BANK_COMMON))
 $(SCU_BANK)/final.odb $(SCU_BANK)/final.def $(SCU_BANK)/final.v $(SCU_BANK)/final.spef &: $(SCU_BANK)/final.sha
 	$(call scu_bank_openroad,flow/scu_bank/final.tcl,$(SCU_BANK)/final.log)

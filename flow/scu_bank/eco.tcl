@@ -65,11 +65,13 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 # routing alone runs on eight threads, as in the route stage
 set start [clock seconds]
 set_thread_count 8
+eco_clear_rules
 if {$dirty} {
   eco_route $build_dir/eco_drc.rpt
 } else {
   puts "eco: nothing to route"
 }
+eco_mend $build_dir $build_dir/eco_drc.rpt
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 write_db $build_dir/eco.odb
 

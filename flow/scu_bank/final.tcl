@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/scu_bank/config.tcl
 set_thread_count $threads
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Decap cells fill the wide gaps, which keeps the instance count down and
 # adds capacitance to the grid. The placer fills beside each threshold's
