@@ -25,6 +25,7 @@ eco_extract $start_odb $kit_rules $build_dir/eco_input.spef
 puts "eco: extraction [expr {[clock seconds] - $start}] s"
 
 read_db $start_odb
+eco_clear_rules
 eco_snapshot
 kit_swap_apply [kit_swap_read $::env(KIT_SWAPS)]
 
@@ -79,7 +80,6 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 # routing alone runs on eight threads, as in the route stage
 set start [clock seconds]
 set_thread_count 8
-eco_clear_rules
 eco_route $build_dir/eco_drc.rpt
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 set_thread_count $threads

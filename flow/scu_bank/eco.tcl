@@ -19,6 +19,7 @@ eco_extract $build_dir/route.odb $eco_rules $build_dir/eco_input.spef
 puts "eco: extraction [expr {[clock seconds] - $start}] s"
 
 read_db $build_dir/route.odb
+eco_clear_rules
 read_kit_liberty $eco_corners $sram_master
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -65,7 +66,6 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 # routing alone runs on eight threads, as in the route stage
 set start [clock seconds]
 set_thread_count 8
-eco_clear_rules
 if {$dirty} {
   eco_route $build_dir/eco_drc.rpt
 } else {

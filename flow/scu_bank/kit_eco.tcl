@@ -19,6 +19,7 @@ eco_extract $start_odb $kit_rules $build_dir/eco_input.spef
 puts "eco: extraction [expr {[clock seconds] - $start}] s"
 
 read_db $start_odb
+eco_clear_rules
 
 # spacing faults that the router left in the signed-off layout
 set drc_nets [eco_drc_nets $build_dir]
@@ -67,7 +68,6 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 # routing alone runs on eight threads, as in the route stage
 set start [clock seconds]
 set_thread_count 8
-eco_clear_rules
 eco_route $build_dir/eco_drc.rpt
 eco_mend $build_dir $build_dir/eco_drc.rpt
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
