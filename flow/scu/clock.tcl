@@ -37,3 +37,34 @@ proc clock_arrivals {clock corner} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# A buffer named clkbuf_NAME on the input net drives the named loads through
+# a net named clknet_NAME. The Verilog writer cannot tell an instance from a
+# net of the same name, so the two names differ.
+proc add_clock_buffer {name master input x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# clk arrival at the top's registers in ps at one corner, by leaf net
+proc leaf_arrivals {corner} {
+  global bank_master
+  set leaves {}
+  dict for {pin arrival} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] eq $bank_master} continue
+    dict lappend leaves [[$inst findITerm CLK] getNet] [expr {1e12 * [dict get $arrival $corner]}]
+  }
+  return $leaves
+}

@@ -17,25 +17,6 @@ set_dont_use $kit_dont_use
 # routed on M4 to M7, so they are estimated with that of M5.
 set_wire_rc -clock -layer $clock_layer
 
-# A buffer named clkbuf_NAME on the input net drives the named loads through
-# a net named clknet_NAME. The Verilog writer cannot tell an instance from a
-# net of the same name, so the two names differ.
-proc add_clock_buffer {name master input x y loads} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bank_box [[$block findInst u_bank0] getBBox]
@@ -63,21 +44,63 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -dont_use_dummy_load -repair_clock_nets
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $kit_dont_use
+
+# Wide leaves. The builder gives the registers behind a clock gate a single
+# leaf buffer when they number no more than a cluster, however far apart
+# they lie, and in the bands such leaves spanned up to 254 um with 30
+# registers (199.8 ps of clock-pin slew at TT). A leaf whose loads span more
+# than the cluster diameter is cut into equal lengths along its longer side,
+# and each piece after the first gets a copy of the leaf's driver, fed from
+# the same net and placed at the middle of its loads.
+set leaf_span 60.0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 2} continue
+  set box [$net getTermBBox]
+  set horizontal [expr {[$box dx] >= [$box dy]}]
+  set span [ord::dbu_to_microns [expr {$horizontal ? [$box dx] : [$box dy]}]]
+  if {$span <= $leaf_span} continue
+  set pieces [expr {int(ceil($span / $leaf_span))}]
+  set low [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set position [expr {$horizontal ? $x : $y}]
+    set piece [expr {min($pieces - 1, int(($position - $low) / ([ord::microns_to_dbu $span] / double($pieces))))}]
+    dict lappend groups $piece $iterm
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  set first 1
+  foreach piece [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $piece]
+    set x [mean [lmap iterm $members {lindex [$iterm getAvgXY] 1}]]
+    set y [mean [lmap iterm $members {lindex [$iterm getAvgXY] 2}]]
+    if {$first} {
+      [$driver getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+      set first 0
+      continue
+    }
+    add_clock_buffer split_$split $master $input [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] $members
+    incr split
+  }
+}
+puts "split: $split buffers for leaves wider than $leaf_span um"
 detailed_placement
 
 set_propagated_clock [all_clocks]
-
-# clk arrival at the top's registers in ps at one corner, by leaf net
-proc leaf_arrivals {corner} {
-  global bank_master
-  set leaves {}
-  dict for {pin arrival} [dict get [::clock_arrival::latencies] clk] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] getName] eq $bank_master} continue
-    dict lappend leaves [[$inst findITerm CLK] getNet] [expr {1e12 * [dict get $arrival $corner]}]
-  }
-  return $leaves
-}
 
 # the clock port that a clock net hangs from, through buffers
 proc clock_port {net} {
