@@ -15,6 +15,7 @@ include flow/scu.mk
 include flow/checks.mk
 include flow/kit_update.mk
 include flow/kit_eco.mk
+include flow/eco_logic.mk
 include flow/handoff.mk
 include formal/formal.mk
 -include model/model.mk
@@ -44,11 +45,12 @@ bench:
 # Both levels from a clean checkout to GDS, then the kit-update ECO of
 # both, the whole sign-off of all four, partition before top, and the
 # project's own checks on the signed-off design and on its ECO. Every step
-# runs, and the target fails if any of them failed. The signed-off design
-# and its ECO are judged side by side, four threads each.
+# runs, and the target fails if any of them failed. The top and the
+# partition's ECO are built side by side, and the signed-off design and its
+# ECO are judged side by side, four threads each.
 signoff:
 	$(MAKE) scu_bank-final scu_bank-views
-	$(MAKE) scu-final
+	$(MAKE) -j2 scu-final scu_bank-kit-views
 	$(MAKE) kit-eco
 	$(MAKE) signoff-runs
 

@@ -236,6 +236,7 @@ checks-eco:
 	  $(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) check-flat-timing check-clock-skew check-slvt || status=1; \
 	  $(MAKE) --no-print-directory check-banned || status=1; \
 	  $(MAKE) --no-print-directory check-macros-eco || status=1; \
+	  $(MAKE) --no-print-directory check-eco-logic || status=1; \
 	  if [ $$status -ne 0 ]; then echo "FAIL checks-eco"; exit 1; fi
 	@echo "PASS checks-eco"
 
@@ -244,6 +245,8 @@ checks-eco-bad:
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) check-slvt-bad || status=1; \
 	  $(MAKE) --no-print-directory check-banned-bad BANNED_BAD_NETLIST=$(BANNED_BANK_NETLIST) || status=1; \
 	  $(MAKE) --no-print-directory check-macros-eco-bad || status=1; \
+	  $(MAKE) --no-print-directory check-eco-logic-bad || status=1; \
+	  $(MAKE) --no-print-directory check-kit-swap-netlist-bad || status=1; \
 	  if [ $$status -ne 0 ]; then echo "FAIL checks-eco-bad"; exit 1; fi
 	@echo "PASS checks-eco-bad"
 

@@ -62,4 +62,4 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(BANK_ECO)/final.gds
 	@tail -1 $(TOP_ECO)/stream.log
 scu-kit-eco: $(TOP_ECO)/final.gds
 
-kit-eco: scu_bank-kit-eco scu_bank-kit-views scu-kit-eco
+kit-eco: scu_bank-kit-eco scu_bank-kit-views scu-kit-eco eco-synth

@@ -5,7 +5,9 @@ design = "designs/scu_bank.json"
 kit = "build/kit_update"
 
 [files]
-synth = "build/scu_bank/synth.v"
+# the synthesized netlist with the kit update's replacements, so that the
+# updated Liberty reads it (scripts/kit_swap_netlist.py)
+synth = "build/scu_bank_eco/synth.v"
 odb = "build/scu_bank_eco/final.odb"
 gds = "build/scu_bank_eco/final.gds"
 

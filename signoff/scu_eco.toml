@@ -7,7 +7,9 @@ kit = "build/kit_update"
 views = "build/scu_bank_eco/views"
 
 [files]
-synth = "build/scu/synth.v"
+# the synthesized netlist with the kit update's replacements, so that the
+# updated Liberty reads it (scripts/kit_swap_netlist.py)
+synth = "build/scu_eco/synth.v"
 odb = "build/scu_eco/final.odb"
 gds = "build/scu_eco/final.gds"
 
