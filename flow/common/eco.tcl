@@ -36,7 +36,7 @@ proc eco_report_timing {label corners} {
 
 # masters, places and net pins before the repairs
 proc eco_snapshot {} {
-  global eco_cells eco_pins
+  global eco_cells eco_pins eco_guides
   set block [ord::get_db_block]
   set eco_cells {}
   foreach inst [$block getInsts] {
@@ -44,9 +44,20 @@ proc eco_snapshot {} {
       [$inst getPlacementStatus]]
   }
   set eco_pins {}
+  set eco_guides {}
   foreach net [$block getNets] {
     dict set eco_pins [$net getName] [eco_net_pins $net]
+    dict set eco_guides [$net getName] [eco_net_guides $net]
   }
+}
+
+proc eco_net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $guides]
 }
 
 proc eco_net_pins {net} {
@@ -164,6 +175,40 @@ proc eco_release_wires {{extra_nets {}}} {
   return $dirty
 }
 
+# The incremental global route can leave a net whose pins repair changed
+# with the guides it had before, and the router then stops with DRT-0218
+# (a scan enable net at the top, which repair had given 53 more loads). A
+# net to be routed whose pins changed while its guides did not, or that the
+# router names in DRT-0218, gets one guide a layer from M1 to M4 over all
+# its pins instead.
+proc eco_cover_net {net} {
+  set tech [ord::get_db_tech]
+  set margin [ord::microns_to_dbu 1.0]
+  set box [$net getTermBBox]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach name {M1 M2 M3 M4} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect [expr {[$box xMin] - $margin}] \
+      [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] 0
+  }
+}
+
+proc eco_cover_guides {} {
+  global eco_pins eco_guides
+  set covered 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] eq [eco_net_pins $net]} continue
+    if {[dict get $eco_guides $name] ne [eco_net_guides $net]} continue
+    eco_cover_net $net
+    incr covered
+  }
+  puts "eco: $covered nets with new pins and old guides get guides over all their pins"
+}
+
 # The tree's nets carry a double-spacing rule. Read back from a routed
 # database, their finished wires break that rule against the rails in about
 # 400 places that the router cannot mend, and the ripping that follows
@@ -195,6 +240,15 @@ proc eco_route {drc_report} {
     set channel [open $output]
     set text [read $channel]
     close $channel
+    if {$attempt <= 8 && [regexp {Guide is not connected to design for net (\S+)} $text -> net_name]} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "eco: no net $net_name after: $message"
+      }
+      puts "eco: the guides of $net_name do not join its pins, it is routed over all its pins"
+      eco_cover_net $net
+      continue
+    }
     if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error $message
     }

@@ -62,6 +62,7 @@ eco_place
 check_placement -verbose
 set dirty [eco_release_wires $drc_nets]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+eco_cover_guides
 global_connect
 puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 
