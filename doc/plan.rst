@@ -781,6 +781,10 @@ Clock structure
 
 ``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
+The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads.
+
+The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. The post-route ECO stage balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 90 ps window. A leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, and the trunk to the partition clock pins gets one ahead of its root while the partitions' registers start below the window, one more in each round until none is below. The buffer stands beside the driver, so that the leaf keeps its extracted wire.
+
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
 The SRAM clock pins stay on the register tree, where the tree builder places them as ordinary sinks. Their 50 ps hold at the address, data and enable inputs is met by hold repair with delay cells on the paths from the input registers, which sit beside the SRAM on the same branch of the tree. On the register tree the SRAMs are clocked within the spread of the registers that drive them, so the hold repair only has to cover the 50 ps and the skew between neighbouring leaves.
@@ -907,6 +911,32 @@ Each ``Metal N`` table of the extraction rules describes a wire on routing level
 The ``set_wire_rc`` values average the layers in shares that the kit does not give. Both are raised by the larger factor, so that estimates before routing do not fall short. Stages that estimate the clock wires on one layer (``set_wire_rc -clock -layer M5``) take that layer's factor. The kit sets M1 capacitance to 1e-10, which the update scales like any other value.
 
 The routed partition was extracted twice by hand, once with the kit's rules and once with the updated ones (scu_bank route database). The capacitance of every net rose by a factor between 1.060 and 1.100 (median 1.100, 8.7% over the partition), and the resistance of all 29,161 nets was unchanged.
+
+ECO stage
+~~~~~~~~~
+
+``scripts/kit_swap.py`` chooses the replacement of each banned cell from the updated Liberty (``make kit-swap``). The allowed cell must have the same pins and directions and the same output function, or the same flip-flop, latch or clock-gate body. Among those it takes the nearest drive, then the nearest footprint, then the same threshold. An SLVT flip-flop, latch or clock gate so becomes its LVT twin of the same footprint, and most xp33 gates become the xp5 or xp67 gate of their family.
+
+Eighteen complex gates exist in the kit only at xp33, among them ``A2O1A1Ixp33``, ``OAI311xp33``, ``OAI32xp33`` and ``AOI32xp33``. Each is split into two to four allowed gates of its own threshold, for example ``OAI311`` into ``OR2x2`` and ``OAI211xp5``, and the script compares the truth table of every split with the banned cell's function for all input values before it writes the list. The split changes the gate structure but not the function. The sign-off configurations of the ECO keep the logic frozen and name the split cells as the exceptions, with that reason.
+
+.. list-table:: Replacements (make kit-swap)
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Kind
+     - Cells
+     - Replacement
+   * - xp33, a larger drive exists
+     - 25
+     - the same family at xp5, xp67 or x1, the same threshold
+   * - xp33, no other drive
+     - 36
+     - split into allowed gates (18 functions in LVT and SLVT)
+   * - SLVT flip-flop, latch, clock gate
+     - 33
+     - the LVT cell of the same name and footprint
+
+The stage (``flow/scu_bank/kit_eco.tcl``, ``flow/scu/kit_eco.tcl``, ``make kit-eco``) works on a copy of each level's signed-off ``final.odb`` in ``build/scu_bank_eco`` and ``build/scu_eco``. It checks the layout for spacing faults in tiles, applies the list, and times the design on the updated Liberty with the signed-off wires extracted on the updated rules. That timing is the ECO's starting point. Repair then works to 10 ps of setup at SS and to 0 ps of hold, the changed cells are legalized with every other cell locked, and the nets of changed cells and of their neighbours are routed again by the post-route ECO procedures. Fill, the final database, netlist, DEF and SPEF (from the updated rules) follow in the same session, and the partition's views are written one corner a session. The top's ECO reads those views. Outline, pins, SRAMs and partitions do not move.
 
 Checks
 ~~~~~~
