@@ -62,25 +62,118 @@ eco_snapshot
 set block [ord::get_db_block]
 
 # Skew trim on extracted arrivals. The tree was balanced on placement
-# estimates, and once routed the top's registers spread over 153 ps at SS
-# against the partitions' 75 ps. The latest register of either kind sets
-# the top of a 90 ps window. A leaf of registers alone with a register below
-# the window gets a buffer ahead of its driver, one more in each round,
-# placed beside the driver, so that the leaf's own wire keeps its extracted
-# value. If the partitions' registers start below the window, the trunk to
-# the partition clock pins gets a buffer ahead of its root in the same way.
+# estimates, and once routed the eight partition clock pins spread over
+# 55 ps at SS, the partitions' registers lay up to 70 ps after the top's,
+# and the top's own registers spread over 124 ps. Three steps follow, each
+# read again on the extracted wires. The partition clock pins are brought to
+# the latest one by a BUFx4 ahead of the early pins' buffers. Delay buffers
+# that the tree stage put ahead of the partition trunk are taken out while
+# the partitions' registers end later than the top's. Last, the latest
+# register of either kind sets the top of a 90 ps window, and a leaf of
+# registers alone with a register below it gets a BUFx4 ahead of its driver,
+# one more in each round. A buffer stands beside the driver it feeds, so
+# that the leaf keeps its extracted wire. Nothing is delayed whose latest
+# register would then pass the top of the window, because the window would
+# rise with it (a first version delayed the whole trunk in each round and
+# ran away).
 set trim_window 90.0
+set trim_step 25.0
+set trim_buffer [lindex $clock_buffers 0]
 set trims 0
-set bank_root [$block findInst clkbuf_bank_root]
-for {set round 0} {$round < 8} {incr round} {
-  lassign [clock_arrivals clk SS] own banks
+set removed_delays 0
+
+proc clock_pin_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq $::bank_master} {
+      dict set arrivals [get_full_name $inst] [expr {1e12 * [dict get $corners SS]}]
+    }
+  }
+  return $arrivals
+}
+
+proc trim_ahead {input} {
+  global trims trim_buffer
+  lassign [[$input getInst] getLocation] x y
+  add_clock_buffer eco_trim_$trims $trim_buffer [$input getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [list $input]
+  incr trims
+}
+
+# The estimates must be made again after an edit of the netlist, or repair
+# stops with EST-0104. The extracted values then go back over them.
+proc trim_reread {} {
+  global eco_corners build_dir
+  estimate_parasitics -placement
+  eco_read_spef $eco_corners $build_dir/eco_input.spef
+}
+
+proc trim_report {step} {
+  global bank_master
   lassign [bank_insertion SS] least greatest
-  set bank_early [expr {[tcl::mathfunc::min {*}$banks] + $least}]
-  set bank_late [expr {[tcl::mathfunc::max {*}$banks] + $greatest}]
-  set floor [expr {max([tcl::mathfunc::max {*}$own], $bank_late) - $trim_window}]
-  set early {}
-  dict for {net values} [leaf_arrivals SS] {
-    if {[tcl::mathfunc::min {*}$values] >= $floor} continue
+  set pins [clock_pin_arrivals]
+  set own [concat {*}[dict values [leaf_arrivals SS]]]
+  puts [format "eco trim: %s, top registers %.1f to %.1f ps, partition pins %.1f to %.1f ps, their registers %.1f to %.1f ps" \
+    $step [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] \
+    [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]] \
+    [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $least}] [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $greatest}]]
+}
+
+trim_report start
+
+# partition clock pins
+for {set round 0} {$round < 4} {incr round} {
+  set pins [clock_pin_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set inputs {}
+  dict for {name arrival} $pins {
+    if {$arrival + $trim_step / 2 < $latest} {
+      set net [[[$block findInst $name] findITerm clk] getNet]
+      lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+    }
+  }
+  if {![llength $inputs]} {
+    break
+  }
+  foreach input $inputs {
+    trim_ahead $input
+  }
+  trim_reread
+}
+trim_report "partition pins"
+
+# delay buffers ahead of the partition trunk
+set trunk_input [[$block findInst clkbuf_bank_root] findITerm A]
+while {1} {
+  lassign [bank_insertion SS] least greatest
+  set bank_late [expr {[tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest}]
+  set own_late [tcl::mathfunc::max {*}[concat {*}[dict values [leaf_arrivals SS]]]]
+  set driver [[$trunk_input getNet] getFirstOutput]
+  if {$bank_late - $trim_step < $own_late || $driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+    break
+  }
+  set delay [$driver getInst]
+  set feed [[$delay findITerm A] getNet]
+  set output [$trunk_input getNet]
+  $trunk_input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  $trunk_input connect $feed
+  incr removed_delays
+  trim_reread
+}
+trim_report "trunk, $removed_delays delay buffers taken out"
+
+# leaves of the top's registers
+for {set round 0} {$round < 6} {incr round} {
+  lassign [bank_insertion SS] least greatest
+  set leaves [leaf_arrivals SS]
+  set high [expr {max([tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]], \
+    [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest)}]
+  set floor [expr {$high - $trim_window}]
+  set inputs {}
+  dict for {net values} $leaves {
+    if {[tcl::mathfunc::min {*}$values] >= $floor || [tcl::mathfunc::max {*}$values] + $trim_step > $high} continue
     set registers_only 1
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -88,36 +181,19 @@ for {set round 0} {$round < 8} {incr round} {
       }
     }
     if {$registers_only} {
-      lappend early $net
+      lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
     }
   }
-  set bank_below [expr {$bank_early < $floor}]
-  puts [format "eco trim: round %d, top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps, window from %.1f ps, %d leaves early%s" \
-    $round [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $bank_early $bank_late $floor [llength $early] \
-    [expr {$bank_below ? ", partitions early" : ""}]]
-  if {![llength $early] && !$bank_below} {
+  if {![llength $inputs]} {
     break
   }
-  set inputs {}
-  foreach net $early {
-    lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
-  }
-  if {$bank_below} {
-    lappend inputs [$bank_root findITerm A]
-  }
   foreach input $inputs {
-    lassign [[$input getInst] getLocation] x y
-    add_clock_buffer eco_trim_$trims [lindex $clock_buffers 0] [$input getNet] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [list $input]
-    incr trims
+    trim_ahead $input
   }
-
-  # The estimates must be made again after an edit of the netlist, or
-  # repair stops with EST-0104. The extracted values then go back over them.
-  estimate_parasitics -placement
-  eco_read_spef $eco_corners $build_dir/eco_input.spef
+  trim_reread
+  trim_report "leaves, round $round, [llength $inputs] early below [format %.1f $floor] ps"
 }
-puts "eco trim: $trims buffers"
+puts "eco trim: $trims buffers added, $removed_delays delay buffers taken out"
 eco_report_timing trimmed $eco_corners
 
 # The changed nets are judged on placement estimates, and five long dispatch
