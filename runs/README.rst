@@ -146,3 +146,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 20,864 own cells, 3,561 um2
+   * - `scu_bank_route_faults <scu_bank_route_faults.rst>`_
+     - ``scu_bank``, depth 8
+     - ``ed62ddf``, sign-off ``0c5287a``
+     - GDS, whole sign-off (SIGNOFF PASS), recorded
+     - +49.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 28,296 cells, 4,685 um2
