@@ -177,10 +177,12 @@ proc eco_release_wires {{extra_nets {}}} {
 
 # The incremental global route can leave a net whose pins repair changed
 # with the guides it had before, and the router then stops with DRT-0218
-# (a scan enable net at the top, which repair had given 53 more loads). A
-# net to be routed whose pins changed while its guides did not, or that the
-# router names in DRT-0218, gets one guide a layer from M1 to M4 over all
-# its pins instead.
+# (a scan enable net at the top, which repair had given 53 more loads). It
+# also gives no guide to a net made by the ECO's own edits, which the router
+# then leaves open (170 of the 423 nets inside split gates). A net to be
+# routed whose pins changed while its guides did not, a new net without
+# guides, and a net that the router names in DRT-0218 get one guide a layer
+# from M1 to M4 over all their pins instead.
 proc eco_cover_net {net} {
   set tech [ord::get_db_tech]
   set margin [ord::microns_to_dbu 1.0]
@@ -198,15 +200,22 @@ proc eco_cover_net {net} {
 proc eco_cover_guides {} {
   global eco_pins eco_guides
   set covered 0
+  set bare 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set name [$net getName]
+    if {![llength [$net getGuides]]} {
+      eco_cover_net $net
+      incr bare
+      continue
+    }
     if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] eq [eco_net_pins $net]} continue
     if {[dict get $eco_guides $name] ne [eco_net_guides $net]} continue
     eco_cover_net $net
     incr covered
   }
-  puts "eco: $covered nets with new pins and old guides get guides over all their pins"
+  puts "eco: $covered nets with new pins and old guides, and $bare new nets without guides, get guides over all their pins"
 }
 
 # The tree's nets carry a double-spacing rule. Read back from a routed
