@@ -69,6 +69,7 @@ set start [clock seconds]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+kit_clock_slew 55.0
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose

@@ -57,6 +57,7 @@ set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+kit_clock_slew 55.0
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
