@@ -52,12 +52,14 @@ estimate_parasitics -placement
 eco_read_spef $eco_corners $build_dir/eco_input.spef
 eco_report_timing start $eco_corners
 
+# clock leaves first, so that hold repair sees the clock they give
+kit_clock_slew 55.0
+
 # repair
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
-kit_clock_slew 55.0
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
