@@ -1,0 +1,63 @@
+Kit-update ECO
+==============
+
+The kit update bans every xp33 cell and every SLVT flip-flop, latch and clock gate, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO stage takes it on a copy of each level's signed-off database (plan, section Kit update). This record covers the partition's ECO, which ran four times on the signed-off partition of the record 'Partition, spacing faults mended after routing', and what each run showed.
+
+Runs: ``make scu_bank-kit-eco scu_bank-kit-views`` (with ``-o build/scu_bank/final.odb`` from the third on) with the stage of commits ``4d1aa11`` (A), ``ed62ddf`` (B), ``55e531a`` (C) and ``ce10a23`` (D, the stage as it stands), and ``signoff run signoff/scu_bank_eco.toml`` with ``--only`` on A and B. Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
+
+Replacement list
+----------------
+
+``make kit-swap`` writes 94 replacements, one for every banned cell of the update. Of the 61 xp33 cells, 25 have a larger drive of the same function and 36 (18 functions in LVT and SLVT) have none and are split into two to four allowed gates, each split checked against the banned cell's truth table. The 33 SLVT sequential cells become their LVT twins.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Banned instances in the signed-off partition
+     - 7,863: 7,792 xp33, 71 SLVT flip-flops
+   * - Swapped, split
+     - 7,440 swapped, 423 split with 423 cells added
+   * - Cells added, resized (ECO log, run C)
+     - 437 added (423 split cells, 14 repair buffers), 7,871 resized
+   * - Nets routed again
+     - 25,574 of 29,096, because the swapped cells are spread over the whole partition and their neighbours' nets go too
+   * - Router markers at the end, tiled check
+     - 0, 0 faults in 42 tiles
+   * - Banned instances left
+     - 0
+
+.. list-table:: Partition slack (ps), run C
+   :header-rows: 1
+
+   * - Figure
+     - Signed off, released kit
+     - Start: swapped, updated capacitance
+     - After the ECO
+   * - Setup WNS at SS
+     - +49.1
+     - -35.2 (TNS -109.8)
+     - +7.5
+   * - Hold WNS at SS, TT, FF
+     - +21.8, +12.6, +4.4
+     - +22.2, +12.6, +4.8
+     - +11.2, +5.3, -2.6
+   * - Slew violations
+     - 0
+     - 109
+     - 0
+
+The start figure is the signed-off wires extracted on the updated rules, with the replaced cells and estimates for the nets inside split gates. It loses 84 ps of setup at SS, more than the 25 ps reserve, because the raised capacitance and the loss of the xp33 drives fall together on the coalescing and RMW paths.
+
+What each run found
+-------------------
+
+- A: sign-off's frozen check read 15,187 changes, every swapped instance as removed, because the start database's banned cells have no entry in the updated Liberty, and its equiv and size checks stopped on the banned cells of the synthesized netlist. The ECO configurations now read the synthesized netlist with the same replacements (``scripts/kit_swap_netlist.py``), and ``make check-eco-logic`` stands in for frozen logic (listed in ``signoff/pending`` as a fault of the tool).
+- B, sign-off with ``--only equiv,slack,electrical,clocks,corners,parasitics,frozen``: equiv, slack (setup +9.7 ps, hold +1.5 ps), electrical and corners passed. 170 of the 423 nets inside split gates had no wire, because the incremental global route gave them no guide, and the clock pins read 62.7 ps of slew at TT on 10 pins against 60 ps. The stage now gives guides to new nets that have none, and sizes up clock drivers slower than 55 ps at TT.
+- C: the sizing ran after hold repair, and two larger clock drivers left -2.6 ps of hold at FF (table above). It now runs ahead of the repairs.
+
+Run D had not finished when this record was written. Its sign-off, the top's ECO and the ECO's own checks are open.
