@@ -238,12 +238,12 @@ proc eco_clear_rules {} {
 # access points, also on nets that were not touched (once after 68 minutes
 # and once after 23 minutes on the partition). The pin's net loses its wire
 # too, and the router runs again, at most three times.
-proc eco_route {drc_report} {
+proc eco_route {drc_report {pass 0}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # the error carries only its number, so the pin is read from the output
     set output [file rootname $drc_report]_route.log
-    if {![catch {tee -file $output [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -save_guide_updates -verbose 1]} message]} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 24 -save_guide_updates -verbose 1]} message]} {
       break
     }
     set channel [open $output]
@@ -281,6 +281,30 @@ proc eco_route {drc_report} {
     error "eco: no violation count in $output"
   }
   puts "eco: [lindex $counts end] routing violations"
+
+  # Markers that the router keeps through its iterations (213 in the top's
+  # port regions, the same from the 4th to the 64th) lose their nets' wires,
+  # and those nets are routed again in a new route, at most twice.
+  if {[lindex $counts end] == 0 || $pass >= 2} {
+    return
+  }
+  set channel [open $drc_report]
+  set released 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  close $channel
+  puts "eco: $released nets at the markers are routed again"
+  if {$released} {
+    eco_route $drc_report [expr {$pass + 1}]
+  }
 }
 
 # The router can end at zero violations while its own checker, run over the
