@@ -1263,13 +1263,13 @@ Open items
 
    * - Item
      - State
-   * - Flat clock skew
-     - 162.9 ps at SS and 116.9 ps at FF against 100 ps. The partitions now lie within 10 ps of each other, and the spread comes from the top's own registers (484.6 to 719.9 ps at SS). A trunk with taps per band and column was studied and missed too (about 116 ps at global route, runs/, record 'Top clock trunk study').
-   * - Clock-pin slew at the top
-     - 199.8 ps at TT on 141 pins, the worst at the merge nodes of the south band. The partition meets its limit (56.8 ps).
+   * - Static IR drop at the top
+     - 2.21% on VSS against 2.0% in the third pass (1.93% in the second), the worst point at the tree buffer ``clkbuf_1_1_2_clk_regs`` (454.1, 91.3 um) in the centre channel. The breakdown of the second pass was not repeated.
    * - Data slew at the top
-     - 5 pins over 320 ps on dispatch output nets after the post-route ECO (71 before it).
-   * - Partition routing
-     - Two M1 spacing faults that the router left at zero markers. The post-route ECO's route stopped four times with ``DRT-1231``, so the partition's final stage reads the routed database.
-   * - Not yet run
-     - The kit-update ECO stage. Its updated views, checks and sign-off configurations are in place.
+     - One clock input over 320 ps at SS, ``clkbuf_split_8/A`` at 327.2 ps: a split buffer at the middle of a wide leaf's far piece hangs on its parent net, which repair leaves alone as a clock net.
+   * - Kit-update ECO of the partition
+     - Hold -2.6 ps at FF after routing (runs C and E). Hold repair to 5 ps is written and was run on a copy (F).
+   * - Kit-update ECO of the top, sign-off of both ECOs
+     - Not run on the third pass. The stage, its configurations and its own checks are in place.
+   * - Post-route ECO at the top
+     - Its route kept 213 markers in the port regions for 60 iterations, which sign-off's routing check does not find. Stopping at 24 iterations and routing the nets at the markers again is written and not yet run.

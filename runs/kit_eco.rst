@@ -1,9 +1,9 @@
 Kit-update ECO
 ==============
 
-The kit update bans every xp33 cell and every SLVT flip-flop, latch and clock gate, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO stage takes it on a copy of each level's signed-off database (plan, section Kit update). This record covers the partition's ECO, which ran four times on the signed-off partition of the record 'Partition, spacing faults mended after routing', and what each run showed.
+The kit update bans every xp33 cell and every SLVT flip-flop, latch and clock gate, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The ECO stage takes it on a copy of each level's signed-off database (plan, section Kit update). This record covers the partition's ECO, which ran six times on the signed-off partition of the record 'Partition, spacing faults mended after routing', and what each run showed.
 
-Runs: ``make scu_bank-kit-eco scu_bank-kit-views`` (with ``-o build/scu_bank/final.odb`` from the third on) with the stage of commits ``4d1aa11`` (A), ``ed62ddf`` (B), ``55e531a`` (C) and ``ce10a23`` (D, the stage as it stands), and ``signoff run signoff/scu_bank_eco.toml`` with ``--only`` on A and B. Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
+Runs: ``make scu_bank-kit-eco scu_bank-kit-views`` (with ``-o build/scu_bank/final.odb`` from the third on) with the stage of commits ``4d1aa11`` (A), ``ed62ddf`` (B), ``55e531a`` (C), ``ce10a23`` (D) and ``6276ed0`` (E), the stage of ``eb7b09b`` (F) on a copy in a scratch folder, ``signoff run signoff/scu_bank_eco.toml`` with ``--only`` on A and B, and the whole sign-off with ``--record`` on E. Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
 
 Replacement list
 ----------------
@@ -31,7 +31,7 @@ Partition
    * - Banned instances left
      - 0
 
-.. list-table:: Partition slack (ps), run C
+.. list-table:: Partition slack (ps), runs C and E
    :header-rows: 1
 
    * - Figure
@@ -58,6 +58,8 @@ What each run found
 
 - A: sign-off's frozen check read 15,187 changes, every swapped instance as removed, because the start database's banned cells have no entry in the updated Liberty, and its equiv and size checks stopped on the banned cells of the synthesized netlist. The ECO configurations now read the synthesized netlist with the same replacements (``scripts/kit_swap_netlist.py``), and ``make check-eco-logic`` stands in for frozen logic (listed in ``signoff/pending`` as a fault of the tool).
 - B, sign-off with ``--only equiv,slack,electrical,clocks,corners,parasitics,frozen``: equiv, slack (setup +9.7 ps, hold +1.5 ps), electrical and corners passed. 170 of the 423 nets inside split gates had no wire, because the incremental global route gave them no guide, and the clock pins read 62.7 ps of slew at TT on 10 pins against 60 ps. The stage now gives guides to new nets that have none, and sizes up clock drivers slower than 55 ps at TT.
-- C: the sizing ran after hold repair, and two larger clock drivers left -2.6 ps of hold at FF (table above). It now runs ahead of the repairs.
+- C: the sizing ran after hold repair, and two clock drivers were sized up. Hold read -2.6 ps at FF after routing (table above).
+- D: with the sizing ahead of the repairs, repair stopped with EST-0104, because the sizing edits the netlist after the parasitics are read. The stage now estimates and reads the SPEF again after it.
+- E: the same figures as C after routing, so the hold miss does not come from the order of the sizing. Repair had left +2.0 ps at FF on placement estimates for the new nets, and extraction took 4.6 ps of it. Hold is now repaired to 5 ps (F).
 
-Run D had not finished when this record was written. Its sign-off, the top's ECO and the ECO's own checks are open.
+The top's ECO has not run, because its start, the top's third pass, was finished late in the session and was being signed off.
