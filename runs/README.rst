@@ -156,3 +156,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 28,296 cells, 4,685 um2
+   * - `scu_third_pass <scu_third_pass.rst>`_
+     - ``scu``
+     - ``55e531a``, sign-off ``f11c2e3``
+     - GDS, whole sign-off, own checks, recorded
+     - +45.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - flat skew 71.2 ps at SS
+   * - `kit_eco <kit_eco.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``4d1aa11`` to ``eb7b09b``
+     - GDS, sign-off
+     - +7.5
+     - 0
+     - -2.6
+     - 0
+     - 0
+     - 7,863 banned instances replaced
