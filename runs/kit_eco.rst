@@ -62,4 +62,6 @@ What each run found
 - D: with the sizing ahead of the repairs, repair stopped with EST-0104, because the sizing edits the netlist after the parasitics are read. The stage now estimates and reads the SPEF again after it.
 - E: the same figures as C after routing, so the hold miss does not come from the order of the sizing. Repair had left +2.0 ps at FF on placement estimates for the new nets, and extraction took 4.6 ps of it. Hold is now repaired to 5 ps (F).
 
+Sign-off of run E (``signoff run signoff/scu_bank_eco.toml -j 4 --record``, commit ``eb7b09b``): SIGNOFF FAIL, 27 checks passed, failed slack, open frozen (pending, fault of the tool). Equiv, routing, LVS, DRC, IR, clocks (clock-pin slew now within 60 ps at TT), electrical, mutants and gatesim passed. The slack check failed on hold at FF in both modes, 2 of 15,291 endpoints, -2.6 ps from ``g_subbank[2].u_subbank.u_rmw.sram_chip_enable_reg`` to the SRAM's ``ce_in`` (an estimate, on the SRAM's typical-only view). Setup was +7.5 ps at SS, wire length 172,230 um and power 30.1 mW against 171,703 um and 29.8 mW signed off.
+
 The top's ECO has not run, because its start, the top's third pass, was finished late in the session and was being signed off.

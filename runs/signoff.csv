@@ -28,3 +28,16 @@ scu_bank,setup_slack_ns,0.049146
 scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
 scu_bank,wire_length_um,171703
+scu_bank_eco,bench_cycles,5674
+scu_bank_eco,cell_area_um2,4874.2
+scu_bank_eco,core_area_um2,13316.8
+scu_bank_eco,die_area_um2,13371.1
+scu_bank_eco,excepted_endpoints,0
+scu_bank_eco,exceptions,2
+scu_bank_eco,hold_slack_ns,-0.002593
+scu_bank_eco,period_ns,0.909
+scu_bank_eco,power_mw,30.0753
+scu_bank_eco,setup_slack_ns,0.007527
+scu_bank_eco,synth_cells,25274
+scu_bank_eco,timed_endpoints,30754
+scu_bank_eco,wire_length_um,172230

@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/scu_third_pass.png)
 
-The partition (`scu_bank`) is signed off: its whole sign-off run gives SIGNOFF PASS (record 'Partition, spacing faults mended after routing', sign-off at commit `0c5287a`). The top (`scu`) is not: its third pass (record 'Top, third pass') meets setup, hold, clock-pin slew, routing, LVS and the flat timing and skew checks, and fails on static IR drop on VSS (2.21% against 2.0%) and one clock input over the data slew limit. The kit-update ECO has run on the partition, not yet on the top (record 'Kit-update ECO'). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending` and in the plan, section Open items. `make signoff` has not yet been run from a clean checkout with these flows.
+The partition (`scu_bank`) is signed off: its whole sign-off run gives SIGNOFF PASS (record 'Partition, spacing faults mended after routing', sign-off at commit `0c5287a`). The top (`scu`) is not: its third pass (record 'Top, third pass') meets setup, hold, clock-pin slew, routing, LVS and the flat timing and skew checks, and fails on static IR drop on VSS (2.21% against 2.0%) and one clock input over the data slew limit. The kit-update ECO has run on the partition, whose ECO sign-off fails only on hold at two SRAM inputs (-2.6 ps at FF), and not yet on the top (record 'Kit-update ECO'). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending` and in the plan, section Open items. `make signoff` has not yet been run from a clean checkout with these flows.
 
 ## Targets and results
 
