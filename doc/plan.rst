@@ -1268,7 +1268,7 @@ Open items
    * - Data slew at the top
      - One clock input over 320 ps at SS, ``clkbuf_split_8/A`` at 327.2 ps: a split buffer at the middle of a wide leaf's far piece hangs on its parent net, which repair leaves alone as a clock net.
    * - Kit-update ECO of the partition
-     - Hold -2.6 ps at FF after routing (runs C and E). Hold repair to 5 ps is written and was run on a copy (F).
+     - Hold -2.6 ps at FF after routing on two SRAM inputs (runs C and E, sign-off of E). Hold repair to 5 ps left -0.1 ps on a copy (F).
    * - Kit-update ECO of the top, sign-off of both ECOs
      - Not run on the third pass. The stage, its configurations and its own checks are in place.
    * - Post-route ECO at the top

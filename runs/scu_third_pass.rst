@@ -52,10 +52,10 @@ Results
      - Third pass
    * - Setup WNS at SS (sign-off)
      - +37.7 ps
-     - +45.8 ps (ECO log)
-   * - Hold WNS at FF
+     - +45.8 ps
+   * - Hold WNS at FF (sign-off)
      - +2.5 ps
-     - +3.6 ps (ECO log)
+     - +3.6 ps
    * - Clock-pin slew at TT
      - 199.8 ps, 141 pins over 60 ps
      - passes (sign-off clocks, 16 of 16)
@@ -65,3 +65,17 @@ Results
    * - Flat skew, SS and FF (flow's report)
      - 153.0 and 109.6 ps
      - 86.0 and 72.3 ps
+   * - Flat skew, SS and FF (``make checks``, every ``clk`` flip-flop)
+     - 162.9 and 116.9 ps
+     - 71.2 and 72.6 ps
+   * - Flat timing (``make checks``, 6 sessions)
+     - setup +37.7 ps, hold +2.5 ps
+     - setup +45.8 ps, hold +3.6 ps
+   * - Static IR drop, VDD and VSS
+     - 1.60% and 1.93%
+     - 1.95% and 2.21% (limit 2.0%)
+   * - Wire length, power
+     - 273,712 um, 243.8 mW
+     - 290,247 um, 244.1 mW
+
+Sign-off at commit ``f11c2e3`` (``--record``): SIGNOFF FAIL, 27 checks passed, failed ir, open electrical (pending). Clocks, routing, LVS, DRC, slack at every corner and mode, levels (the partition's run is SIGNOFF PASS), mutants and gatesim passed. The drop rose on both rails, and the worst point of each lies in the centre channel (``max_length4533`` for VDD and ``clkbuf_1_1_2_clk_regs`` for VSS, both at x = 454.1 um), where the clock trunk runs down from the port (picture). The breakdown of the second pass was not repeated, so the share of the 392 new clock buffers in it is not known. The own checks passed: flat timing, skew, SLVT, scan shift, reset and floorplan (``make -k -j3 checks``).

@@ -29,7 +29,7 @@ The partition's figures come from its sign-off run at commit `0c5287a` (flow of 
 | Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 2.21% on VSS (open, worst at a tree buffer in the centre channel) | sign-off |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 20,864 of the top's own, 247,232 in all at the second pass (plan, section Measured size) | `make cell-breakdown` |
 | Kit-update work list | banned after the update | `scu_bank` 7,792 xp33 cells and 71 SLVT flip-flops, `scu` 5,207 xp33 cells and 3 SLVT flip-flops, no SLVT latch or clock gate | `make check-slvt` |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 banned instances replaced (7,440 swapped, 423 split), none left; setup -35.2 ps at SS on the updated capacitance before repair, +7.5 ps after; hold -2.6 ps at FF (open, repair to 5 ps written, not yet run) | kit-update ECO |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 banned instances replaced (7,440 swapped, 423 split), none left; setup -35.2 ps at SS on the updated capacitance before repair, +7.5 ps after; hold -2.6 ps at FF on two SRAM inputs (open; repair to 5 ps gave -0.1 ps on a copy) | kit-update ECO |
 | Kit-update ECO, top | every target met, no banned cell | not run | |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
