@@ -43,28 +43,48 @@ bench:
 	$(SIGNOFF) run signoff/scu.toml -j $(THREADS) --only design,bench --out build/bench/scu
 
 # Both levels from a clean checkout to GDS, then the kit-update ECO of
-# both, the whole sign-off of all four, partition before top, and the
-# project's own checks on the signed-off design and on its ECO. Every step
-# runs, and the target fails if any of them failed. The top and the
-# partition's ECO are built side by side, and the signed-off design and its
-# ECO are judged side by side, four threads each.
+# both, the whole sign-off of all four, each level's partition before its
+# top, and the project's own checks on the signed-off design and on its ECO.
+# Every sign-off runs, and the target fails if any sign-off or check
+# failed. Each sign-off starts as soon as what it judges is built: the
+# partition's while the top and the partition's ECO are built, the top's and
+# the partition ECO's while the top's ECO is built.
+SIGNOFF_NAMES := scu_bank scu scu_bank_eco scu_eco
+.PHONY: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-verdict
+
 signoff:
 	$(MAKE) scu_bank-final scu_bank-views
-	$(MAKE) -j2 scu-final scu_bank-kit-views
-	$(MAKE) kit-eco
-	$(MAKE) signoff-runs
+	$(MAKE) -j3 scu-final scu_bank-kit-views eco-synth signoff-scu_bank
+	$(MAKE) -j3 scu-kit-eco signoff-scu signoff-scu_bank_eco
+	$(MAKE) signoff-scu_eco
+	$(MAKE) signoff-verdict
 
+# one sign-off; its exit status is kept for the verdict
+signoff-scu_bank: scu_bank-final scu_bank-views
+signoff-scu: scu-final
+signoff-scu_bank_eco: scu_bank-kit-eco scu_bank-kit-views eco-synth
+signoff-scu_eco: scu-kit-eco eco-synth
+$(addprefix signoff-,$(SIGNOFF_NAMES)):
+	@mkdir -p build/signoff; name=$(@:signoff-%=%); \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	  echo $$? > build/signoff/$$name.status; echo "$$name: $$(tail -1 build/signoff/$$name.log)"
+
+# the own checks on both, then every sign-off's verdict
+signoff-verdict:
+	@status=0; \
+	  $(MAKE) -k checks || status=1; \
+	  $(MAKE) -k checks-eco || status=1; \
+	  for name in $(SIGNOFF_NAMES); do \
+	    echo "$$name: $$(tail -1 build/signoff/$$name.log 2>/dev/null || echo 'no sign-off log')"; \
+	    test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || status=1; \
+	  done; \
+	  exit $$status
+
+# all four sign-offs on what is built, partitions first
 signoff-runs:
-	@mkdir -p build/signoff; status=0; \
-	signoff_pair() { pair=0; for name in "$$@"; do \
-	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 || pair=1; \
-	  echo "$$name: $$(tail -1 build/signoff/$$name.log)"; done; return $$pair; }; \
-	signoff_pair scu_bank scu & first=$$!; \
-	signoff_pair scu_bank_eco scu_eco & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
-	exit $$status
+	$(MAKE) -j2 signoff-scu_bank signoff-scu_bank_eco
+	$(MAKE) -j2 signoff-scu signoff-scu_eco
+	$(MAKE) signoff-verdict
 
 clean:
 	rm -rf build/*

@@ -53,7 +53,20 @@ set_dont_use $kit_dont_use
 # and each piece after the first gets a copy of the leaf's driver, fed from
 # the same net and placed at the middle of its loads.
 set leaf_span 60.0
+set feed_reach 100.0
 set split 0
+set feeds 0
+proc inside_partition {x y} {
+  global bank_master
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -83,11 +96,44 @@ foreach net [$block getNets] {
   }
   set input [[[$driver getInst] findITerm A] getNet]
   set master [[[$driver getInst] getMaster] getName]
-  set first 1
+  set centres {}
   foreach piece [lsort -integer [dict keys $groups]] {
     set members [dict get $groups $piece]
-    set x [mean [lmap iterm $members {lindex [$iterm getAvgXY] 1}]]
-    set y [mean [lmap iterm $members {lindex [$iterm getAvgXY] 2}]]
+    lappend centres [list $members [mean [lmap iterm $members {lindex [$iterm getAvgXY] 1}]] \
+      [mean [lmap iterm $members {lindex [$iterm getAvgXY] 2}]]]
+  }
+  # A piece far from the driver of the leaf's input net would lengthen that
+  # net: in the third pass a copy 248 um away took 327.2 ps of input slew at
+  # SS on a net that a BUFx8 drove over 352 um. When a piece lies farther
+  # than the feed reach, every piece of the leaf hangs on one feed buffer,
+  # half way from that driver to the pieces' centre, so that the pieces keep
+  # equal depth.
+  set parent [$input getFirstOutput]
+  if {$parent ne "NULL"} {
+    lassign [[$parent getInst] getLocation] parent_x parent_y
+    set reach 0
+    foreach centre $centres {
+      lassign $centre members x y
+      set reach [expr {max($reach, abs($x - $parent_x) + abs($y - $parent_y))}]
+    }
+    if {$reach > [ord::microns_to_dbu $feed_reach]} {
+      set centre_x [mean [lmap centre $centres {lindex $centre 1}]]
+      set centre_y [mean [lmap centre $centres {lindex $centre 2}]]
+      set feed_x [expr {($parent_x + $centre_x) / 2}]
+      set feed_y [expr {($parent_y + $centre_y) / 2}]
+      if {[inside_partition $feed_x $feed_y]} {
+        set feed_x $centre_x
+        set feed_y $centre_y
+      }
+      set feed [add_clock_buffer feed_$feeds $clock_root_buffer $input [ord::dbu_to_microns [expr {round($feed_x)}]] \
+        [ord::dbu_to_microns [expr {round($feed_y)}]] [list [[$driver getInst] findITerm A]]]
+      set input [[$feed findITerm Y] getNet]
+      incr feeds
+    }
+  }
+  set first 1
+  foreach centre $centres {
+    lassign $centre members x y
     if {$first} {
       [$driver getInst] setLocation [expr {round($x)}] [expr {round($y)}]
       set first 0
@@ -97,7 +143,56 @@ foreach net [$block getNets] {
     incr split
   }
 }
-puts "split: $split buffers for leaves wider than $leaf_span um"
+puts "split: $split buffers for leaves wider than $leaf_span um, $feeds feed buffers for pieces farther than $feed_reach um"
+
+# Root spread. The builder puts both trees' roots, their first levels and
+# its delay buffers at one spot of the centre channel: in the third pass 25
+# buffers lay within 8 x 4 um there and drew 0.26 mW, and sign-off read the
+# top's worst drop there (2.21% on VSS, where no other place read over
+# 1.13%). Every clock buffer within the root reach of the root buffer is set
+# apart along the channel: each column of the cluster takes its buffers one
+# every six rows, centred where they were. The legalizer then moves the
+# logic around them.
+set root_reach 12.0
+set root_rows 6
+set root [$block findInst clkbuf_0_clk]
+if {$root eq "NULL"} {
+  error "root spread: no clkbuf_0_clk"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [$core yMin]
+lassign [$root getLocation] root_x root_y
+set cluster {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x y
+  if {[ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - $root_y)}]] <= $root_reach} {
+    lappend cluster [list [$inst getName] $x $y $inst]
+  }
+}
+set middle [mean [lmap entry $cluster {lindex $entry 1}]]
+foreach side {west east} {
+  set column {}
+  foreach entry $cluster {
+    if {([lindex $entry 1] < $middle) == ($side eq "west")} {
+      lappend column $entry
+    }
+  }
+  # by place, and by name where places tie
+  set column [lsort -integer -index 2 [lsort -index 0 $column]]
+  if {![llength $column]} continue
+  set centre [mean [lmap entry $column {lindex $entry 2}]]
+  set count [llength $column]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $column $index] name x y inst
+    set target [expr {$centre + ($index - ($count - 1) / 2.0) * $root_rows * $row_height}]
+    set target [expr {$core_y0 + round(($target - $core_y0) / $row_height) * $row_height}]
+    $inst setLocation $x $target
+  }
+}
+puts "root spread: [llength $cluster] clock buffers within $root_reach um of the root, one every $root_rows rows"
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -11,10 +11,12 @@ set eco_corners {SS TT FF}
 # Setup is repaired with 10 ps for the new nets, which are judged on
 # placement estimates until the end.
 set eco_setup_margin 10
-# Hold is repaired to 5 ps, because the new nets are judged on estimates
-# and a margin of 0 left -2.6 ps at FF once extracted. Almost every net is
-# routed again here, so the buffers take no pin that would stay as it is.
-set eco_hold_margin 5
+# Hold is repaired to 10 ps, because the new nets are judged on estimates:
+# a margin of 0 left -2.6 ps at FF once extracted, and one of 5 ps left
+# -0.1 ps at FF in the stage's own timing on the routed result. Almost every
+# net is routed again here, so the buffers take no pin that would stay as it
+# is.
+set eco_hold_margin 10
 
 # the signed-off wires on the updated rules
 set start [clock seconds]
