@@ -781,7 +781,9 @@ Clock structure
 
 ``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
-The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads.
+The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies.
+
+The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
 The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. The post-route ECO stage balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 90 ps window. A leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, and the trunk to the partition clock pins gets one ahead of its root while the partitions' registers start below the window, one more in each round until none is below. The buffer stands beside the driver, so that the leaf keeps its extracted wire.
 
