@@ -50,6 +50,10 @@ bench:
 # partition's while the top and the partition's ECO are built, the top's and
 # the partition ECO's while the top's ECO is built.
 SIGNOFF_NAMES := scu_bank scu scu_bank_eco scu_eco
+# The sign-offs of make signoff write their figures into runs/signoff.csv,
+# which is committed with the run's record. SIGNOFF_RECORD= compares them
+# with the committed figures instead.
+SIGNOFF_RECORD ?= --record
 .PHONY: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-verdict
 
 signoff:
@@ -66,7 +70,7 @@ signoff-scu_bank_eco: scu_bank-kit-eco scu_bank-kit-views eco-synth
 signoff-scu_eco: scu-kit-eco eco-synth
 $(addprefix signoff-,$(SIGNOFF_NAMES)):
 	@mkdir -p build/signoff; name=$(@:signoff-%=%); \
-	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
 	  echo $$? > build/signoff/$$name.status; echo "$$name: $$(tail -1 build/signoff/$$name.log)"
 
 # the own checks on both, then every sign-off's verdict
