@@ -62,6 +62,7 @@ What each run found
 - D: with the sizing ahead of the repairs, repair stopped with EST-0104, because the sizing edits the netlist after the parasitics are read. The stage now estimates and reads the SPEF again after it.
 - E: the same figures as C after routing, so the hold miss does not come from the order of the sizing. Repair had left +2.0 ps at FF on placement estimates for the new nets, and extraction took 4.6 ps of it. Hold is now repaired to 5 ps (F).
 - F, on a copy: setup +9.0 ps at SS and hold +14.6, +6.8 and -0.1 ps at SS, TT and FF after routing (ECO log, not signed off). A margin of 5 ps still loses all of it to extraction on one path, so the next run needs more, or a hold pass on the extracted wires.
+- G (stage of ``390c97d``, hold repaired to 10 ps, with the ECO route of ``61f1ce6`` that stops at 24 iterations): 520 cells added, 7,871 resized, 25,509 of 26,029 routed nets rerouted, 0 router markers. Repaired on estimates: setup +10.9 ps at SS, hold +10.0 ps at FF. After routing and extraction: setup +7.1 ps at SS, hold +22.9, +14.1 and +4.5 ps at SS, TT and FF (``kit_eco.log``). Sign-off with ``--only slack,frozen,clocks,electrical`` (signoff 1.6d): setup +7.1 ps at SS and hold +4.5 ps at FF, the pending hold row now has nothing under it (removed); clocks and electrical passed; frozen read the same 15,187 changes as in A, so the tool row stays.
 
 Sign-off of run E (``signoff run signoff/scu_bank_eco.toml -j 4 --record``, commit ``eb7b09b``): SIGNOFF FAIL, 27 checks passed, failed slack, open frozen (pending, fault of the tool). Equiv, routing, LVS, DRC, IR, clocks (clock-pin slew now within 60 ps at TT), electrical, mutants and gatesim passed. The slack check failed on hold at FF in both modes, 2 of 15,291 endpoints, -2.6 ps from ``g_subbank[2].u_subbank.u_rmw.sram_chip_enable_reg`` to the SRAM's ``ce_in`` (an estimate, on the SRAM's typical-only view). Setup was +7.5 ps at SS, wire length 172,230 um and power 30.1 mW against 171,703 um and 29.8 mW signed off.
 
