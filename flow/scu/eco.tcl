@@ -9,11 +9,18 @@ set_thread_count $threads
 set eco_corners {SS TT FF}
 set eco_rules $kit_dir/rcx_patterns.rules
 
-set start [clock seconds]
-eco_extract $build_dir/route.odb $eco_rules $build_dir/eco_input.spef
-puts "eco: extraction [expr {[clock seconds] - $start}] s"
-
-read_db $build_dir/route.odb
+# The stage runs in one session, and a second session of this script, the
+# hold pass below, runs on its result when hold misses on the extracted
+# wires.
+set hold_pass [expr {[info exists ::env(SCU_ECO_HOLD_PASS)] && $::env(SCU_ECO_HOLD_PASS) ne ""}]
+if {$hold_pass} {
+  read_db $build_dir/eco.odb
+} else {
+  set start [clock seconds]
+  eco_extract $build_dir/route.odb $eco_rules $build_dir/eco_input.spef
+  puts "eco: extraction [expr {[clock seconds] - $start}] s"
+  read_db $build_dir/route.odb
+}
 eco_clear_rules
 read_kit_liberty $eco_corners {}
 read_driver_liberty $eco_corners
@@ -52,6 +59,42 @@ set drc_nets {}
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
+
+# Hold pass. Hold repair on placement estimates for the changed nets left
+# one endpoint at -2.5 ps at FF once the ECO's result was extracted (the
+# tree of 390c97d). The pass reads that extraction for every net, repairs
+# hold alone with a smaller margin, since only the new buffers' nets are
+# estimated now, and routes only the nets that it changes.
+set hold_pass_margin 5
+if {$hold_pass} {
+  eco_read_spef $eco_corners $build_dir/eco.spef
+  eco_report_timing "hold pass before" $eco_corners
+  set start [clock seconds]
+  eco_snapshot
+  repair_timing -hold -hold_margin $hold_pass_margin
+  eco_report_timing "hold pass repaired" $eco_corners
+  eco_place
+  check_placement -verbose
+  set dirty [eco_release_wires]
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
+  eco_cover_guides
+  global_connect
+  puts "eco hold pass: repair and placement [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  set_thread_count 8
+  if {$dirty} {
+    eco_route $build_dir/eco_hold_drc.rpt
+  }
+  puts "eco hold pass: detailed route [expr {[clock seconds] - $start}] s"
+  write_db $build_dir/eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $build_dir/eco.spef
+  eco_read_spef $eco_corners $build_dir/eco.spef
+  eco_report_timing "hold pass after" $eco_corners
+  exit
+}
+
 eco_read_spef $eco_corners $build_dir/eco_input.spef
 eco_report_timing before $eco_corners
 
@@ -228,3 +271,28 @@ extract_parasitics -ext_model_file $eco_rules
 write_spef $build_dir/eco.spef
 eco_read_spef $eco_corners $build_dir/eco.spef
 eco_report_timing after $eco_corners
+
+# the hold pass, in a session of its own on the written database, when a
+# corner misses hold on the extracted wires
+set misses {}
+foreach corner $eco_corners {
+  if {[sta::worst_slack_scene $corner min] < 0} {
+    lappend misses $corner
+  }
+}
+if {[llength $misses]} {
+  puts "eco: hold missed at [join $misses {, }] on the extracted wires, hold pass follows"
+  set log $build_dir/eco_hold.log
+  if {[catch {exec env SCU_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/eco.tcl > $log 2>@1} message]} {
+    error "eco hold pass failed ($message), see $log"
+  }
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[string match "eco*" $line]} {
+      puts $line
+    }
+  }
+  close $channel
+} else {
+  puts "eco: hold met at every corner on the extracted wires, no hold pass"
+}
