@@ -19,15 +19,52 @@ set start_odb $::env(KIT_ECO_START)
 set eco_corners {SS TT FF}
 set eco_setup_margin 10
 
-# the signed-off wires on the updated rules
-set start [clock seconds]
-eco_extract $start_odb $kit_rules $build_dir/eco_input.spef
-puts "eco: extraction [expr {[clock seconds] - $start}] s"
+# fill as in the final stage, then the final files on the updated rules
+proc kit_eco_finish {label} {
+  global build_dir kit_rules eco_corners kit_tech_lef kit_cell_lefs bank_lef
+  set fill_cells {}
+  foreach threshold {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${size}_ASAP7_75t_$threshold
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 
-read_db $start_odb
-eco_clear_rules
-eco_snapshot
-kit_swap_apply [kit_swap_read $::env(KIT_SWAPS)]
+  # database and DEF first, because extraction drops the router's patches
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+  set channel [open $build_dir/final.lefs w]
+  puts $channel [concat $kit_tech_lef $kit_cell_lefs [file normalize $bank_lef]]
+  close $channel
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rules
+  write_spef $build_dir/final.spef
+  eco_read_spef $eco_corners $build_dir/final.spef
+  eco_report_timing $label $eco_corners
+}
+
+# The stage runs in one session, and a second session of this script, the
+# hold pass below, runs on its result when hold misses on the extracted
+# wires.
+set hold_pass [expr {[info exists ::env(SCU_KIT_ECO_HOLD_PASS)] && $::env(SCU_KIT_ECO_HOLD_PASS) ne ""}]
+if {$hold_pass} {
+  read_db $build_dir/final.odb
+  eco_clear_rules
+} else {
+  # the signed-off wires on the updated rules
+  set start [clock seconds]
+  eco_extract $start_odb $kit_rules $build_dir/eco_input.spef
+  puts "eco: extraction [expr {[clock seconds] - $start}] s"
+
+  read_db $start_odb
+  eco_clear_rules
+  eco_snapshot
+  kit_swap_apply [kit_swap_read $::env(KIT_SWAPS)]
+}
 
 read_kit_liberty $eco_corners {}
 read_driver_liberty $eco_corners
@@ -61,6 +98,37 @@ set_global_routing_layer_adjustment M7 0.15
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
+
+# Hold pass, as in the top's post-route ECO: the extraction of the result
+# for every net, hold alone repaired to a smaller margin, since only the
+# new buffers' nets are estimated, and only the changed nets routed again.
+set hold_pass_margin 5
+if {$hold_pass} {
+  eco_read_spef $eco_corners $build_dir/final.spef
+  eco_report_timing "hold pass before" $eco_corners
+  set start [clock seconds]
+  eco_snapshot
+  repair_timing -hold -hold_margin $hold_pass_margin
+  eco_report_timing "hold pass repaired" $eco_corners
+  eco_place
+  check_placement -verbose
+  set dirty [eco_release_wires]
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
+  eco_cover_guides
+  global_connect
+  puts "eco hold pass: repair and placement [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  set_thread_count 8
+  if {$dirty} {
+    eco_route $build_dir/eco_hold_drc.rpt
+  }
+  puts "eco hold pass: detailed route [expr {[clock seconds] - $start}] s"
+  set_thread_count $threads
+  puts "eco hold pass: [kit_banned_count $kit_banned] banned instances left"
+  kit_eco_finish "hold pass after"
+  exit
+}
+
 eco_read_spef $eco_corners $build_dir/eco_input.spef
 eco_report_timing start $eco_corners
 
@@ -92,27 +160,29 @@ puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 set_thread_count $threads
 puts "eco: [kit_banned_count $kit_banned] banned instances left"
 
-# fill as in the final stage
-set fill_cells {}
-foreach threshold {L SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${size}_ASAP7_75t_$threshold
+kit_eco_finish after
+
+# the hold pass, in a session of its own on the written database, when a
+# corner misses hold on the extracted wires
+set misses {}
+foreach corner $eco_corners {
+  if {[sta::worst_slack_scene $corner min] < 0} {
+    lappend misses $corner
   }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# database and DEF first, because extraction drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-set channel [open $build_dir/final.lefs w]
-puts $channel [concat $kit_tech_lef $kit_cell_lefs [file normalize $bank_lef]]
-close $channel
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_rules
-write_spef $build_dir/final.spef
-eco_read_spef $eco_corners $build_dir/final.spef
-eco_report_timing after $eco_corners
+if {[llength $misses]} {
+  puts "eco: hold missed at [join $misses {, }] on the extracted wires, hold pass follows"
+  set log $build_dir/kit_eco_hold.log
+  if {[catch {exec env SCU_KIT_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/kit_eco.tcl > $log 2>@1} message]} {
+    error "eco hold pass failed ($message), see $log"
+  }
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[string match "eco*" $line]} {
+      puts $line
+    }
+  }
+  close $channel
+} else {
+  puts "eco: hold met at every corner on the extracted wires, no hold pass"
+}
