@@ -1,7 +1,7 @@
 Top clock root spread and split-leaf feeds
 ==========================================
 
-Two faults of the top's third pass (record 'Top, third pass', sign-off at ``f11c2e3``) lie in the tree stage: the static drop at the clock root and the input slew of one split buffer. Both are fixed in ``flow/scu/cts.tcl`` at ``390c97d``.
+Two faults of the top's third pass (record 'Top, third pass', sign-off at ``f11c2e3``) lie in the tree stage: the static drop at the clock root and the input slew of one split buffer. Both are changed in ``flow/scu/cts.tcl`` at ``390c97d``.
 
 Drop at the clock root
 ----------------------
@@ -57,4 +57,16 @@ From ``cts.log`` of the copy, against the third pass's own tree stage:
      - +7.9 ps
      - +8.1 ps
 
-Not run here: routing, extraction and sign-off of the changed tree. They come from the next run of the top.
+Routed on the development build
+-------------------------------
+
+The top was then run from the tree stage to GDS with the stage of ``390c97d`` (``make scu-final`` with the partition's signed-off files held by ``-o``), on the partition views of its signed-off run. Global route: setup +23.6 ps at SS, hold +4.3 ps at FF. Detailed route: 0 violations. Post-route ECO (``eco.log``): the trim added 52 buffers and took 1 delay buffer out (372 and 2 in the third pass), 414 cells added in all, 3,795 nets rerouted in 1,586 s with 0 router markers; after extraction setup +52.5 ps at SS and hold +11.8, +4.9 and -2.5 ps at SS, TT and FF.
+
+Sign-off of that database with ``--only slack,ir,electrical,clocks`` (signoff 1.6d, not a whole run):
+
+- ir: VDD 1.45% at ``clkbuf_bank_root`` (451.49, 168.21), VSS 1.57% at the root spot (454.09, 99.36), against 2.0%; the third pass read 1.95% and 2.21%.
+- electrical: every pin within 320 ps at SS, TT and FF; the pending slew row had nothing under it.
+- clocks: 16 of 16 items passed (clock-pin slew at TT).
+- slack: setup +52.5 ps at SS; hold -2.5 ps at FF in ``func`` and ``shift`` on one endpoint, ``u_bank4/dst_credit`` to ``u_spine_middle.dst_credit_out[1]_reg/D``.
+
+The post-route ECO therefore gained a hold pass at ``922e9f1``: when a corner misses hold on the extracted result, a second session of the stage reads that extraction for every net, repairs hold alone to 5 ps and routes only the nets it changes. On a copy of this database the pass added 3 buffers, and hold read +7.5 ps at FF on the extracted wires with the new nets estimated; its route was stopped unfinished to free memory for other runs. The pending rows of the top's slew and drop are removed.
