@@ -176,3 +176,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 7,863 banned instances replaced
+   * - `scu_root_spread <scu_root_spread.rst>`_
+     - ``scu``
+     - ``390c97d``
+     - GDS on the development build, sign-off with ``--only``
+     - +52.5
+     - 0
+     - -2.5
+     - 0
+     - 0
+     - IR 1.57% VSS, 1.45% VDD
+   * - `kit_eco <kit_eco.rst>`_ (run G)
+     - ``scu_bank`` kit-update ECO
+     - ``390c97d``
+     - GDS, sign-off with ``--only``
+     - +7.1
+     - 0
+     - +4.5
+     - 
+     - 0
+     - 521 cells added, 7,871 resized
