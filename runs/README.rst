@@ -195,4 +195,4 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +4.5
      - 
      - 0
-     - 521 cells added, 7,871 resized
+     - 520 cells added, 7,871 resized
