@@ -100,14 +100,18 @@ global_route -start_incremental
 estimate_parasitics -placement
 
 # Hold pass, as in the top's post-route ECO: the extraction of the result
-# for every net, hold alone repaired to a smaller margin, since only the
-# new buffers' nets are estimated, and only the changed nets routed again.
+# for every net, slew and hold repaired again, hold to a smaller margin,
+# since only the new buffers' nets are estimated, and only the changed nets
+# routed again. Slew comes first because a development run of this stage
+# left one data pin at 390.8 ps at SS once extracted (sign-off's
+# electrical check).
 set hold_pass_margin 5
 if {$hold_pass} {
   eco_read_spef $eco_corners $build_dir/final.spef
   eco_report_timing "hold pass before" $eco_corners
   set start [clock seconds]
   eco_snapshot
+  repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_pass_margin
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
@@ -163,15 +167,19 @@ puts "eco: [kit_banned_count $kit_banned] banned instances left"
 kit_eco_finish after
 
 # the hold pass, in a session of its own on the written database, when a
-# corner misses hold on the extracted wires
+# corner misses hold or a pin misses its slew or capacitance limit on the
+# extracted wires
 set misses {}
 foreach corner $eco_corners {
   if {[sta::worst_slack_scene $corner min] < 0} {
-    lappend misses $corner
+    lappend misses "hold at $corner"
   }
 }
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  lappend misses "slew or capacitance"
+}
 if {[llength $misses]} {
-  puts "eco: hold missed at [join $misses {, }] on the extracted wires, hold pass follows"
+  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
   set log $build_dir/kit_eco_hold.log
   if {[catch {exec env SCU_KIT_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/kit_eco.tcl > $log 2>@1} message]} {
     error "eco hold pass failed ($message), see $log"
@@ -184,5 +192,5 @@ if {[llength $misses]} {
   }
   close $channel
 } else {
-  puts "eco: hold met at every corner on the extracted wires, no hold pass"
+  puts "eco: hold, slew and capacitance met on the extracted wires, no hold pass"
 }
