@@ -370,3 +370,59 @@ proc eco_mend {report_dir drc_report {rounds 2}} {
     eco_route $drc_report
   }
 }
+
+# Sign-off holds every register and SRAM clock pin to 60 ps of slew at TT.
+# The kit update's capacitance left 62.7 ps on 10 pins of the partition
+# after its first ECO, and a partition built from a clean checkout read
+# 63.2 ps on 10 pins after routing. A buffer or clock gate driving a clock
+# pin slower than the limit at TT is sized up within its family, one step a
+# round.
+proc eco_clock_slew {limit} {
+  set scene [sta::find_scene TT]
+  set families {
+    {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  }
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]] {
+      set vertex [lindex [$pin vertices] 0]
+      if {$vertex eq ""} continue
+      set slew 0.0
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+      if {$slew <= $limit} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+      foreach family $families {
+        set index [lsearch -exact $family $size]
+        if {$index < 0 || $index == [llength $family] - 1} continue
+        set bigger [[ord::get_db] findMaster [lindex $family [expr {$index + 1}]]$suffix]
+        if {$bigger ne "NULL" && [$inst swapMaster $bigger]} {
+          incr changed
+        }
+      }
+    }
+    incr resized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco clock slew: $resized clock drivers sized up for [format %.0f $limit] ps at TT"
+}

@@ -52,6 +52,12 @@ eco_report_timing before $eco_corners
 # repair
 set start [clock seconds]
 eco_snapshot
+# clock leaves first, with 5 ps below the limit, so that hold repair sees
+# the clock they give; estimates and the extraction again after the edit,
+# or repair stops with EST-0104
+eco_clock_slew 55.0
+estimate_parasitics -placement
+eco_read_spef $eco_corners $build_dir/eco_input.spef
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -58,7 +58,7 @@ eco_read_spef $eco_corners $build_dir/eco_input.spef
 eco_report_timing start $eco_corners
 
 # clock leaves first, so that hold repair sees the clock they give
-kit_clock_slew 55.0
+eco_clock_slew 55.0
 # estimates again after the edit, or repair stops with EST-0104
 estimate_parasitics -placement
 eco_read_spef $eco_corners $build_dir/eco_input.spef
