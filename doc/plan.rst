@@ -781,13 +781,15 @@ Clock structure
 
 ``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
-The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies.
+The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies. The redrive of late leaves onto a clock gate's input net then undid it in the release run: the pieces behind a feed arrive later, and three of them were moved onto a gate's input net driven 249 um away (357.8 ps of input slew at SS, record 'Release 1.0'). A late leaf is therefore moved only onto the input net of a gate whose own driver lies within 100 um of the leaf's driver, and is left late otherwise; on the release run's placement the tree stage then left 3 of 15 late leaves in place, and the worst clock buffer input at the tree stage fell from 322.2 ps to 243.4 ps at SS on placement estimates.
 
 The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
 The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. The post-route ECO stage balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 90 ps window. A leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, and the trunk to the partition clock pins gets one ahead of its root while the partitions' registers start below the window, one more in each round until none is below. The buffer stands beside the driver, so that the leaf keeps its extracted wire.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
+
+The tree is sized on placement estimates, and the routed leaves come out near the 60 ps clock-pin slew limit at TT: the signed-off partition read 56.8 ps, and the partition of the release run, built from a clean checkout, 63.2 ps on 10 pins (record 'Release 1.0'). The post-route ECO stage therefore sizes up, within its family, each buffer or clock gate that drives a clock pin slower than 55 ps at TT on the extracted wires, one step a round, ahead of the repairs. The kit-update ECO does the same on the updated capacitance.
 
 The SRAM clock pins stay on the register tree, where the tree builder places them as ordinary sinks. Their 50 ps hold at the address, data and enable inputs is met by hold repair with delay cells on the paths from the input registers, which sit beside the SRAM on the same branch of the tree. On the register tree the SRAMs are clocked within the spread of the registers that drive them, so the hold repair only has to cover the 50 ps and the skew between neighbouring leaves.
 
@@ -938,7 +940,7 @@ Eighteen complex gates exist in the kit only at xp33, among them ``A2O1A1Ixp33``
      - 33
      - the LVT cell of the same name and footprint
 
-The stage (``flow/scu_bank/kit_eco.tcl``, ``flow/scu/kit_eco.tcl``, ``make kit-eco``) works on a copy of each level's signed-off ``final.odb`` in ``build/scu_bank_eco`` and ``build/scu_eco``. It checks the layout for spacing faults in tiles, applies the list, and times the design on the updated Liberty with the signed-off wires extracted on the updated rules. That timing is the ECO's starting point. Repair then works to 10 ps of setup at SS and to 0 ps of hold, the changed cells are legalized with every other cell locked, and the nets of changed cells and of their neighbours are routed again by the post-route ECO procedures. Fill, the final database, netlist, DEF and SPEF (from the updated rules) follow in the same session, and the partition's views are written one corner a session. The top's ECO reads those views. Outline, pins, SRAMs and partitions do not move.
+The stage (``flow/scu_bank/kit_eco.tcl``, ``flow/scu/kit_eco.tcl``, ``make kit-eco``) works on a copy of each level's signed-off ``final.odb`` in ``build/scu_bank_eco`` and ``build/scu_eco``. It checks the layout for spacing faults in tiles, applies the list, and times the design on the updated Liberty with the signed-off wires extracted on the updated rules. That timing is the ECO's starting point. Clock drivers slower than 55 ps at TT are sized up first. Repair then works to 10 ps of setup at SS and to 10 ps of hold, since the new nets are judged on placement estimates (a margin of 0 left -2.6 ps at FF on the partition once extracted, and 5 ps left -0.1 ps), the changed cells are legalized with every other cell locked, and the nets of changed cells and of their neighbours are routed again by the post-route ECO procedures. At the top, when hold, slew or capacitance still misses on the extracted result, a second session of the stage repairs slew and then hold to 5 ps on the extracted wires and routes only the nets it changes; the top's post-route ECO has the same pass. Fill, the final database, netlist, DEF and SPEF (from the updated rules) follow in the same session, and the partition's views are written one corner a session. The top's ECO reads those views. Outline, pins, SRAMs and partitions do not move.
 
 Checks
 ~~~~~~

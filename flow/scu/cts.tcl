@@ -238,7 +238,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A gate's input net whose own driver lies farther than the feed reach is
+# passed over, because the leaf would lengthen it: in the release run three
+# pieces of one split leaf were moved onto a gate's input net driven 249 um
+# away, and their inputs read up to 357.8 ps of slew at SS.
 set redriven 0
+set far 0
 dict for {net values} $leaves {
   if {[mean $values] - $target <= $trim_tolerance || [clock_port $net] ne "clk"} continue
   set driver [[$net getFirstOutput] getInst]
@@ -246,12 +251,20 @@ dict for {net values} $leaves {
   set nearest ""
   foreach entry $gate_inputs {
     lassign $entry gate input
+    set feeder [$input getFirstOutput]
+    if {$feeder eq "NULL"} continue
+    lassign [[$feeder getInst] getLocation] feeder_x feeder_y
+    if {abs($feeder_x - $x) + abs($feeder_y - $y) > [ord::microns_to_dbu $feed_reach]} continue
     lassign [$gate getLocation] gate_x gate_y
     set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $input
       set best $distance
     }
+  }
+  if {$nearest eq ""} {
+    incr far
+    continue
   }
   set input [$driver findITerm A]
   $input disconnect
@@ -278,7 +291,8 @@ while {$found} {
     set found 1
   }
 }
-puts "redrive: $redriven late leaves of free registers, $removed buffers left without a load removed"
+puts "redrive: $redriven late leaves of free registers, $far left with no gate input net driven within $feed_reach um,\
+  $removed buffers left without a load removed"
 
 # Skew trim. The builder balances the gated and the free registers only
 # coarsely, so a leaf net whose registers arrive early against the 90th

@@ -63,14 +63,16 @@ estimate_parasitics -placement
 # Hold pass. Hold repair on placement estimates for the changed nets left
 # one endpoint at -2.5 ps at FF once the ECO's result was extracted (the
 # tree of 390c97d). The pass reads that extraction for every net, repairs
-# hold alone with a smaller margin, since only the new buffers' nets are
-# estimated now, and routes only the nets that it changes.
+# slew and then hold, hold with a smaller margin, since only the new
+# buffers' nets are estimated now, and routes only the nets that it
+# changes.
 set hold_pass_margin 5
 if {$hold_pass} {
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass before" $eco_corners
   set start [clock seconds]
   eco_snapshot
+  repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_pass_margin
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
@@ -273,15 +275,19 @@ eco_read_spef $eco_corners $build_dir/eco.spef
 eco_report_timing after $eco_corners
 
 # the hold pass, in a session of its own on the written database, when a
-# corner misses hold on the extracted wires
+# corner misses hold or a pin misses its slew or capacitance limit on the
+# extracted wires
 set misses {}
 foreach corner $eco_corners {
   if {[sta::worst_slack_scene $corner min] < 0} {
-    lappend misses $corner
+    lappend misses "hold at $corner"
   }
 }
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  lappend misses "slew or capacitance"
+}
 if {[llength $misses]} {
-  puts "eco: hold missed at [join $misses {, }] on the extracted wires, hold pass follows"
+  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
   set log $build_dir/eco_hold.log
   if {[catch {exec env SCU_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/eco.tcl > $log 2>@1} message]} {
     error "eco hold pass failed ($message), see $log"
@@ -294,5 +300,5 @@ if {[llength $misses]} {
   }
   close $channel
 } else {
-  puts "eco: hold met at every corner on the extracted wires, no hold pass"
+  puts "eco: hold, slew and capacitance met on the extracted wires, no hold pass"
 }
