@@ -52,9 +52,16 @@ $(TOP_ECO)/kit_eco.sha: build/scu/final.odb $(KIT_UPDATE)/swap.txt $(TOP_ECO_VIE
 	  $(addprefix $(TOP_ECO_VIEWS)/,scu_bank.lef scu_bank_SS.lib scu_bank_TT.lib scu_bank_FF.lib) \
 	  flow/scu/kit_eco.tcl flow/common/kit_eco.tcl flow/common/kit_update.tcl flow/common/eco.tcl $(SCU_SDC) $(SCU_COMMON))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/kit_eco.sha
+	rm -f $(TOP_ECO)/kit_eco_hold.todo
 	SCU_BUILD_DIR=$(TOP_ECO) SCU_BANK_VIEWS=$(TOP_ECO_VIEWS) KIT_ECO_START=build/scu/final.odb $(KIT_ECO_ENV) \
 	  $(call scu_openroad,flow/scu/kit_eco.tcl,$(TOP_ECO)/kit_eco.log)
 	@grep -E "^(eco|kit_swap: [0-9]+ banned)" $(TOP_ECO)/kit_eco.log
+	@if [ -f $(TOP_ECO)/kit_eco_hold.todo ]; then \
+	  SCU_BUILD_DIR=$(TOP_ECO) SCU_BANK_VIEWS=$(TOP_ECO_VIEWS) KIT_ECO_START=build/scu/final.odb $(KIT_ECO_ENV) \
+	    SCU_KIT_ECO_HOLD_PASS=1 $(call scu_openroad,flow/scu/kit_eco.tcl,$(TOP_ECO)/kit_eco_hold.log); \
+	  grep -E "^eco" $(TOP_ECO)/kit_eco_hold.log; \
+	  test ! -f $(TOP_ECO)/kit_eco_hold.todo; \
+	fi
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(BANK_ECO)/final.gds
 	$(KLAYOUT) -b -r flow/common/stream.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd def_file=$< -rd lefs="$$(cat $(TOP_ECO)/final.lefs)" -rd gds_files="$(TOP_ECO_GDS)" \

@@ -118,8 +118,14 @@ scu-route: $(SCU)/route.odb
 $(SCU)/eco.sha: $(SCU)/route.odb FORCE
 	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_VIEWS)/scu_bank_TT.lib flow/scu/eco.tcl flow/common/eco.tcl $(SCU_SDC) $(SCU_COMMON))
 $(SCU)/eco.odb: $(SCU)/eco.sha
+	rm -f $(SCU)/eco_hold.todo
 	$(call scu_openroad,flow/scu/eco.tcl,$(SCU)/eco.log)
 	@grep -E "^eco" $(SCU)/eco.log
+	@if [ -f $(SCU)/eco_hold.todo ]; then \
+	  SCU_ECO_HOLD_PASS=1 $(call scu_openroad,flow/scu/eco.tcl,$(SCU)/eco_hold.log); \
+	  grep -E "^eco" $(SCU)/eco_hold.log; \
+	  test ! -f $(SCU)/eco_hold.todo; \
+	fi
 scu-eco: $(SCU)/eco.odb
 
 # fill, the hand-off files, and the stream with the cells' and the

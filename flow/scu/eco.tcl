@@ -10,8 +10,8 @@ set eco_corners {SS TT FF}
 set eco_rules $kit_dir/rcx_patterns.rules
 
 # The stage runs in one session, and a second session of this script, the
-# hold pass below, runs on its result when hold misses on the extracted
-# wires.
+# hold pass below, runs on its result when hold, slew or capacitance misses
+# on the extracted wires.
 set hold_pass [expr {[info exists ::env(SCU_ECO_HOLD_PASS)] && $::env(SCU_ECO_HOLD_PASS) ne ""}]
 if {$hold_pass} {
   read_db $build_dir/eco.odb
@@ -94,6 +94,7 @@ if {$hold_pass} {
   write_spef $build_dir/eco.spef
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass after" $eco_corners
+  file delete -force $build_dir/eco_hold.todo
   exit
 }
 
@@ -274,9 +275,11 @@ write_spef $build_dir/eco.spef
 eco_read_spef $eco_corners $build_dir/eco.spef
 eco_report_timing after $eco_corners
 
-# the hold pass, in a session of its own on the written database, when a
-# corner misses hold or a pin misses its slew or capacitance limit on the
-# extracted wires
+# The hold pass runs in a session of its own on the written database, when
+# a corner misses hold or a pin misses its slew or capacitance limit on the
+# extracted wires. The make rule starts it when this session leaves
+# eco_hold.todo behind, so that the two sessions do not hold the design
+# in memory at the same time (29.5 GB in the release run).
 set misses {}
 foreach corner $eco_corners {
   if {[sta::worst_slack_scene $corner min] < 0} {
@@ -287,18 +290,11 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   lappend misses "slew or capacitance"
 }
 if {[llength $misses]} {
-  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
-  set log $build_dir/eco_hold.log
-  if {[catch {exec env SCU_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/eco.tcl > $log 2>@1} message]} {
-    error "eco hold pass failed ($message), see $log"
-  }
-  set channel [open $log]
-  foreach line [split [read $channel] \n] {
-    if {[string match "eco*" $line]} {
-      puts $line
-    }
-  }
+  set channel [open $build_dir/eco_hold.todo w]
+  puts $channel [join $misses \n]
   close $channel
+  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
 } else {
+  file delete -force $build_dir/eco_hold.todo
   puts "eco: hold, slew and capacitance met on the extracted wires, no hold pass"
 }

@@ -48,8 +48,8 @@ proc kit_eco_finish {label} {
 }
 
 # The stage runs in one session, and a second session of this script, the
-# hold pass below, runs on its result when hold misses on the extracted
-# wires.
+# hold pass below, runs on its result when hold, slew or capacitance misses
+# on the extracted wires.
 set hold_pass [expr {[info exists ::env(SCU_KIT_ECO_HOLD_PASS)] && $::env(SCU_KIT_ECO_HOLD_PASS) ne ""}]
 if {$hold_pass} {
   read_db $build_dir/final.odb
@@ -130,6 +130,7 @@ if {$hold_pass} {
   set_thread_count $threads
   puts "eco hold pass: [kit_banned_count $kit_banned] banned instances left"
   kit_eco_finish "hold pass after"
+  file delete -force $build_dir/kit_eco_hold.todo
   exit
 }
 
@@ -166,9 +167,11 @@ puts "eco: [kit_banned_count $kit_banned] banned instances left"
 
 kit_eco_finish after
 
-# the hold pass, in a session of its own on the written database, when a
-# corner misses hold or a pin misses its slew or capacitance limit on the
-# extracted wires
+# The hold pass runs in a session of its own on the written database, when
+# a corner misses hold or a pin misses its slew or capacitance limit on the
+# extracted wires. The make rule starts it when this session leaves
+# kit_eco_hold.todo behind, so that the two sessions do not hold the design
+# in memory at the same time (29.5 GB in the release run).
 set misses {}
 foreach corner $eco_corners {
   if {[sta::worst_slack_scene $corner min] < 0} {
@@ -179,18 +182,11 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   lappend misses "slew or capacitance"
 }
 if {[llength $misses]} {
-  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
-  set log $build_dir/kit_eco_hold.log
-  if {[catch {exec env SCU_KIT_ECO_HOLD_PASS=1 [info nameofexecutable] -no_splash -exit flow/scu/kit_eco.tcl > $log 2>@1} message]} {
-    error "eco hold pass failed ($message), see $log"
-  }
-  set channel [open $log]
-  foreach line [split [read $channel] \n] {
-    if {[string match "eco*" $line]} {
-      puts $line
-    }
-  }
+  set channel [open $build_dir/kit_eco_hold.todo w]
+  puts $channel [join $misses \n]
   close $channel
+  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
 } else {
+  file delete -force $build_dir/kit_eco_hold.todo
   puts "eco: hold, slew and capacitance met on the extracted wires, no hold pass"
 }
