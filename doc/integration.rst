@@ -176,7 +176,7 @@ The drop holds only for a chip that feeds the block through bumps at least as de
 Views
 -----
 
-``make handoff`` writes the views of the signed-off databases of both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own.
+``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. Both were run on the release run's build (record 'Release 1.0 run'), and all four folders were written.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ After the first sign-off the kit was updated. The update bans every xp33 cell an
 Open items
 ----------
 
-The partition is signed off, the top is not yet. The targets and the figures measured on the present runs are listed in the README (section Targets and results), and the sign-off misses in the list of pending items. The items below concern the chip.
+No level is signed off in the release run (runs/, record 'Release 1.0 run'), and the views of that run are the ones described here. The targets and the figures of that run are listed in the README (section Targets and results). The items below concern the chip.
 
 .. list-table::
    :header-rows: 1
@@ -246,11 +246,13 @@ The partition is signed off, the top is not yet. The targets and the figures mea
 
    * - Item
      - State
-   * - Static drop of the top
-     - 2.21% on VSS, above its 2.0% share (top's third pass)
+   * - Clock-pin slew of the partition
+     - 63.2 ps at TT on 10 leaf pins in the release run, over the 60 ps limit; the partition's timing models are from that database. The fixed post-route ECO gave 54.3 ps on the same routed partition in a development run, whose views are not part of the release.
    * - Data slew at the top
-     - One clock buffer input at 327.2 ps at SS, above the 320 ps limit
+     - Three clock buffer inputs over 320 ps at SS in the release run, worst 357.8 ps. They lie inside the block's clock tree and change no port's timing.
+   * - Static drop of the top
+     - 1.46% on each rail in the release run, within the 2.0% share.
    * - Clock tree arcs of the top's model
      - Below the arrival of the top's registers, and inverted at FF. Not yet explained.
    * - Kit-update ECO
-     - Run on the partition, with 2 SRAM inputs short of hold at FF by up to 2.6 ps. Not yet run on the top, so the top's ECO views do not exist yet
+     - Partition: every check passes but frozen logic, which sign-off cannot judge on this ECO (a fault of the tool). Top: fails on data slew at one clock buffer input (`clkbuf_split_7/A`, 337.0 ps at SS) and on hold at SS (-0.8 ps on one scan input), with frozen logic open as for the partition.

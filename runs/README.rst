@@ -196,3 +196,53 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 
      - 0
      - 520 cells added, 7,871 resized
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``scu_bank``
+     - ``77355bd``
+     - GDS from a clean checkout, whole sign-off (FAIL: clock-pin slew), recorded in the run
+     - +38.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 28,296 cells, 4,685 um2
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``scu``
+     - ``77355bd``
+     - GDS from a clean checkout, whole sign-off (FAIL: data slew, levels), own checks
+     - +58.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 21,472 own cells, IR 1.46%
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``77355bd``
+     - GDS from a clean checkout, whole sign-off (OPEN: frozen, tool)
+     - +9.8
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,863 banned instances replaced
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``scu`` kit-update ECO
+     - ``77355bd``
+     - GDS from a clean checkout, whole sign-off (FAIL so far: data slew, hold at SS)
+     - +17.1
+     - 0
+     - -0.8
+     - 0
+     - 
+     - 5,211 banned instances replaced
+   * - `release_1_0 <release_1_0.rst>`_ (partition fix)
+     - ``scu_bank``
+     - ``cca6b51`` on the release run's routed partition
+     - post-route ECO to GDS on the development build, whole sign-off (SIGNOFF PASS), recorded
+     - +37.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - clock-pin slew 54.3 ps at TT

@@ -2,38 +2,38 @@
 
 Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of a core router ASIC. Each route lookup result adds one packet and its length in bytes to a source-class counter and a destination-class counter, in two matrices of 64 interfaces by 64 classes (8,192 counters of a 24-bit packet count and a 32-bit byte count with SEC-DED). The counters are held in 32 single-port SRAMs, four in each of eight hardened bank partitions (`scu_bank`) that sit in one row under the top (`scu`). Reads, read-clears, configuration writes and diagnostic writes arrive in-band on the lookup stream, and replies and wrap records leave on the export stream in the management clock. The design is built on ASAP7 for 1.1 GHz.
 
-![Top-level layout: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/scu_third_pass.png)
+![Top-level layout of the release run: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_0.png)
 
-The partition (`scu_bank`) is signed off: its whole sign-off run gives SIGNOFF PASS (record 'Partition, spacing faults mended after routing', sign-off at commit `0c5287a`). The top (`scu`) is not: its third pass (record 'Top, third pass') meets setup, hold, clock-pin slew, routing, LVS and the flat timing and skew checks, and fails on static IR drop on VSS (2.21% against 2.0%) and one clock input over the data slew limit. The kit-update ECO has run on the partition, whose ECO sign-off fails only on hold at two SRAM inputs (-2.6 ps at FF), and not yet on the top (record 'Kit-update ECO'). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending` and in the plan, section Open items. `make signoff` has not yet been run from a clean checkout with these flows.
+Release 1.0 is one `make signoff` from a clean checkout, at commit `77355bd` (record 'Release 1.0 run'). It built both levels and the kit-update ECO of both, and judged all four. No configuration gives SIGNOFF PASS in that run: the partition (`scu_bank`) failed on clock-pin slew (63.2 ps at TT on 10 of 7,421 pins, limit 60), the top (`scu`) on data slew at three clock buffer inputs (worst 357.8 ps at SS, limit 320) and on its partition's failed run, the partition's ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool, and the top's ECO (`scu_eco`) fails on data slew at one clock buffer input (`clkbuf_split_7/A`, 337.0 ps at SS) and on hold at SS (-0.8 ps on one scan input), with frozen logic open as for the partition. Of the project's own checks, only the flat clock skew misses (105.0 ps at SS against 100 ps; flat timing, SLVT, scan shift, reset and floorplan pass). The partition's and the split buffers' causes are fixed in the flow after the run: the partition's post-route ECO now sizes up slow clock drivers, and on the release run's routed partition it gave SIGNOFF PASS in two whole runs, the second recorded (development build, flow at `cca6b51`); the top's tree no longer moves split leaf pieces onto far clock nets (`0b110f2`), which is not yet routed. The skew is not yet worked on. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release record and in the plan, section Open items.
 
 ## Targets and results
 
-The partition's figures come from its sign-off run at commit `0c5287a` (flow of `ed62ddf`), the top's from its flow at commit `55e531a` and its sign-off run at `f11c2e3`, the flat checks from `make checks` on those two runs, and the partition ECO's from its run E (commit `6276ed0`, record 'Kit-update ECO'). Paths through the SRAM rest on its typical-only view, so their slack is an estimate.
+Figures come from the release run (commit `77355bd`), except where the partition's row names its development sign-off (the release run's routed partition through the post-route ECO of `cca6b51`, SIGNOFF PASS). Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +49.1 ps, `scu` +45.8 ps, flat +45.8 ps | sign-off, `make checks` |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +4.4 ps at FF, `scu` +3.6 ps at FF, flat +3.6 ps at FF | sign-off, `make checks` |
-| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | top third pass |
-| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `clocks` port items) | sign-off |
-| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +49.1 ps, `scu` +45.8 ps | sign-off |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +38.7 ps (+37.7 ps with the fixed ECO), `scu` +58.2 ps; flat +41.3 ps (func SS) | release, `make checks` |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +4.0 ps at FF, `scu` +3.4 ps at FF; flat +3.4 ps (func FF) | release, `make checks` |
+| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release |
+| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release |
+| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +38.7 ps, `scu` +58.2 ps | release |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | 71.2 ps at SS, 72.6 ps at FF over 64,827 flip-flops | `make checks` |
-| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 56.8 ps, `scu` met (sign-off clocks, 16 of 16) | sign-off |
-| Data slew | 320 ps | `scu_bank` met, `scu` 1 pin over at SS, `clkbuf_split_8/A` at 327.2 ps (open) | sign-off |
-| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.1% in `scu` | `make check-slvt` |
-| Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | scu_bank second pass |
+| Core clock skew | at most 100 ps over the flat design | 105.0 ps at SS (over, latest `u_reset_pipe.bank_rst_n[7]_reg` at 747.9 ps, earliest a merge register at 553.8 ps), 85.3 ps at FF, over 64,827 flip-flops (third pass: 71.2 and 72.6 ps) | `make checks` |
+| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 63.2 ps on 10 pins in the release (54.3 ps with the fixed ECO), `scu` 39.7 ps | release, development sign-off |
+| Data slew | 320 ps | `scu_bank` met, `scu` 3 clock buffer inputs over at SS, worst `clkbuf_split_7/A` 357.8 ps (fix written, not routed) | release |
+| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.0% in `scu` (8 of 21,471 cells) | `make check-slvt` |
+| Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 2.21% on VSS (open, worst at a tree buffer in the centre channel) | sign-off |
-| Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 20,864 of the top's own, 247,232 in all at the second pass (plan, section Measured size) | `make cell-breakdown` |
-| Kit-update work list | banned after the update | `scu_bank` 7,792 xp33 cells and 71 SLVT flip-flops, `scu` 5,207 xp33 cells and 3 SLVT flip-flops, no SLVT latch or clock gate | `make check-slvt` |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 banned instances replaced (7,440 swapped, 423 split), none left; setup -35.2 ps at SS on the updated capacitance before repair, +7.5 ps after; hold -2.6 ps at FF on two SRAM inputs (open; repair to 5 ps gave -0.1 ps on a copy) | kit-update ECO |
-| Kit-update ECO, top | every target met, no banned cell | not run | |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 1.46% on each rail (2.21% on VSS in the third pass, before the clock root was spread) | release |
+| Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,472 of the top's own, 213,816 at all levels (sign-off's count) | release |
+| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` | release, kit-update ECO log |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -30.5 ps at SS before repair, +9.8 ps after; hold +4.4 ps at FF; clock-pin slew 53.9 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release |
+| Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
-Closed in this pass: the partition's two M1 spacing faults (the partition is signed off), the flat clock skew, the top's clock-pin slew, and the top's data slew on all but one pin. Open: the top's IR drop on VSS and one clock input's data slew, the partition ECO's hold at FF, the top's kit-update ECO, the sign-off of both ECOs, and one `make signoff` from a clean checkout. Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
+Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
 
 ## Layout of the repository
 
@@ -66,11 +66,11 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make scu_bank-report` | the partition through detailed placement, with its timing report and picture |
 | `make scu-report` | the top through detailed placement, on the partition's views |
 | `make scu_bank-check`, `make scu-check` | the floorplan and scan checks of each level |
-| `make signoff` | both levels from a clean checkout to GDS, then the kit-update ECO of both, the whole sign-off of all four configurations (partition before top) and the project's own checks on both; it takes hours and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, then the kit-update ECO of both, the whole sign-off of all four configurations with `--record` (each as soon as its design is built, partition before top) and the project's own checks on both; it took about six and a half hours in the release run and runs outside CI |
 | `make checks` | the own checks on the sign-off outputs: flat timing and clock skew of the whole hierarchy in `sta`, SLVT share, scan shift through every chain, the four-state reset simulation and the floorplan checks |
 | `make checks-bad` | each own check on a deliberately broken input, where it must fail |
 | `make cell-breakdown` | placed cells of each level by kind |
-| `make handoff`, `make handoff-eco` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode, of the signed-off and of the ECO databases |
+| `make handoff`, `make handoff-eco` | the hand-off views of each level into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without driving cells), netlist, SPEF per corner and SDC per mode, of the signed-off and of the ECO databases; run on the release build |
 | `make kit-update`, `make kit-update-check`, `make check-banned` | the updated kit views, their per-layer check against the kit, and the banned-cell check (each with a `-bad` target) |
 | `make scu_bank-eco`, `make scu-eco` | the post-route ECO stage, in each level's chain |
 | `make kit-eco` | the kit-update ECO of both levels into `build/scu_bank_eco` and `build/scu_eco`, with the partition ECO's views |
