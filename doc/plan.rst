@@ -1267,13 +1267,13 @@ Open items
 
    * - Item
      - State
+   * - Partition clock-pin slew
+     - 63.2 ps at TT on 10 pins in the release run (record 'Release 1.0 run'), whose partition routed differently from the one signed off before. The post-route ECO now sizes up slow clock drivers (``cca6b51``); on the release run's routed partition that gave SIGNOFF PASS. Not yet through one clean ``make signoff``.
+   * - Data slew at the top and its ECO
+     - Three clock buffer inputs over 320 ps at SS in the release run (worst ``clkbuf_split_7/A`` 357.8 ps), one in its ECO (337.0 ps): the redrive moved split leaf pieces onto a far clock gate input net. The redrive is now limited to 100 um (``0b110f2``); checked at the tree stage only.
+   * - Flat clock skew at SS
+     - 105.0 ps in the release run against 100 ps (88.1 ps after its ECO). The top's own registers spread over 105 ps at the late derate, the latest ``u_reset_pipe.bank_rst_n[7]_reg``. The post-route trim had set them into its 90 ps window (611.0 to 700.9 ps at SS before its repairs), which leaves little for the derate and for the repairs and routing after it. Not yet worked on.
+   * - Hold of the top's ECO
+     - -0.8 ps at SS on one scan input after the hold pass, which repaired FF; its route kept 79 markers through three routes (75 minutes), which sign-off's routing check does not find.
    * - Static IR drop at the top
-     - 2.21% on VSS against 2.0% in the third pass (1.93% in the second), the worst point at the tree buffer ``clkbuf_1_1_2_clk_regs`` (454.1, 91.3 um) in the centre channel. The breakdown of the second pass was not repeated.
-   * - Data slew at the top
-     - One clock input over 320 ps at SS, ``clkbuf_split_8/A`` at 327.2 ps: a split buffer at the middle of a wide leaf's far piece hangs on its parent net, which repair leaves alone as a clock net.
-   * - Kit-update ECO of the partition
-     - Hold -2.6 ps at FF after routing on two SRAM inputs (runs C and E, sign-off of E). Hold repair to 5 ps left -0.1 ps on a copy (F).
-   * - Kit-update ECO of the top, sign-off of both ECOs
-     - Not run on the third pass. The stage, its configurations and its own checks are in place.
-   * - Post-route ECO at the top
-     - Its route kept 213 markers in the port regions for 60 iterations, which sign-off's routing check does not find. Stopping at 24 iterations and routing the nets at the markers again is written and not yet run.
+     - Closed: 1.46% on each rail in the release run after the clock root was spread (record 'Top clock root spread').

@@ -229,7 +229,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
    * - `release_1_0 <release_1_0.rst>`_
      - ``scu`` kit-update ECO
      - ``77355bd``
-     - GDS from a clean checkout, whole sign-off (FAIL so far: data slew, hold at SS)
+     - GDS from a clean checkout, whole sign-off (FAIL: data slew, hold at SS; open: frozen, levels)
      - +17.1
      - 0
      - -0.8

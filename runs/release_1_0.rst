@@ -1,7 +1,7 @@
 Release 1.0 run
 ===============
 
-The release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, run on this machine from 11:34 to not finished when this record was written on 2026-12-26 with the flows' pinned four threads (eight in detailed routing) and four threads a sign-off. It builds both levels from RTL to GDS, the kit-update ECO of both, runs the four sign-off configurations with ``--record`` and then the project's own checks on the signed-off design and on its ECO (``make checks``, ``make checks-eco``).
+The release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, run on this machine from 11:34 to 17:43 on 2026-12-26 with the flows' pinned four threads (eight in detailed routing) and four threads a sign-off. It builds both levels from RTL to GDS, the kit-update ECO of both, runs the four sign-off configurations with ``--record`` and then the project's own checks on the signed-off design and on its ECO (``make checks``, ``make checks-eco``).
 
 Commit
 ------
@@ -65,9 +65,9 @@ From the files' dates in the run's build folder:
    * - top kit-update ECO and GDS
      - 16:14 (its hold pass routed for 75 minutes)
    * - top ECO sign-off
-     - not finished when this record was written
+     - 17:42
    * - own checks of both
-     - not finished when this record was written
+     - 17:43
 
 Verdicts
 --------
@@ -88,10 +88,10 @@ Verdicts
      - SIGNOFF OPEN, 27 passed
      - frozen logic, open as a fault of the tool (pending row)
    * - ``scu_eco``
-     - FAIL so far (not finished when this record was written)
-     - electrical: ``clkbuf_split_7/A`` 337.0 ps at SS; slack: hold -0.8 ps at SS on ``g_merge[2].u_stage.out_data[39]_reg`` to ``g_merge[2].u_stage.g_entry[1].entry_record[57]_reg/SI``; frozen logic open (tool row); routing, IR, clocks, LVS, equiv and 17 more passed before DRC and mutants
+     - SIGNOFF FAIL, 25 passed
+     - electrical: ``clkbuf_split_7/A`` 337.0 ps at SS; slack: hold -0.8 ps at SS on ``g_merge[2].u_stage.out_data[39]_reg`` to ``g_merge[2].u_stage.g_entry[1].entry_record[57]_reg/SI``; open: frozen logic (tool row) and levels (the partition ECO's run is OPEN, which levels lists at the block's level)
 
-``lock`` reads N/A in all four, because the clone's parent folder holds no locked copy to compare. ``make checks`` and ``make checks-eco``: ``make -k checks`` run on the release build before the verdict step: flat timing PASS (setup +41.3 ps at SS, hold +3.4 ps at FF, 6 sessions), clock skew FAIL at SS (105.0 ps over 64,827 flip-flops, latest ``u_reset_pipe.bank_rst_n[7]_reg`` at 747.9 ps, earliest ``g_merge[6].u_stage.g_entry[2].entry_record[19]_reg`` at 553.8 ps; 85.3 ps at FF), SLVT PASS (1.5% and 0.0%), scan shift PASS (18 chains at the top), reset PASS, floorplan PASS; ``make checks-eco`` not finished when this record was written.
+``lock`` reads N/A in all four, because the clone's parent folder holds no locked copy to compare. ``make checks``, run on the release build before the verdict step and again in it: flat timing PASS (setup +41.3 ps at SS, hold +3.4 ps at FF, 6 sessions), clock skew FAIL at SS (105.0 ps over 64,827 flip-flops, latest ``u_reset_pipe.bank_rst_n[7]_reg`` at 747.9 ps, earliest ``g_merge[6].u_stage.g_entry[2].entry_record[19]_reg`` at 553.8 ps; 85.3 ps at FF), SLVT PASS (1.5% and 0.0%), scan shift PASS (18 chains at the top), reset PASS, floorplan PASS; ``make checks-eco`` in the verdict step: flat timing FAIL on hold at SS (-0.8 ps, the endpoint of the top ECO's slack miss; setup +9.8 ps at SS), clock skew PASS (88.1 ps at SS, 82.1 ps at FF), SLVT PASS (1.3% and 0.0%), no banned cell at either level, SRAMs and partitions in place, ECO logic PASS (28,300 and 21,480 instances kept by name, 423 and 191 split). ``make signoff`` ended with status 2.
 
 Figures
 -------
@@ -120,32 +120,32 @@ Slack in ps, setup at SS and hold at FF with 5% OCV; paths through the SRAM rest
      - 63.2 ps (over)
      - 39.7 ps
      - 53.9 ps
-     - (clocks passed)
+     - 43.2 ps
    * - static drop, worst rail
      - 0.51%
      - 1.46% (VDD 1.46%, VSS 1.46%)
      - 0.51%
-     - (ir passed)
+     - 1.49% (VDD 1.49%, VSS 1.49%)
    * - placed cells
      - 28,296
      - 21,472 own, 213,816 at all levels
      - 28,817
-     - -
+     - 21,868 own, 217,391 at all levels
    * - wire length
      - 171,786 um
      - 272,318 um
      - 172,260 um
-     - -
+     - 272,649 um
    * - power
      - 29.8 mW
      - 244.2 mW
      - 30.1 mW
-     - -
+     - 246.6 mW
    * - router markers, DRC
      - 0, 0
      - 0, 0
      - 0, 0
-     - 0 markers in sign-off routing; DRC not finished when this record was written
+     - 0, 0 (the stage's router kept 79 markers, which sign-off's routing check does not find)
 
 The top's drop, 2.21% on VSS in the third pass, is 1.46% with the clock root set apart (record 'Top clock root spread').
 
@@ -165,10 +165,10 @@ Per level, from the stage's log and sign-off's frozen figures:
      - 5,211 (5,020 swapped, 191 split)
    * - cells added, resized (sign-off)
      - 521, 7,873
-     - -
+     - 396, 5,227
    * - nets rerouted (sign-off)
      - 23,682
-     - -
+     - 16,280
    * - setup at SS before repair, after
      - -30.5 ps, +9.8 ps
      - -3.0 ps, +17.1 ps
@@ -177,7 +177,7 @@ Per level, from the stage's log and sign-off's frozen figures:
      - +5.1 ps, +1.5 ps (-0.8 ps at SS)
    * - static drop before, after
      - 0.51%, 0.51%
-     - 1.46%, (ir passed)
+     - 1.46%, 1.49%
 
 Causes and what changed after the run
 --------------------------------------

@@ -2,19 +2,19 @@ name,figure,value
 scu,bench_throughput_pct,100
 scu,bench_traffic_end_ns,3096.5
 scu,bench_traffic_start_ns,278.6
-scu,cell_area_um2,3627.24
+scu,cell_area_um2,3623.67
 scu,core_area_um2,161365
 scu,die_area_um2,162649
 scu,excepted_endpoints,650
 scu,exceptions,22
-scu,hold_slack_ns,0.003635
+scu,hold_slack_ns,0.003361
 scu,max_delays_ns,0.909
 scu,period_ns,0.909
-scu,power_mw,244.149
-scu,setup_slack_ns,0.045782
+scu,power_mw,244.153
+scu,setup_slack_ns,0.05817
 scu,synth_cells,16011
 scu,timed_endpoints,24384
-scu,wire_length_um,290247
+scu,wire_length_um,272318
 scu_bank,bench_cycles,5674
 scu_bank,cell_area_um2,4685.57
 scu_bank,core_area_um2,13316.8
@@ -29,15 +29,31 @@ scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
 scu_bank,wire_length_um,171777
 scu_bank_eco,bench_cycles,5674
-scu_bank_eco,cell_area_um2,4874.2
+scu_bank_eco,cell_area_um2,4882.86
 scu_bank_eco,core_area_um2,13316.8
 scu_bank_eco,die_area_um2,13371.1
 scu_bank_eco,excepted_endpoints,0
 scu_bank_eco,exceptions,2
-scu_bank_eco,hold_slack_ns,-0.002593
+scu_bank_eco,hold_slack_ns,0.004437
 scu_bank_eco,period_ns,0.909
-scu_bank_eco,power_mw,30.0753
-scu_bank_eco,setup_slack_ns,0.007527
+scu_bank_eco,power_mw,30.087
+scu_bank_eco,setup_slack_ns,0.009816
 scu_bank_eco,synth_cells,25274
 scu_bank_eco,timed_endpoints,30754
-scu_bank_eco,wire_length_um,172230
+scu_bank_eco,wire_length_um,172260
+scu_eco,bench_throughput_pct,100
+scu_eco,bench_traffic_end_ns,3096.5
+scu_eco,bench_traffic_start_ns,278.6
+scu_eco,cell_area_um2,3720.64
+scu_eco,core_area_um2,161365
+scu_eco,die_area_um2,162649
+scu_eco,excepted_endpoints,650
+scu_eco,exceptions,22
+scu_eco,hold_slack_ns,-0.000786
+scu_eco,max_delays_ns,0.909
+scu_eco,period_ns,0.909
+scu_eco,power_mw,246.553
+scu_eco,setup_slack_ns,0.017133
+scu_eco,synth_cells,16202
+scu_eco,timed_endpoints,24384
+scu_eco,wire_length_um,272649
