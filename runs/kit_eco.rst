@@ -66,4 +66,4 @@ What each run found
 
 Sign-off of run E (``signoff run signoff/scu_bank_eco.toml -j 4 --record``, commit ``eb7b09b``): SIGNOFF FAIL, 27 checks passed, failed slack, open frozen (pending, fault of the tool). Equiv, routing, LVS, DRC, IR, clocks (clock-pin slew now within 60 ps at TT), electrical, mutants and gatesim passed. The slack check failed on hold at FF in both modes, 2 of 15,291 endpoints, -2.6 ps from ``g_subbank[2].u_subbank.u_rmw.sram_chip_enable_reg`` to the SRAM's ``ce_in`` (an estimate, on the SRAM's typical-only view). Setup was +7.5 ps at SS, wire length 172,230 um and power 30.1 mW against 171,703 um and 29.8 mW signed off.
 
-The top's ECO has not run, because its start, the top's third pass, was finished late in the session and was being signed off.
+The top's ECO ran first on a development top (its own log: setup -3.8 ps at SS at the start, +22.5 ps after, hold +5.9 ps at FF; sign-off with ``--only``: slack, clocks and IR passed, one data pin at 390.8 ps at SS, which led to the slew repair in the stage's second session), and then, with both levels' ECOs, in the release run (record 'Release 1.0 run').

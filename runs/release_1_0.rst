@@ -6,7 +6,7 @@ The release run is ``make signoff`` in a fresh clone of the repository, with ``b
 Commit
 ------
 
-The clone started at ``390c97d``. While it ran, it was fast-forwarded five times, each time before any step had read a file that the pull changed, so the run stands for a clean ``make signoff`` at ``77355bd``:
+The clone started at ``390c97d``. While it ran, it was fast-forwarded six times (the table joins two), each time before any step had read a file that the pull changed, so the run stands for a clean ``make signoff`` at ``77355bd``:
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The clone started at ``390c97d``. While it ran, it was fast-forwarded five times
      - ``flow/scu/kit_eco.tcl``: the second session also repairs slew
      - the top's kit-update ECO (14:24)
 
-The partition stages had been read at ``390c97d``, where their files equal those of ``77355bd``. Fixes written after the run, from its results, are at the end.
+The partition stages had been read at ``390c97d``, where their files equal those of ``77355bd``, and the top-level make had read the ``Makefile`` of ``390c97d``, whose ``signoff`` recipe is the same; each step's own make read the later one. Fixes written after the run, from its results, are at the end.
 
 Steps
 -----
