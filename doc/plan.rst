@@ -1270,9 +1270,9 @@ Open items
    * - Partition clock-pin slew
      - 63.2 ps at TT on 10 pins in the release run (record 'Release 1.0 run'), whose partition routed differently from the one signed off before. The post-route ECO now sizes up slow clock drivers (``cca6b51``); on the release run's routed partition that gave SIGNOFF PASS. Not yet through one clean ``make signoff``.
    * - Data slew at the top and its ECO
-     - Three clock buffer inputs over 320 ps at SS in the release run (worst ``clkbuf_split_7/A`` 357.8 ps), one in its ECO (337.0 ps): the redrive moved split leaf pieces onto a far clock gate input net. The redrive is now limited to 100 um (``0b110f2``); checked at the tree stage only.
+     - Three clock buffer inputs over 320 ps at SS in the release run (worst ``clkbuf_split_7/A`` 357.8 ps), one in its ECO (337.0 ps): the redrive moved split leaf pieces onto a far clock gate input net. The redrive is now limited to 100 um (``0b110f2``). A top built with it on the development build passed sign-off's electrical, slack, clocks and IR checks, with setup +10.7 ps at SS (under the 25 ps reserve) and flat skew 106.0 ps at SS, since 3 late leaves stay late.
    * - Flat clock skew at SS
-     - 105.0 ps in the release run against 100 ps (88.1 ps after its ECO). The top's own registers spread over 105 ps at the late derate, the latest ``u_reset_pipe.bank_rst_n[7]_reg``. The post-route trim had set them into its 90 ps window (611.0 to 700.9 ps at SS before its repairs), which leaves little for the derate and for the repairs and routing after it. Not yet worked on.
+     - 105.0 ps in the release run against 100 ps (88.1 ps after its ECO). The top's own registers spread over 105 ps at the late derate, the latest ``u_reset_pipe.bank_rst_n[7]_reg``. The post-route trim had set them into its 90 ps window (611.0 to 700.9 ps at SS before its repairs), which leaves little for the derate and for the repairs and routing after it. The development top with the redrive limit read 106.0 ps. Not yet worked on.
    * - Hold of the top's ECO
      - -0.8 ps at SS on one scan input after the hold pass, which repaired FF; its route kept 79 markers through three routes (75 minutes), which sign-off's routing check does not find.
    * - Static IR drop at the top

@@ -246,3 +246,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - clock-pin slew 54.3 ps at TT
+   * - `release_1_0 <release_1_0.rst>`_ (top with the fixes)
+     - ``scu``
+     - ``a23cd37`` on the fixed partition's views
+     - GDS on the development build, sign-off with ``--only``, flat checks
+     - +10.7
+     - 0
+     - +0.7
+     - 0
+     - 
+     - flat skew 106.0 ps at SS

@@ -184,4 +184,6 @@ Causes and what changed after the run
 
 - Partition clock-pin slew. The run's partition is not the signed-off one: from the same tree database its timing stage placed one cell differently (HPWL 140,543.2 um against 140,543.1 um), and routing diverged from there; setup came out at +38.7 ps against +49.1 ps, and 10 leaf pins at 63.2 ps. The post-route ECO now sizes up clock drivers slower than 55 ps at TT, as the kit-update ECO did (``cca6b51``). That stage, run on a copy of this run's routed partition in the development build, sized 3 drivers, and the partition's whole sign-off then gave SIGNOFF PASS, 29 checks passed, with setup +37.7 ps, hold +4.0 ps and clock-pin slew 54.3 ps (recorded in ``runs/signoff.csv``).
 - Top split-buffer slew. The tree stage hung the pieces of a split leaf on a feed buffer, but the pieces then arrived late and the redrive of late leaves moved them onto a clock gate's input net driven 249 um away. The redrive now only uses a gate input net driven within 100 um (``0b110f2``). On this run's placement the tree stage then left the pieces in place and the worst clock buffer input read 243.4 ps at SS on placement estimates, against 322.2 ps. Not routed or signed off.
-- The top's post-route ECO and its kit-update ECO run the hold pass from the make rule, in a session of its own, because the second session held the design in memory beside the first (29.5 GB). Not run yet.
+- The top's post-route ECO and its kit-update ECO run the hold pass from the make rule, in a session of its own, because the second session held the design in memory beside the first (29.5 GB).
+
+A top was then built on the development build from global placement to GDS with these fixes (``a23cd37``), on the views of the fixed partition above: detailed route 0 violations; post-route ECO hold -5.3 ps at FF and one slew pin on the extracted wires, then the hold pass from the make rule: hold +2.4, +3.3 and +0.7 ps at SS, TT and FF, 0 slew pins. Sign-off with ``--only slack,electrical,clocks,ir,parasitics``: all five passed (setup +10.7 ps at SS, hold +0.7 ps at FF, every pin within 320 ps). ``make check-flat-timing``: PASS (setup +9.9 ps, hold +0.7 ps). ``make check-clock-skew``: FAIL, 106.0 ps at SS (87.2 ps at FF). The setup reserve fell from +58.2 ps to +10.7 ps, under the plan's 25 ps: the tree stage's skew estimate was 93.9 ps at SS against 72.9 ps in the release run, because the redrive now leaves 3 late leaves late. The redrive limit therefore trades the split buffers' slew for skew and setup, and the skew at the top is open in both runs.

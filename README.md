@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of the release run: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_0.png)
 
-Release 1.0 is one `make signoff` from a clean checkout, at commit `77355bd` (record 'Release 1.0 run'). It built both levels and the kit-update ECO of both, and judged all four. No configuration gives SIGNOFF PASS in that run: the partition (`scu_bank`) failed on clock-pin slew (63.2 ps at TT on 10 of 7,421 pins, limit 60), the top (`scu`) on data slew at three clock buffer inputs (worst 357.8 ps at SS, limit 320) and on its partition's failed run, the partition's ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool, and the top's ECO (`scu_eco`) fails on data slew at one clock buffer input (`clkbuf_split_7/A`, 337.0 ps at SS) and on hold at SS (-0.8 ps on one scan input), with frozen logic open as for the partition and levels open on the partition ECO's OPEN run. Of the project's own checks, only the flat clock skew misses (105.0 ps at SS against 100 ps; flat timing, SLVT, scan shift, reset and floorplan pass), and of the ECO's own checks only flat timing, on the same 0.8 ps hold miss (skew 88.1 ps, SLVT, banned cells, SRAMs and partitions in place, and ECO logic pass). The partition's and the split buffers' causes are fixed in the flow after the run: the partition's post-route ECO now sizes up slow clock drivers, and on the release run's routed partition it gave SIGNOFF PASS in two whole runs, the second recorded (development build, flow at `cca6b51`); the top's tree no longer moves split leaf pieces onto far clock nets (`0b110f2`), which is not yet routed. The skew is not yet worked on. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release record and in the plan, section Open items.
+Release 1.0 is one `make signoff` from a clean checkout, at commit `77355bd` (record 'Release 1.0 run'). It built both levels and the kit-update ECO of both, and judged all four. No configuration gives SIGNOFF PASS in that run: the partition (`scu_bank`) failed on clock-pin slew (63.2 ps at TT on 10 of 7,421 pins, limit 60), the top (`scu`) on data slew at three clock buffer inputs (worst 357.8 ps at SS, limit 320) and on its partition's failed run, the partition's ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool, and the top's ECO (`scu_eco`) fails on data slew at one clock buffer input (`clkbuf_split_7/A`, 337.0 ps at SS) and on hold at SS (-0.8 ps on one scan input), with frozen logic open as for the partition and levels open on the partition ECO's OPEN run. Of the project's own checks, only the flat clock skew misses (105.0 ps at SS against 100 ps; flat timing, SLVT, scan shift, reset and floorplan pass), and of the ECO's own checks only flat timing, on the same 0.8 ps hold miss (skew 88.1 ps, SLVT, banned cells, SRAMs and partitions in place, and ECO logic pass). The partition's and the split buffers' causes are fixed in the flow after the run: the partition's post-route ECO now sizes up slow clock drivers, and on the release run's routed partition it gave SIGNOFF PASS in two whole runs, the second recorded (development build, flow at `cca6b51`); the top's tree no longer moves split leaf pieces onto far clock nets (`0b110f2`): a top built with it on the development build passed sign-off's slack, electrical, clocks and IR checks, but its setup fell to +10.7 ps at SS, under the 25 ps reserve, and its flat skew read 106.0 ps at SS. The flat skew at the top is open. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release record and in the plan, section Open items.
 
 ## Targets and results
 
