@@ -21,7 +21,7 @@ Figures come from the release run (commit `77355bd`), except where the partition
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
 | Core clock skew | at most 100 ps over the flat design | ECO 88.1 ps at SS and 82.1 ps at FF; signed-off design 105.0 ps at SS (over, latest `u_reset_pipe.bank_rst_n[7]_reg` at 747.9 ps, earliest a merge register at 553.8 ps), 85.3 ps at FF, over 64,827 flip-flops (third pass: 71.2 and 72.6 ps) | `make checks` |
 | Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 63.2 ps on 10 pins in the release (54.3 ps with the fixed ECO), `scu` 39.7 ps | release, development sign-off |
-| Data slew | 320 ps | `scu_bank` met, `scu` 3 clock buffer inputs over at SS, worst `clkbuf_split_7/A` 357.8 ps (fix written, not routed) | release |
+| Data slew | 320 ps | `scu_bank` met, `scu` 3 clock buffer inputs over at SS, worst `clkbuf_split_7/A` 357.8 ps; with the redrive limit, every pin within 320 ps on the development top, at a cost in setup and skew | release, development sign-off |
 | SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.0% in `scu` (8 of 21,471 cells) | `make check-slvt` |
 | Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
