@@ -65,8 +65,10 @@ estimate_parasitics -placement
 # tree of 390c97d). The pass reads that extraction for every net, repairs
 # slew and then hold, hold with a smaller margin, since only the new
 # buffers' nets are estimated now, and routes only the nets that it
-# changes.
-set hold_pass_margin 5
+# changes. The margin is 10 ps: in the release run the kit-update ECO's pass
+# left a scan input at 5.9 ps at SS, above a margin of 5, and the routing of
+# its changed nets moved it to -0.8 ps.
+set hold_pass_margin 10
 if {$hold_pass} {
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass before" $eco_corners
@@ -121,8 +123,12 @@ set block [ord::get_db_block]
 # that the leaf keeps its extracted wire. Nothing is delayed whose latest
 # register would then pass the top of the window, because the window would
 # rise with it (a first version delayed the whole trunk in each round and
-# ran away).
-set trim_window 90.0
+# ran away). The window is 75 ps: flat timing on the extracted design reads
+# the late spread as about 1.05 times the window plus 11.5 ps (the
+# partitions' latest registers lie later in the flat design than their
+# view's insertion says), and a window of 90 ps gave 106.0 ps at SS against
+# the 100 ps limit.
+set trim_window 75.0
 set trim_step 25.0
 set trim_buffer [lindex $clock_buffers 0]
 set trims 0

@@ -100,12 +100,13 @@ global_route -start_incremental
 estimate_parasitics -placement
 
 # Hold pass, as in the top's post-route ECO: the extraction of the result
-# for every net, slew and hold repaired again, hold to a smaller margin,
-# since only the new buffers' nets are estimated, and only the changed nets
+# for every net, slew and hold repaired again, and only the changed nets
 # routed again. Slew comes first because a development run of this stage
 # left one data pin at 390.8 ps at SS once extracted (sign-off's
-# electrical check).
-set hold_pass_margin 5
+# electrical check). Hold is repaired to 10 ps: with 5 ps, the release run
+# left a scan input at 5.9 ps at SS, and the routing of the pass's changed
+# nets moved it to -0.8 ps.
+set hold_pass_margin 10
 if {$hold_pass} {
   eco_read_spef $eco_corners $build_dir/final.spef
   eco_report_timing "hold pass before" $eco_corners
