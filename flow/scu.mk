@@ -13,7 +13,7 @@ SCU_BANK_LIBS := $(SCU_BANK_VIEWS)/scu_bank_SS.lib $(SCU_BANK_VIEWS)/scu_bank_FF
 export SCU_BANK_VIEWS
 
 .PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-eco scu-report scu-check \
-  scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources
+  scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources scu-clock-rc scu-clock-rc-compare
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp holds their sha256 sums and is rewritten only when they
@@ -158,6 +158,17 @@ scu-final-report: $(SCU)/final.rpt
 # the generated file is committed
 scu-sources: $(SCU)/pdn.odb
 	$(OPENROAD) -no_splash -exit scripts/top_sources.tcl
+
+# clock wire R and C fitted to the extraction of the routed top, and the
+# tree-stage estimate of its clock arrivals against that extraction; no
+# stage reads the fit (record 'Top clock buffer distance')
+CLOCK_RC_RUN ?= $(shell git rev-parse --short HEAD) on this build
+scu-clock-rc: $(SCU)/final.def build/signoff/scu/parasitics/SS.spef
+	python3 scripts/rc_calibrate.py $^ $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/scu/clock_rc.tcl "$(CLOCK_RC_RUN)"
+
+scu-clock-rc-compare: $(SCU)/route.odb $(SCU)/eco.odb
+	CLOCK_RC_DB=$(SCU)/route.odb CLOCK_RC_SPEF=$(SCU)/eco_input.spef CLOCK_RC_FIT=flow/scu/clock_rc.tcl \
+	  $(OPENROAD) -no_splash -exit scripts/clock_rc_compare.tcl | grep "^clock_rc"
 
 scu-check: $(SCU)/place.odb
 	$(OPENROAD) -no_splash -exit scripts/check_top_floorplan.tcl
