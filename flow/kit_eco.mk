@@ -50,7 +50,8 @@ TOP_ECO_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 $(TOP_ECO)/kit_eco.sha: build/scu/final.odb $(KIT_UPDATE)/swap.txt $(TOP_ECO_VIEWS)/scu_bank.lef FORCE
 	@$(call scu_stamp,build/scu/final.odb $(KIT_UPDATE)/swap.txt $(KIT_UPDATE_VIEWS) \
 	  $(addprefix $(TOP_ECO_VIEWS)/,scu_bank.lef scu_bank_SS.lib scu_bank_TT.lib scu_bank_FF.lib) \
-	  flow/scu/kit_eco.tcl flow/common/kit_eco.tcl flow/common/kit_update.tcl flow/common/eco.tcl $(SCU_SDC) $(SCU_COMMON))
+	  flow/scu/kit_eco.tcl flow/scu/clock.tcl flow/common/kit_eco.tcl flow/common/kit_update.tcl flow/common/eco.tcl \
+	  $(SCU_SDC) $(SCU_COMMON))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/kit_eco.sha
 	rm -f $(TOP_ECO)/kit_eco_hold.todo
 	SCU_BUILD_DIR=$(TOP_ECO) SCU_BANK_VIEWS=$(TOP_ECO_VIEWS) KIT_ECO_START=build/scu/final.odb $(KIT_ECO_ENV) \

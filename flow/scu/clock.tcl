@@ -68,3 +68,79 @@ proc leaf_arrivals {corner} {
   }
   return $leaves
 }
+
+# clk arrival in ps at SS at each partition clock pin
+proc clock_pin_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq $::bank_master} {
+      dict set arrivals [get_full_name $inst] [expr {1e12 * [dict get $corners SS]}]
+    }
+  }
+  return $arrivals
+}
+
+# A trim buffer stands beside the driver it feeds, so that the leaf keeps
+# its extracted wire.
+proc trim_ahead {input name master} {
+  lassign [[$input getInst] getLocation] x y
+  add_clock_buffer $name $master [$input getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [list $input]
+}
+
+proc trim_report {step} {
+  global bank_master
+  lassign [bank_insertion SS] least greatest
+  set pins [clock_pin_arrivals]
+  set own [concat {*}[dict values [leaf_arrivals SS]]]
+  puts [format "eco trim: %s, top registers %.1f to %.1f ps, partition pins %.1f to %.1f ps, their registers %.1f to %.1f ps" \
+    $step [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] \
+    [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]] \
+    [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $least}] [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $greatest}]]
+}
+
+# Post-route trim of the top's leaves, below the latest register. Flat
+# timing reads the late spread as about 1.05 times the window plus 11.5 ps,
+# because the partitions' latest registers lie later in the flat design
+# than their view's insertion says, and a window of 90 ps gave 106.0 ps at
+# SS against the 100 ps limit.
+set trim_window 75.0
+set trim_step 25.0
+
+# Leaves of the top's registers alone, with a register more than the window
+# below the latest register of either kind, get a buffer ahead of their
+# driver, one more in each round. A leaf whose latest register would then
+# pass the top of the window is left, because the window would rise with it.
+proc trim_leaves {window step master prefix first reread} {
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [bank_insertion SS] least greatest
+    set leaves [leaf_arrivals SS]
+    set high [expr {max([tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]], \
+      [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest)}]
+    set floor [expr {$high - $window}]
+    set inputs {}
+    dict for {net values} $leaves {
+      if {[tcl::mathfunc::min {*}$values] >= $floor || [tcl::mathfunc::max {*}$values] + $step > $high} continue
+      set registers_only 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          set registers_only 0
+        }
+      }
+      if {$registers_only} {
+        lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+      }
+    }
+    if {![llength $inputs]} {
+      break
+    }
+    foreach input $inputs {
+      trim_ahead $input $prefix[expr {$first + $added}] $master
+      incr added
+    }
+    $reread
+    trim_report "leaves, round $round, [llength $inputs] early below [format %.1f $floor] ps"
+  }
+  return $added
+}

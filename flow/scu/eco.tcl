@@ -117,40 +117,16 @@ set block [ord::get_db_block]
 # the latest one by a BUFx4 ahead of the early pins' buffers. Delay buffers
 # that the tree stage put ahead of the partition trunk are taken out while
 # the partitions' registers end later than the top's. Last, the latest
-# register of either kind sets the top of a 90 ps window, and a leaf of
+# register of either kind sets the top of a window, and a leaf of
 # registers alone with a register below it gets a BUFx4 ahead of its driver,
 # one more in each round. A buffer stands beside the driver it feeds, so
 # that the leaf keeps its extracted wire. Nothing is delayed whose latest
 # register would then pass the top of the window, because the window would
 # rise with it (a first version delayed the whole trunk in each round and
-# ran away). The window is 75 ps: flat timing on the extracted design reads
-# the late spread as about 1.05 times the window plus 11.5 ps (the
-# partitions' latest registers lie later in the flat design than their
-# view's insertion says), and a window of 90 ps gave 106.0 ps at SS against
-# the 100 ps limit.
-set trim_window 75.0
-set trim_step 25.0
+# ran away).
 set trim_buffer [lindex $clock_buffers 0]
 set trims 0
 set removed_delays 0
-
-proc clock_pin_arrivals {} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [$pin instance]
-    if {[[$inst cell] name] eq $::bank_master} {
-      dict set arrivals [get_full_name $inst] [expr {1e12 * [dict get $corners SS]}]
-    }
-  }
-  return $arrivals
-}
-
-proc trim_ahead {input} {
-  global trims trim_buffer
-  lassign [[$input getInst] getLocation] x y
-  add_clock_buffer eco_trim_$trims $trim_buffer [$input getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [list $input]
-  incr trims
-}
 
 # The estimates must be made again after an edit of the netlist, or repair
 # stops with EST-0104. The extracted values then go back over them.
@@ -158,17 +134,6 @@ proc trim_reread {} {
   global eco_corners build_dir
   estimate_parasitics -placement
   eco_read_spef $eco_corners $build_dir/eco_input.spef
-}
-
-proc trim_report {step} {
-  global bank_master
-  lassign [bank_insertion SS] least greatest
-  set pins [clock_pin_arrivals]
-  set own [concat {*}[dict values [leaf_arrivals SS]]]
-  puts [format "eco trim: %s, top registers %.1f to %.1f ps, partition pins %.1f to %.1f ps, their registers %.1f to %.1f ps" \
-    $step [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] \
-    [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]] \
-    [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $least}] [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $greatest}]]
 }
 
 trim_report start
@@ -188,7 +153,8 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach input $inputs {
-    trim_ahead $input
+    trim_ahead $input eco_trim_$trims $trim_buffer
+    incr trims
   }
   trim_reread
 }
@@ -216,35 +182,7 @@ while {1} {
 }
 trim_report "trunk, $removed_delays delay buffers taken out"
 
-# leaves of the top's registers
-for {set round 0} {$round < 6} {incr round} {
-  lassign [bank_insertion SS] least greatest
-  set leaves [leaf_arrivals SS]
-  set high [expr {max([tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]], \
-    [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest)}]
-  set floor [expr {$high - $trim_window}]
-  set inputs {}
-  dict for {net values} $leaves {
-    if {[tcl::mathfunc::min {*}$values] >= $floor || [tcl::mathfunc::max {*}$values] + $trim_step > $high} continue
-    set registers_only 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        set registers_only 0
-      }
-    }
-    if {$registers_only} {
-      lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
-    }
-  }
-  if {![llength $inputs]} {
-    break
-  }
-  foreach input $inputs {
-    trim_ahead $input
-  }
-  trim_reread
-  trim_report "leaves, round $round, [llength $inputs] early below [format %.1f $floor] ps"
-}
+incr trims [trim_leaves $trim_window $trim_step $trim_buffer eco_trim_ $trims trim_reread]
 puts "eco trim: $trims buffers added, $removed_delays delay buffers taken out"
 eco_report_timing trimmed $eco_corners
 

@@ -4,6 +4,7 @@ source flow/common/kit_update.tcl
 source flow/common/eco.tcl
 source flow/common/kit_eco.tcl
 source flow/scu/config.tcl
+source flow/scu/clock.tcl
 set_thread_count $threads
 
 # the port budgets' RVT buffer, as updated
@@ -143,6 +144,17 @@ eco_clock_slew 55.0
 # estimates again after the edit, or repair stops with EST-0104
 estimate_parasitics -placement
 eco_read_spef $eco_corners $build_dir/eco_input.spef
+
+# The sized clock drivers and the raised capacitance move the arrivals that
+# the signed-off trim balanced, so the leaves are trimmed again to the same
+# window on the updated wires.
+proc kit_trim_reread {} {
+  global eco_corners build_dir
+  estimate_parasitics -placement
+  eco_read_spef $eco_corners $build_dir/eco_input.spef
+}
+trim_report start
+puts "eco trim: [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] kit_trim_ 0 kit_trim_reread] buffers added"
 
 # repair, with the slew margin of the top's post-route ECO
 set start [clock seconds]
