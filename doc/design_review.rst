@@ -1,7 +1,7 @@
 Quiberon-SCU design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,38 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Medium
      - Each partition is loaded with its full power from the sustained workload, including 2.5 mW per SRAM, spread over its strap connections. The analysis fails if a partition has no power.
      - Not yet built. The IR analysis of ``scu`` (sign-off ``ir``) comes with routing.
+   * - C1
+     - The 75 ps window gives a flat late spread of 1.05 x 75 + 11.5 = 90.25 ps at SS, which leaves 9.75 ps for all later change. The kit-update ECO sizes clock drivers and raises wire capacitance by 6 to 10%, and nothing balanced the clock after it. In the release run the ECO moved the flat skew from 105.0 to 88.1 ps, and a shift of the same size the other way from 90.25 ps gives 107.15 ps.
+     - High
+     - The top's kit-update ECO trims the leaves again to the same window on the updated wires, after its clock driver sizing and before the repairs (``5e8db00``).
+     - Flat skew of the top's kit-update ECO by ``make checks-eco`` in the next ``make signoff``: not yet run
+   * - C2
+     - A late leaf is moved onto a clock gate's input net by distance alone. If the leaf were behind a clock gate, its registers would be clocked on every cycle.
+     - High
+     - None needed in the flow. Only leaves whose path to the clock port holds buffers alone are moved, onto the gate's input net, which is also ungated. Split leaves behind a gate keep their pieces on the gate's output net. The plan now says so.
+     - Sign-off ``equiv`` and ``rtl`` (clock gates proved as enables) in every whole sign-off run, passing in the release run
+   * - C3
+     - The plan let the post-route trim add a buffer ahead of the trunk's root in each round while the partitions' registers start below the window. A buffer there moves every partition register and the top of the window together, so with the partitions alone spanning more than the window the loop never ends, and it cannot correct differences between partitions.
+     - Medium
+     - The plan described an earlier version. The stage trims each early partition clock pin ahead of its own pin buffer (at most four rounds), takes out delay buffers ahead of the trunk, and trims leaves in at most six rounds. The plan now gives these steps.
+     - Post-route ECO log of the development top of ``a23cd37``: pins 433.3 to 459.1 ps before, 470.1 to 481.0 ps after
+   * - C4
+     - The plan padded an early partition leaf with a ``BUFx4`` after its driver. A ``BUFx4`` then drives the whole leaf, and the routed partitions already read 56.8 to 71.7 ps of clock-pin slew at TT against 60 ps.
+     - Medium
+     - The plan described an earlier version. The stage inserts a copy of the leaf's driver, since a ``BUFx4`` left 72 ps on a leaf of 30 registers. The plan now says so.
+     - Partition sign-off ``clocks``: 54.3 ps at TT on the release run's routed partition with the post-route ECO of ``cca6b51``
+   * - C5
+     - A feed buffer stands half way between the leaf's parent driver and its pieces' centre. With a leaf of 254 um cut into five pieces, the farthest piece can lie 141.6 um from the feed, longer than the 80 um buffer distance of the builder.
+     - Low
+     - None yet. The feed's nets are judged by sign-off's data slew limit of 320 ps at their inputs.
+     - Sign-off ``electrical`` of the top in the next ``make signoff``: not yet run
+   * - C6
+     - The plan put each SRAM on the same branch of the tree as its input registers. The address and data registers sit behind the clock gate of their pipeline stage and the SRAM clock does not, so their skew is bounded only by the partition's spread of 43.6 ps, and hold repair needs up to 50 + 43.6 + 8 ps at FF.
+     - Low
+     - The plan now states the different branches and the hold that repair must cover.
+     - Partition sign-off ``slack``: hold +4.0 ps at FF on the release run's routed partition
+   * - C7
+     - The power section gave the partition's SRAMs 10 mW of its 29.87 mW, while sign-off's power of the routed partition reads 22.4 mW in the SRAMs.
+     - Low
+     - The plan now gives 22.4 mW, an estimate from the SRAM's typical-only view.
+     - Partition sign-off ``power`` (macro power 22.4 mW)

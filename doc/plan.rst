@@ -774,26 +774,26 @@ The two limits add up to the 3% per rail allowed for the block. The partition's 
 
 The top's analysis loads a hardened block at the middle of each shape of its supply pins. The partition therefore gives each M5 strap to its pins in pieces that meet halfway between two M8 crossings, so that its current enters the top's grid at the crossings. The top's analysis then ends where the partition's begins, and the M5 strap between two crossings is counted only in the partition. Drawn as whole straps, the pins put each strap's current 3.42 um of strap away from the nearest crossing, and the top read 5.03% on VDD and 5.93% on VSS (runs/, record 'Static IR drop at the top'). With the pins in pieces the top reads 1.39% on VDD and 1.43% on VSS, and the partition 0.51% on both rails, as before (same record, study B). If the M8 pitch or offset moves, the pieces and the partition's feed points move with it.
 
-The top's analysis fails if a partition has no power. Each partition is loaded with the 29.87 mW of its own run from the workload, of which its SRAMs take 10 mW.
+The top's analysis fails if a partition has no power. Each partition is loaded with the 29.87 mW of its own run from the workload, of which its SRAMs take 22.4 mW (an estimate, from their typical-only view).
 
 Clock structure
 ---------------
 
 ``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
-The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies. The redrive of late leaves onto a clock gate's input net then undid it in the release run: the pieces behind a feed arrive later, and three of them were moved onto a gate's input net driven 249 um away (357.8 ps of input slew at SS, record 'Release 1.0'). A late leaf is therefore moved only onto the input net of a gate whose own driver lies within 100 um of the leaf's driver, and is left late otherwise; on the release run's placement the tree stage then left 3 of 15 late leaves in place, and the worst clock buffer input at the tree stage fell from 322.2 ps to 243.4 ps at SS on placement estimates.
+The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies. The redrive of late leaves onto a clock gate's input net then undid it in the release run: the pieces behind a feed arrive later, and three of them were moved onto a gate's input net driven 249 um away (357.8 ps of input slew at SS, record 'Release 1.0'). Only leaves with no clock gate between them and the port are moved, onto a gate's input net, which is ungated as well. A late leaf is therefore moved only onto the input net of a gate whose own driver lies within 100 um of the leaf's driver, and is left late otherwise; on the release run's placement the tree stage then left 3 of 15 late leaves in place, and the worst clock buffer input at the tree stage fell from 322.2 ps to 243.4 ps at SS on placement estimates.
 
 The three leaves left late were the reset pipe registers and the east spine's output registers at the ends of the partition row. The builder had reached them through nets of 171 um and 173 um between its buffers, which cost 89 ps and 102 ps at SS, and they arrived 75 ps after the trim target. The builder therefore places its buffers at most 80 um apart. On the same placement the top's registers then lay at 526.7 to 668.6 ps before the trim instead of 573.5 to 783.3 ps, every late leaf found a gate input within reach, and the tree stage's flat skew estimate fell from 93.9 ps to 69.3 ps at SS (runs/, record 'Top clock buffer distance').
 
 The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
-The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. A leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, and the trunk to the partition clock pins gets one ahead of its root while the partitions' registers start below the window, one more in each round until none is below. The buffer stands beside the driver, so that the leaf keeps its extracted wire.
+The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, each partition clock pin more than half a step (12.5 ps) before the latest pin gets a ``BUFx4`` ahead of its pin buffer, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The kit-update ECO repeats the leaf trim on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
 
-The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a ``BUFx4`` after its driver, one in each round. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
+The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a copy of its driver after it, one in each round. A ``BUFx4`` there left 72 ps of clock-pin slew at TT on a leaf of 30 registers. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
 The tree is sized on placement estimates, and the routed leaves come out near the 60 ps clock-pin slew limit at TT: the signed-off partition read 56.8 ps, and the partition of the release run, built from a clean checkout, 63.2 ps on 10 pins (record 'Release 1.0'). The post-route ECO stage therefore sizes up, within its family, each buffer or clock gate that drives a clock pin slower than 55 ps at TT on the extracted wires, one step a round, ahead of the repairs. The kit-update ECO does the same on the updated capacitance.
 
-The SRAM clock pins stay on the register tree, where the tree builder places them as ordinary sinks. Their 50 ps hold at the address, data and enable inputs is met by hold repair with delay cells on the paths from the input registers, which sit beside the SRAM on the same branch of the tree. On the register tree the SRAMs are clocked within the spread of the registers that drive them, so the hold repair only has to cover the 50 ps and the skew between neighbouring leaves.
+The SRAM clock pins stay on the register tree, where the tree builder places them as ordinary sinks. The SRAM clock is not gated, while its input registers sit behind the clock gates of their pipeline stage, so the two lie on different branches. Their 50 ps hold at the address, data and enable inputs is met by hold repair with delay cells on the paths from the input registers, which has to cover the 50 ps and the partition's whole spread of clock arrivals (43.6 ps in flat timing).
 
 Cells and thresholds
 --------------------
