@@ -99,6 +99,37 @@ proc trim_report {step} {
     [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $least}] [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $greatest}]]
 }
 
+# Each partition clock pin more than half a step before the latest pin gets
+# a buffer ahead of its pin buffer, one more in each round. The latest pin
+# is taken once: a buffer adds slightly more than a step, so a target read
+# again in each round moved every pin 46 ps later in four rounds on a
+# development top's kit-update ECO.
+proc trim_pins {step master prefix first reread} {
+  set block [ord::get_db_block]
+  set added 0
+  set latest [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]]
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [clock_pin_arrivals]
+    set inputs {}
+    dict for {name arrival} $pins {
+      if {$arrival + $step / 2 < $latest} {
+        set net [[[$block findInst $name] findITerm clk] getNet]
+        lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+      }
+    }
+    if {![llength $inputs]} {
+      break
+    }
+    foreach input $inputs {
+      trim_ahead $input $prefix[expr {$first + $added}] $master
+      incr added
+    }
+    $reread
+  }
+  trim_report "partition pins"
+  return $added
+}
+
 # Post-route trim of the top's leaves, below the latest register. Flat
 # timing reads the late spread as about 1.05 times the window plus 11.5 ps,
 # because the partitions' latest registers lie later in the flat design

@@ -146,15 +146,18 @@ estimate_parasitics -placement
 eco_read_spef $eco_corners $build_dir/eco_input.spef
 
 # The sized clock drivers and the raised capacitance move the arrivals that
-# the signed-off trim balanced, so the leaves are trimmed again to the same
-# window on the updated wires.
+# the signed-off trim balanced, so the partition clock pins and the leaves
+# are trimmed again on the updated wires. On the development top of a23cd37
+# the pins had spread from 10.9 to 28.6 ps.
 proc kit_trim_reread {} {
   global eco_corners build_dir
   estimate_parasitics -placement
   eco_read_spef $eco_corners $build_dir/eco_input.spef
 }
 trim_report start
-puts "eco trim: [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] kit_trim_ 0 kit_trim_reread] buffers added"
+set kit_trims [trim_pins $trim_step [lindex $clock_buffers 0] kit_trim_ 0 kit_trim_reread]
+incr kit_trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] kit_trim_ $kit_trims kit_trim_reread]
+puts "eco trim: $kit_trims buffers added"
 
 # repair, with the slew margin of the top's post-route ECO
 set start [clock seconds]
