@@ -1,7 +1,7 @@
 Top clock buffer distance
 =========================
 
-The development top of ``a23cd37`` passed sign-off's slack, electrical, clocks and IR checks, but flat timing read 106.0 ps of core clock skew at SS against the 100 ps limit, and setup at SS fell to +10.7 ps (record 'Release 1.0'). Two causes were found, one in the tree stage and one in the post-route trim, and a third change comes from the release run's kit-update ECO. All three are in ``78e8e48``.
+The development top of ``a23cd37`` passed sign-off's slack, electrical, clocks and IR checks, but flat timing read 106.0 ps of core clock skew at SS against the 100 ps limit, and setup at SS fell to +10.7 ps (record 'Release 1.0'). Two causes were found, one in the tree stage and one in the post-route trim (``78e8e48``). The kit-update ECO gets a trim of its own (``5e8db00``, ``566d22a``) and a larger hold margin in its hold pass (``78e8e48``).
 
 Late leaves at the ends of the partition row
 --------------------------------------------
@@ -54,6 +54,32 @@ The post-route ECO balances on the extracted arrivals at SS within a window belo
   FAIL clock_skew SS: 106.0 ps over 64827 clk flip-flops (latest 782.5 ps at u_bank1/g_subbank[1].u_subbank.u_rmw.read_word[1]_reg/CLK, earliest 585.2 ps at g_merge[4].u_stage.out_data[79]_reg/CLK)
 
 The late spread is 1.05 times the window plus 11.5 ps, the excess coming from the partitions' latest registers, which lie later in the flat design than the insertion of their view says. The window is now 75 ps, for a late spread of about 90 ps.
+
+A top built with ``78e8e48`` on the development build (``make scu-final`` from the tree stage, on the same placement and partition views) reached the post-route ECO with the top's registers at 506.7 to 607.8 ps and the partitions' registers at 526.1 to 606.3 ps on the extraction, against 558.9 to 719.2 ps and 610.4 to 703.7 ps with the builder's own spacing. The trim then needed 49 buffers instead of 770::
+
+  eco trim: start, top registers 506.7 to 607.8 ps, partition pins 349.0 to 361.7 ps, their registers 526.1 to 606.3 ps
+  eco trim: partition pins, top registers 506.7 to 607.8 ps, partition pins 372.6 to 379.0 ps, their registers 549.7 to 623.6 ps
+  eco trim: leaves, round 1, 5 early below 548.6 ps, top registers 548.6 to 607.8 ps, partition pins 372.6 to 379.0 ps, their registers 549.7 to 623.6 ps
+  eco repaired: SS setup WNS 47.9 ps TNS 0.0 ps, hold WNS 17.6 ps TNS 0.0 ps
+
+Its detailed route was stopped by the memory guard of the development build while the release run routed two designs, so this top has no sign-off. The release run of this record's commits gives the routed figures.
+
+Partition clock pins after the post-route ECO
+---------------------------------------------
+
+The trim balances the partition clock pins on the extraction of the routed top, with placement estimates for the nets that it and the repairs change. The finished top of ``a23cd37``, extracted again, had its pins at 463.2 to 491.3 ps at SS, while the trim had left them at 470.1 to 481.0 ps. The spread of 28.1 ps adds directly to the flat skew: its latest register lay in ``u_bank1`` and its earliest partition registers in ``u_bank6``.
+
+Kit-update ECO
+--------------
+
+Nothing balanced the clock after the kit update, which sizes clock drivers and raises wire capacitance. The top's kit-update ECO now trims the partition clock pins and then the leaves, to the same window, on the extraction with the updated rules. Both trims are procedures in ``flow/scu/clock.tcl``, and the pin trim takes the latest pin once: read again in each round, it let each buffer's overshoot (a ``BUFx4`` adds 24 to 27 ps against the 25 ps step) raise the target, and every pin moved 46 ps later in four rounds. On the development top of ``a23cd37`` (tried to the end of the trim, not routed)::
+
+  eco trim: start, top registers 623.6 to 738.5 ps, partition pins 473.7 to 502.3 ps, their registers 664.8 to 760.5 ps
+  eco trim: partition pins, top registers 623.6 to 738.5 ps, partition pins 496.5 to 513.3 ps, their registers 687.6 to 771.6 ps
+  eco trim: leaves, round 2, 105 early below 696.6 ps, top registers 696.6 to 738.5 ps, partition pins 496.5 to 513.3 ps, their registers 687.6 to 771.6 ps
+  eco trim: 1204 buffers added
+
+That top had been trimmed to a 90 ps window, so most of its leaves lay below the new one.
 
 Hold pass margin
 ----------------
