@@ -74,6 +74,21 @@ if {$hold_pass} {
   eco_report_timing "hold pass before" $eco_corners
   set start [clock seconds]
   eco_snapshot
+
+  # The routing of the first trim's buffers moves the arrivals that it
+  # balanced on estimates: the pins of a23cd37's top lay at 463.2 to
+  # 491.3 ps once extracted, against 470.1 to 481.0 ps in the trim. Both
+  # trims run again here on the extraction, with new names.
+  proc hold_trim_reread {} {
+    global eco_corners build_dir
+    estimate_parasitics -placement
+    eco_read_spef $eco_corners $build_dir/eco.spef
+  }
+  trim_report "hold pass start"
+  set trims [trim_pins $trim_step [lindex $clock_buffers 0] eco_hold_trim_ 0 hold_trim_reread]
+  incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] eco_hold_trim_ $trims hold_trim_reread]
+  puts "eco hold pass trim: $trims buffers added"
+
   repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_pass_margin
   eco_report_timing "hold pass repaired" $eco_corners
@@ -138,27 +153,7 @@ proc trim_reread {} {
 
 trim_report start
 
-# partition clock pins
-for {set round 0} {$round < 4} {incr round} {
-  set pins [clock_pin_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
-  set inputs {}
-  dict for {name arrival} $pins {
-    if {$arrival + $trim_step / 2 < $latest} {
-      set net [[[$block findInst $name] findITerm clk] getNet]
-      lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
-    }
-  }
-  if {![llength $inputs]} {
-    break
-  }
-  foreach input $inputs {
-    trim_ahead $input eco_trim_$trims $trim_buffer
-    incr trims
-  }
-  trim_reread
-}
-trim_report "partition pins"
+incr trims [trim_pins $trim_step $trim_buffer eco_trim_ $trims trim_reread]
 
 # delay buffers ahead of the partition trunk
 set trunk_input [[$block findInst clkbuf_bank_root] findITerm A]
@@ -220,8 +215,8 @@ eco_read_spef $eco_corners $build_dir/eco.spef
 eco_report_timing after $eco_corners
 
 # The hold pass runs in a session of its own on the written database, when
-# a corner misses hold or a pin misses its slew or capacitance limit on the
-# extracted wires. The make rule starts it when this session leaves
+# a corner misses hold, a pin misses its slew or capacitance limit, or the
+# clock window is wider than the trim's on the extracted wires. The make rule starts it when this session leaves
 # eco_hold.todo behind, so that the two sessions do not hold the design
 # in memory at the same time (29.5 GB in the release run).
 set misses {}
@@ -233,6 +228,15 @@ foreach corner $eco_corners {
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   lappend misses "slew or capacitance"
 }
+lassign [bank_insertion SS] least greatest
+set pins [dict values [clock_pin_arrivals]]
+set own [concat {*}[dict values [leaf_arrivals SS]]]
+set span [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest) - \
+  min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}]
+puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
+if {$span > $trim_window + $trim_step / 2} {
+  lappend misses "clock window"
+}
 if {[llength $misses]} {
   set channel [open $build_dir/eco_hold.todo w]
   puts $channel [join $misses \n]
@@ -240,5 +244,5 @@ if {[llength $misses]} {
   puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
 } else {
   file delete -force $build_dir/eco_hold.todo
-  puts "eco: hold, slew and capacitance met on the extracted wires, no hold pass"
+  puts "eco: hold, slew, capacitance and clock window met on the extracted wires, no hold pass"
 }
