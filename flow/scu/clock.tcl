@@ -99,29 +99,48 @@ proc trim_report {step} {
     [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $least}] [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $greatest}]]
 }
 
-# Each partition clock pin more than half a step before the latest pin gets
-# a buffer ahead of its pin buffer, one more in each round. The latest pin
-# is taken once: a buffer adds slightly more than a step, so a target read
-# again in each round moved every pin 46 ps later in four rounds on a
-# development top's kit-update ECO.
+# Partition clock pins. In each round the k earliest pins get one more
+# buffer ahead of their pin buffer, for the k that leaves the least spread,
+# taking a buffer as one step, while that narrows the spread; the buffers
+# are then inserted and the pins read again, in up to four rounds. A buffer
+# adds 24 to 27 ps, so a fixed target left one pin 11 ps over it and one
+# 12 ps under (22.6 ps of spread where 12.7 ps had been), and a target read
+# again in each round moved every pin later.
 proc trim_pins {step master prefix first reread} {
   set block [ord::get_db_block]
   set added 0
-  set latest [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]]
   for {set round 0} {$round < 4} {incr round} {
-    set pins [clock_pin_arrivals]
-    set inputs {}
-    dict for {name arrival} $pins {
-      if {$arrival + $step / 2 < $latest} {
-        set net [[[$block findInst $name] findITerm clk] getNet]
-        lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+    set times [clock_pin_arrivals]
+    set planned {}
+    while {1} {
+      set sorted [lsort -real -stride 2 -index 1 $times]
+      set names [dict keys $sorted]
+      set values [dict values $sorted]
+      set best_spread [expr {[lindex $values end] - [lindex $values 0]}]
+      set best {}
+      for {set count 1} {$count < [llength $names]} {incr count} {
+        set moved [lmap value [lrange $values 0 [expr {$count - 1}]] {expr {$value + $step}}]
+        set all [concat $moved [lrange $values $count end]]
+        set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+        if {$spread < $best_spread - 0.5} {
+          set best_spread $spread
+          set best [lrange $names 0 [expr {$count - 1}]]
+        }
+      }
+      if {![llength $best]} {
+        break
+      }
+      foreach name $best {
+        dict set times $name [expr {[dict get $times $name] + $step}]
+        lappend planned $name
       }
     }
-    if {![llength $inputs]} {
+    if {![llength $planned]} {
       break
     }
-    foreach input $inputs {
-      trim_ahead $input $prefix[expr {$first + $added}] $master
+    foreach name $planned {
+      set net [[[$block findInst $name] findITerm clk] getNet]
+      trim_ahead [[[$net getFirstOutput] getInst] findITerm A] $prefix[expr {$first + $added}] $master
       incr added
     }
     $reread
