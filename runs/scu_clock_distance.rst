@@ -72,7 +72,7 @@ The trim balances the partition clock pins on the extraction of the routed top, 
 Kit-update ECO
 --------------
 
-Nothing balanced the clock after the kit update, which sizes clock drivers and raises wire capacitance. The top's kit-update ECO now trims the partition clock pins and then the leaves, to the same window, on the extraction with the updated rules. Both trims are procedures in ``flow/scu/clock.tcl``, and the pin trim takes the latest pin once: read again in each round, it let each buffer's overshoot (a ``BUFx4`` adds 24 to 27 ps against the 25 ps step) raise the target, and every pin moved 46 ps later in four rounds. On the development top of ``a23cd37`` (tried to the end of the trim, not routed)::
+Nothing balanced the clock after the kit update, which sizes clock drivers and raises wire capacitance. The top's kit-update ECO now trims the partition clock pins and then the leaves, to the same window, on the extraction with the updated rules. Both trims are procedures in ``flow/scu/clock.tcl``. A ``BUFx4`` ahead of a pin buffer adds 24 to 27 ps, against the 25 ps step. With the latest pin read again in each round, each buffer's overshoot raised the target, and every pin moved 46 ps later in four rounds. With the latest pin read once (``566d22a``), the development top of ``78e8e48`` went from 349.0 to 361.7 ps to 350.0 to 372.6 ps, since a pin just under half a step from the target stays and one just over it overshoots by 11 ps. The pin trim (``3c0cd44``) now gives the k earliest pins one more buffer each, for the k that leaves the least spread, while that narrows the spread, and reads the pins again after each round. On the pins of the finished top of ``a23cd37`` (463.2 to 491.3 ps) it plans four buffers for a spread of 13.5 ps, and on 349.0 to 361.7 ps none. On the development top of ``a23cd37``, with the version of ``566d22a`` (tried to the end of the trim, not routed)::
 
   eco trim: start, top registers 623.6 to 738.5 ps, partition pins 473.7 to 502.3 ps, their registers 664.8 to 760.5 ps
   eco trim: partition pins, top registers 623.6 to 738.5 ps, partition pins 496.5 to 513.3 ps, their registers 687.6 to 771.6 ps
