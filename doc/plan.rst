@@ -787,7 +787,7 @@ The three leaves left late were the reset pipe registers and the east spine's ou
 
 The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
-The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, each partition clock pin more than half a step (12.5 ps) before the latest pin gets a ``BUFx4`` ahead of its pin buffer, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The kit-update ECO repeats the leaf trim on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
+The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more ``BUFx4`` ahead of their pin buffers, for the k that leaves the least spread, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The buffers' own nets are estimated during the trim, and a buffer ahead of a pin buffer comes out later once routed, because its input has no node in the extraction that the trim reads. When the clock window on the extraction of the routed result is wider than the trim's window by more than half a step, the stage's second session therefore trims the pins and the leaves again on that extraction. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a copy of its driver after it, one in each round. A ``BUFx4`` there left 72 ps of clock-pin slew at TT on a leaf of 30 registers. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 

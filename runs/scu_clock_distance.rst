@@ -69,6 +69,15 @@ Partition clock pins after the post-route ECO
 
 The trim balances the partition clock pins on the extraction of the routed top, with placement estimates for the nets that it and the repairs change. The finished top of ``a23cd37``, extracted again, had its pins at 463.2 to 491.3 ps at SS, while the trim had left them at 470.1 to 481.0 ps. The spread of 28.1 ps adds directly to the flat skew: its latest register lay in ``u_bank1`` and its earliest partition registers in ``u_bank6``.
 
+The post-route ECO's second session now also runs when the clock window on the extraction of its routed result is wider than the trim's window plus half a step (87.5 ps), and trims the pins and the leaves again on that extraction before its repairs (``40d26d2``). In the release run of ``3c0cd44`` the first session's trim left the pins at 364.4 to 378.1 ps on its own measure, and the routed result read 354.3 to 405.6 ps (clock window 119.9 ps). The four pins that had taken four buffers each ahead of their pin buffers came out 20 to 30 ps late, and the pins with none or one came out as planned::
+
+  u_bank0 388.0: clkbuf_bank_pin0 < clkbuf_eco_trim_17 < clkbuf_eco_trim_9 < clkbuf_eco_trim_5 < clkbuf_eco_trim_1 < clkbuf_bank_pair0
+  u_bank2 405.6: clkbuf_bank_pin2 < clkbuf_eco_trim_16 < clkbuf_eco_trim_11 < clkbuf_eco_trim_7 < clkbuf_eco_trim_3 < clkbuf_bank_pair2
+  u_bank4 367.4: clkbuf_bank_pin4 < clkbuf_bank_pair4
+  u_bank7 354.3: clkbuf_bank_pin7 < clkbuf_eco_trim_12 < clkbuf_bank_pair6
+
+A buffer inserted ahead of a pin buffer takes that buffer's place on the long net from the pair buffer, and its input has no node in the extraction that the trim reads, so the trim sees no wire delay to it. Buffers between the pin buffer and the partition's clock pin avoid that, but a ``BUFx4`` there drives the partition's clock pin: tried on the kit-update ECO of the development top, it moved every pin about 50 ps later in four rounds, and it was not kept. The second session's trim on the routed result is the correction in use.
+
 Kit-update ECO
 --------------
 
