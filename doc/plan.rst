@@ -1270,12 +1270,14 @@ Open items
    * - Item
      - State
    * - Partition clock-pin slew
-     - 63.2 ps at TT on 10 pins in the release run (record 'Release 1.0 run'), whose partition routed differently from the one signed off before. The post-route ECO now sizes up slow clock drivers (``cca6b51``); on the release run's routed partition that gave SIGNOFF PASS. Not yet through one clean ``make signoff``.
+     - Closed: 53.0 ps at TT in release 1.1, SIGNOFF PASS of the partition from a clean checkout (record 'Release 1.1 run'), after 63.2 ps in release 1.0.
    * - Data slew at the top and its ECO
-     - Three clock buffer inputs over 320 ps at SS in the release run (worst ``clkbuf_split_7/A`` 357.8 ps), one in its ECO (337.0 ps): the redrive moved split leaf pieces onto a far clock gate input net. The redrive is now limited to 100 um (``0b110f2``). A top built with it on the development build passed sign-off's electrical, slack, clocks and IR checks, with setup +10.7 ps at SS (under the 25 ps reserve) and flat skew 106.0 ps at SS, since 3 late leaves stay late.
+     - Three clock buffer inputs over 320 ps at SS in release 1.0, one in its ECO. The redrive is limited to 100 um (``0b110f2``), and with the builder's buffers at most 80 um apart no late leaf is left on the release 1.1 placement. Release 1.1's sign-off of the top is to come.
    * - Flat clock skew at SS
-     - 105.0 ps in the release run against 100 ps (88.1 ps after its ECO). The top's own registers spread over 105 ps at the late derate, the latest ``u_reset_pipe.bank_rst_n[7]_reg``. The post-route trim had set them into its 90 ps window (611.0 to 700.9 ps at SS before its repairs), which leaves little for the derate and for the repairs and routing after it. The development top with the redrive limit read 106.0 ps. Not yet worked on.
+     - 105.0 ps in release 1.0 against 100 ps. Causes found since: long clock wires of the builder's tree (buffer distance 80 um), a 90 ps post-route window (now 75 ps), a pin trim that moved every pin, and pins that come out late once routed when their trim buffers stand ahead of the pin buffer (record 'Top clock buffer distance'). In release 1.1 the first trim's routed result read a clock window of 119.9 ps at SS, and its second session trimmed again on that extraction (86.7 ps on its own measure, since the partitions' registers alone span 68.6 ps). Flat skew of release 1.1 is to come.
    * - Hold of the top's ECO
-     - -0.8 ps at SS on one scan input after the hold pass, which repaired FF; its route kept 79 markers through three routes (75 minutes), which sign-off's routing check does not find.
+     - -0.8 ps at SS on one scan input in release 1.0. The hold pass now repairs to 10 ps (``78e8e48``). Release 1.1's top ECO is to come.
+   * - Routing markers of the top's post-route ECO
+     - 343 markers kept through three routes in release 1.1's first session (31 shorts among them), and pins without access points that cost a route each. Sign-off's routing check of release 1.1 is to come.
    * - Static IR drop at the top
      - Closed: 1.46% on each rail in the release run after the clock root was spread (record 'Top clock root spread').

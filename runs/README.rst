@@ -256,3 +256,33 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 
      - flat skew 106.0 ps at SS
+   * - `scu_clock_distance <scu_clock_distance.rst>`_
+     - ``scu``
+     - ``78e8e48`` on the development build
+     - tree stage on the placement of ``a23cd37`` (estimates), post-route ECO to its first trim
+     - +36.7 (tree stage)
+     - 0
+     - +6.9 (tree stage)
+     - 
+     - 
+     - flat skew estimate 69.3 ps at SS
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``scu_bank``
+     - ``3c0cd44``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded
+     - +36.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - clock-pin slew 53.0 ps at TT
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``scu``
+     - ``3c0cd44``
+     - post-route ECO, second session (in progress when recorded)
+     - +85.8 (first session, extracted)
+     - 0
+     - +3.3 (first session, extracted)
+     - 0
+     - 343 router markers kept
+     - clock window 119.9 ps at SS before the second session
