@@ -86,7 +86,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The 75 ps window gives a flat late spread of 1.05 x 75 + 11.5 = 90.25 ps at SS, which leaves 9.75 ps for all later change. The kit-update ECO sizes clock drivers and raises wire capacitance by 6 to 10%, and nothing balanced the clock after it. In the release run the ECO moved the flat skew from 105.0 to 88.1 ps, and a shift of the same size the other way from 90.25 ps gives 107.15 ps.
      - High
      - The top's kit-update ECO trims the leaves again to the same window on the updated wires, after its clock driver sizing and before the repairs (``5e8db00``).
-     - Flat skew of the top's kit-update ECO by ``make checks-eco`` in the next ``make signoff``: not yet run
+     - Flat skew of the top's kit-update ECO by ``make checks-eco``: not yet run (release 1.1 stopped before the top's ECO)
    * - C2
      - A late leaf is moved onto a clock gate's input net by distance alone. If the leaf were behind a clock gate, its registers would be clocked on every cycle.
      - High
@@ -106,7 +106,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A feed buffer stands half way between the leaf's parent driver and its pieces' centre. With a leaf of 254 um cut into five pieces, the farthest piece can lie 141.6 um from the feed, longer than the 80 um buffer distance of the builder.
      - Low
      - None yet. The feed's nets are judged by sign-off's data slew limit of 320 ps at their inputs.
-     - Sign-off ``electrical`` of the top in the next ``make signoff``: not yet run
+     - Sign-off ``electrical`` of the top in release 1.1: no clock buffer input over 320 ps (one data pin over, ``_24406_/A``)
    * - C6
      - The plan put each SRAM on the same branch of the tree as its input registers. The address and data registers sit behind the clock gate of their pipeline stage and the SRAM clock does not, so their skew is bounded only by the partition's spread of 43.6 ps, and hold repair needs up to 50 + 43.6 + 8 ps at FF.
      - Low

@@ -1272,12 +1272,16 @@ Open items
    * - Partition clock-pin slew
      - Closed: 53.0 ps at TT in release 1.1, SIGNOFF PASS of the partition from a clean checkout (record 'Release 1.1 run'), after 63.2 ps in release 1.0.
    * - Data slew at the top and its ECO
-     - Three clock buffer inputs over 320 ps at SS in release 1.0, one in its ECO. The redrive is limited to 100 um (``0b110f2``), and with the builder's buffers at most 80 um apart no late leaf is left on the release 1.1 placement. Release 1.1's sign-off of the top is to come.
-   * - Flat clock skew at SS
-     - 105.0 ps in release 1.0 against 100 ps. Causes found since: long clock wires of the builder's tree (buffer distance 80 um), a 90 ps post-route window (now 75 ps), a pin trim that moved every pin, and pins that come out late once routed when their trim buffers stand ahead of the pin buffer (record 'Top clock buffer distance'). In release 1.1 the first trim's routed result read a clock window of 119.9 ps at SS, and its second session trimmed again on that extraction (86.7 ps on its own measure, since the partitions' registers alone span 68.6 ps). Flat skew of release 1.1 is to come.
+     - Release 1.1: no clock buffer input over 320 ps (the redrive limit of ``0b110f2`` and the buffer distance of ``78e8e48``), one data pin over (``_24406_/A``, 329.4 ps at SS). The top's ECO was not built in release 1.1.
+   * - Flat clock skew
+     - Closed for the signed-off design in release 1.1: 88.2 ps at SS and 64.6 ps at FF (105.0 ps at SS in release 1.0), after the builder's buffer distance, the 75 ps window and the second trim on the extraction (record 'Top clock buffer distance'). Not yet measured on the top's ECO.
+   * - Hold of the top after its post-route ECO
+     - Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repairs hold after that session's routing: a trim there needs a further round of hold repair on its extraction. Flat hold also misses by 5.2 ps on two paths from ``u_bank6`` into the merge stage.
    * - Hold of the top's ECO
-     - -0.8 ps at SS on one scan input in release 1.0. The hold pass now repairs to 10 ps (``78e8e48``). Release 1.1's top ECO is to come.
+     - -0.8 ps at SS on one scan input in release 1.0. The hold pass now repairs to 10 ps (``78e8e48``). Not built in release 1.1.
    * - Routing markers of the top's post-route ECO
-     - 343 markers kept through three routes in release 1.1's first session (31 shorts among them), and pins without access points that cost a route each. Sign-off's routing check of release 1.1 is to come.
-   * - Static IR drop at the top
-     - Closed: 1.46% on each rail in the release run after the clock root was spread (record 'Top clock root spread').
+     - 343 and 197 markers kept through the routes of release 1.1's two sessions, and pins without access points that cost a route each. Sign-off's routing check passed.
+   * - Static drop of the top
+     - Release 1.1: 2.012% on VSS against 2.0%, at ``max_length4516`` in the channel between ``u_bank4`` and ``u_bank5``, one of the buffers that the builder now places at most 80 um apart (1.46% in release 1.0).
+   * - Release run
+     - Release 1.1's make stopped before the top's kit-update ECO, because a file pulled into the run's clone was in the stamp of the top's tree stage. The top's ECO, its sign-off, the own checks other than flat timing and skew, and the hand-off views were not run.

@@ -279,10 +279,20 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
    * - `release_1_1 <release_1_1.rst>`_
      - ``scu``
      - ``3c0cd44``
-     - post-route ECO, second session (in progress when recorded)
-     - +85.8 (first session, extracted)
+     - GDS from a clean checkout, whole sign-off by its own command (FAIL: slack, electrical, IR), flat timing and skew
+     - +29.0 (flat)
      - 0
-     - +3.3 (first session, extracted)
+     - -21.4
      - 0
-     - 343 router markers kept
-     - clock window 119.9 ps at SS before the second session
+     - 197 router markers kept, sign-off routing passed
+     - flat skew 88.2 ps at SS, 64.6 ps at FF
+   * - `release_1_1 <release_1_1.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``3c0cd44``
+     - GDS, whole sign-off (OPEN: frozen, tool), recorded
+     - +6.3
+     - 0
+     - +3.6
+     - 0
+     - 
+     - 7,863 banned instances replaced

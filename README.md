@@ -2,35 +2,35 @@
 
 Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of a core router ASIC. Each route lookup result adds one packet and its length in bytes to a source-class counter and a destination-class counter, in two matrices of 64 interfaces by 64 classes (8,192 counters of a 24-bit packet count and a 32-bit byte count with SEC-DED). The counters are held in 32 single-port SRAMs, four in each of eight hardened bank partitions (`scu_bank`) that sit in one row under the top (`scu`). Reads, read-clears, configuration writes and diagnostic writes arrive in-band on the lookup stream, and replies and wrap records leave on the export stream in the management clock. The design is built on ASAP7 for 1.1 GHz.
 
-![Top-level layout of release 1.0: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_0.png)
+![Top-level layout of release 1.1: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_1.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.1 (record 'Release 1.1 run') started at 19:04 on 2026-12-26 and stands for commit `3c0cd44`. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +36.3 ps at SS, hold +3.5 ps at FF and clock-pin slew 53.0 ps at TT. When this page was last written, the top (`scu`) was in the second session of its post-route ECO, which trims the clock again on the extraction of the routed top because the first trim's buffers came out up to 30 ps off once routed, so the top, the two kit-update ECOs and the own checks of release 1.1 are not yet judged. The figures of the top and of the ECOs below are those of release 1.0, at commit `77355bd` (record 'Release 1.0 run'), where no configuration gave SIGNOFF PASS: the partition failed on clock-pin slew (fixed since, and passed in release 1.1), the top on data slew at three clock buffer inputs, the partition's ECO was OPEN on frozen logic alone (a fault of the tool), and the top's ECO failed on data slew at one clock buffer input and on hold at SS (-0.8 ps on one scan input). Of the project's own checks, release 1.0 missed only the flat clock skew (105.0 ps at SS against 100 ps). The causes found since (the top tree's long clock wires, the post-route trim window, and the trims after the kit update) are in the record 'Top clock buffer distance'. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.1 (record 'Release 1.1 run') stands for commit `3c0cd44` up to the top's GDS. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +36.3 ps at SS, hold +3.5 ps at FF and clock-pin slew 53.0 ps at TT, and the partition's kit-update ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool. The top (`scu`) fails sign-off on one scan path's hold (-21.4 ps at FF, from a clock trim inside the post-route ECO that came out later once routed), one data pin's slew (329.4 ps at SS against 320 ps) and static drop (2.012% on VSS against 2.0%), with routing, clocks and the other checks passing. On its netlists the project's flat clock skew passes for the first time, 88.2 ps at SS and 64.6 ps at FF against 100 ps, and flat setup is +29.0 ps at SS, while flat hold misses on the same scan path and on two partition-to-merge paths (-5.2 ps). The run's make stopped before the top's kit-update ECO: a file pulled into the clone during the run was in the stamp of the top's tree stage, so the last sub-make began to build the top again, and it was stopped. The top's ECO (`scu_eco`) was therefore not built in release 1.1; its last figures are those of release 1.0 at commit `77355bd` (record 'Release 1.0 run'), where it failed on data slew at one clock buffer input and on hold at SS (-0.8 ps). The changes behind release 1.1 are in the record 'Top clock buffer distance'. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures of the partition come from release 1.1 (commit `3c0cd44`), and those of the top and of the ECOs from release 1.0 (commit `77355bd`), as each row says. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
+Figures come from release 1.1 (commit `3c0cd44`) where the row says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +36.3 ps (1.1); `scu` +58.2 ps, flat +41.3 ps (func SS) (1.0) | release 1.1, release 1.0 and its `make checks` |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +3.5 ps at FF (1.1); `scu` +3.4 ps at FF, flat +3.4 ps (func FF) (1.0) | release 1.1, release 1.0 and its `make checks` |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +36.3 ps (1.1); `scu` flat +29.0 ps (func SS) (1.1); `scu` +58.2 ps, flat +41.3 ps (1.0) | release 1.1 and its flat check, release 1.0 |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +3.5 ps at FF (1.1); `scu` -21.4 ps at FF and -13.4 ps at TT on one scan path, flat -21.4 ps (1.1, over); `scu` +3.4 ps at FF (1.0) | release 1.1 and its flat check, release 1.0 |
 | Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.0, release 1.1 (partition) |
 | Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.0, release 1.1 (partition) |
 | Setup reserve for the kit update | 25 ps at SS | `scu_bank` +36.3 ps (1.1), `scu` +58.2 ps (1.0) | release 1.1, release 1.0 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | release 1.0: ECO 88.1 ps at SS and 82.1 ps at FF; signed-off design 105.0 ps at SS (over, latest `u_reset_pipe.bank_rst_n[7]_reg` at 747.9 ps, earliest a merge register at 553.8 ps), 85.3 ps at FF, over 64,827 flip-flops. Release 1.1: not yet measured | release 1.0 `make checks` |
+| Core clock skew | at most 100 ps over the flat design | 88.2 ps at SS and 64.6 ps at FF over 64,827 flip-flops (1.1); 105.0 ps at SS and 85.3 ps at FF (1.0, over), 88.1 and 82.1 ps in its ECO | release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
 | Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.0 ps (1.1; 63.2 ps on 10 pins in 1.0), `scu` 39.7 ps (1.0) | release 1.1, release 1.0 |
-| Data slew | 320 ps | release 1.0: `scu_bank` met, `scu` 3 clock buffer inputs over at SS, worst `clkbuf_split_7/A` 357.8 ps; with the redrive limit, every pin within 320 ps on the development top, at a cost in setup and skew | release, development sign-off |
+| Data slew | 320 ps | `scu_bank` met (1.1); `scu` one pin over, `_24406_/A` 329.4 ps at SS (1.1); three clock buffer inputs over in 1.0 | release 1.1, release 1.0 |
 | SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.0% in `scu` (8 of 21,471 cells) | `make check-slvt` |
 | Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release 1.1 |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.1), `scu` 1.46% on each rail (1.0; 2.21% on VSS in the third pass, before the clock root was spread) | release 1.1, release 1.0 |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.1); `scu` 2.012% on VSS at a clock buffer in the channel between `u_bank4` and `u_bank5` (1.1, over); 1.46% on each rail (1.0) | release 1.1, release 1.0 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition (1.1 and 1.0), 21,472 of the top's own, 213,816 at all levels (1.0, sign-off's count) | release 1.1, release 1.0 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` | release 1.0, kit-update ECO log |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -30.5 ps at SS before repair, +9.8 ps after; hold +4.4 ps at FF; clock-pin slew 53.9 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.0 |
-| Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -40.3 ps at SS before repair, +6.3 ps after; hold +3.6 ps at FF; clock-pin slew 53.1 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.1) | release 1.1 |
+| Kit-update ECO, top | every target met, no banned cell | not built in 1.1. Release 1.0: 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
 Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
