@@ -785,7 +785,7 @@ The builder gives the registers behind one clock gate a single leaf buffer when 
 
 The three leaves left late were the reset pipe registers and the east spine's output registers at the ends of the partition row. The builder had reached them through nets of 171 um and 173 um between its buffers, which cost 89 ps and 102 ps at SS, and they arrived 75 ps after the trim target. The builder therefore places its buffers at most 80 um apart. On the same placement the top's registers then lay at 526.7 to 668.6 ps before the trim instead of 573.5 to 783.3 ps, every late leaf found a gate input within reach, and the tree stage's flat skew estimate fell from 93.9 ps to 69.3 ps at SS (runs/, record 'Top clock buffer distance').
 
-The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
+The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel, and with its buffers at most 80 um apart it also stacks a first level with delay buffers in the channel between ``u_bank4`` and ``u_bank5``, where release 1.1 read 2.012% of drop on VSS. Every group of at least four clock buffers within 12 um of one of them is therefore spread, as the root's group below. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
 The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more ``BUFx4`` ahead of their pin buffers, for the k that leaves the least spread, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The buffers' own nets are estimated during the trim, and a buffer ahead of a pin buffer comes out later once routed, because its input has no node in the extraction that the trim reads. When the clock window on the extraction of the routed result is wider than the trim's window by more than half a step, the stage's second session therefore trims the pins and the leaves again on that extraction. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
 
@@ -1282,6 +1282,6 @@ Open items
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, and pins without access points that cost a route each. Sign-off's routing check passed.
    * - Static drop of the top
-     - Release 1.1: 2.012% on VSS against 2.0%, at ``max_length4516`` in the channel between ``u_bank4`` and ``u_bank5``, one of the buffers that the builder now places at most 80 um apart (1.46% in release 1.0).
+     - Release 1.1: 2.012% on VSS against 2.0%, at ``max_length4516`` in the channel between ``u_bank4`` and ``u_bank5``, one of eight clock buffers stacked there (1.46% in release 1.0). The tree stage now spreads every such group; on the tree-stage estimate that channel's tile fell from 1.57% to 1.27% (record 'Top clock buffer distance'). Not yet routed or signed off.
    * - Release run
      - Release 1.1's make stopped before the top's kit-update ECO, because a file pulled into the run's clone was in the stamp of the top's tree stage. The top's ECO, its sign-off, the own checks other than flat timing and skew, and the hand-off views were not run.

@@ -137,3 +137,15 @@ Weighted by share, the clock wire is 23.1 ohm/um and 0.147 fF/um. The capacitanc
   clock_rc fitted wire: 5459 registers, 677.2 to 772.2 ps, estimate minus extracted mean 73.8 ps, deviation 14.7 ps, 25.8 to 123.4 ps
 
 The fitted wire moves the mean by 14 ps and leaves the spread of the error unchanged. Along the clock path of the register with the largest error, 29 ps come from the port net ahead of the first delay buffer and 33 ps from each of the long two-pin nets, whose capacitance the estimate doubles. One wire value cannot hold both, so the tree stage keeps the M5 wire, and the balance that counts is made on the extraction after routing. The fit is a record, and no stage reads it. The same comparison on a top built with ``78e8e48`` (out of sample) follows below.
+
+Drop at a cluster of the tree's first level
+-------------------------------------------
+
+Release 1.1 read 2.012% of static drop on VSS, over the top's 2.0%, at ``max_length4516`` (558.09, 91.26) in the channel between ``u_bank4`` and ``u_bank5`` (``python3 scripts/ir_map.py build/signoff/scu/ir/VSS.voltage.csv VSS``), where release 1.0 read 1.46% at its worst. Eight strong clock buffers lie there within 1 x 2.5 um: the first level of both register trees (``clkbuf_1_1_0_clk``, ``clkbuf_1_1_0_clk_regs``), four of the builder's delay buffers and two ``max_length`` buffers. With its buffers at most 80 um apart, the builder now places that level in the channel, where the root spread of ``390c97d`` did not reach, since it took only the buffers within 12 um of the root.
+
+The tree stage now spreads every group of at least four clock buffers within 12 um of one of them, in the same way as the root's (``flow/scu/cts.tcl``). On the placement of ``a23cd37`` it moved 726 clock buffers in 50 groups. The project's estimate at the tree stage (``scripts/ir_estimate.tcl``, default activity and the grid fed over its top straps, so comparable only with itself) gave on VSS::
+
+  before: ir_estimate: VSS worst 10.99 mV at max_length4501 (558.0900, 91.2600)
+  after:  ir_estimate: VSS worst 10.21 mV at wire3252 (232.2540, 156.6000)
+
+The channel's tile of 40 x 20 um fell from 1.57% to 1.27% of the estimate, and no tile rose by more than 0.17 points. The tree stage's other figures on that placement: flat skew estimate 69.3 ps at SS (69.3 ps before), setup +41.8 ps at SS (+36.7 ps), hold +6.4 ps at FF (+6.9 ps), 880 trim buffers (752). This change has not been routed or signed off.

@@ -153,54 +153,73 @@ foreach net [$block getNets] {
 }
 puts "split: $split buffers for leaves wider than $leaf_span um, $feeds feed buffers for pieces farther than $feed_reach um"
 
-# Root spread. The builder puts both trees' roots, their first levels and
-# its delay buffers at one spot of the centre channel: in the third pass 25
-# buffers lay within 8 x 4 um there and drew 0.26 mW, and sign-off read the
-# top's worst drop there (2.21% on VSS, where no other place read over
-# 1.13%). Every clock buffer within the root reach of the root buffer is set
-# apart along the channel: each column of the cluster takes its buffers one
-# every six rows, centred where they were. The legalizer then moves the
-# logic around them.
-set root_reach 12.0
-set root_rows 6
-set root [$block findInst clkbuf_0_clk]
-if {$root eq "NULL"} {
-  error "root spread: no clkbuf_0_clk"
-}
+# Clock buffer spread. The builder puts both trees' roots, their first
+# levels and its delay buffers at one spot of a channel: in the third pass
+# 25 buffers lay within 8 x 4 um of the centre channel and drew 0.26 mW,
+# and sign-off read the top's worst drop there (2.21% on VSS, where no
+# other place read over 1.13%). With its buffers at most 80 um apart it
+# also stacks the first level of a tree with its delay buffers, and release
+# 1.1 read 2.012% on VSS at 8 buffers within 1 x 2.5 um of the channel
+# between u_bank4 and u_bank5. Every group of at least four clock buffers
+# within the spread reach of one of them is therefore set apart along its
+# column, one every six rows, centred where they were, each side of the
+# group's middle apart. The legalizer then moves the logic around them.
+set spread_reach 12.0
+set spread_rows 6
+set spread_least 4
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_y0 [$core yMin]
-lassign [$root getLocation] root_x root_y
-set cluster {}
+set clock_cells {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
   lassign [$inst getLocation] x y
-  if {[ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - $root_y)}]] <= $root_reach} {
-    lappend cluster [list [$inst getName] $x $y $inst]
-  }
+  lappend clock_cells [list [$inst getName] $x $y $inst]
 }
-set middle [mean [lmap entry $cluster {lindex $entry 1}]]
-foreach side {west east} {
-  set column {}
-  foreach entry $cluster {
-    if {([lindex $entry 1] < $middle) == ($side eq "west")} {
-      lappend column $entry
+set clock_cells [lsort -index 0 $clock_cells]
+set taken {}
+set spread_groups 0
+set spread_cells 0
+foreach seed $clock_cells {
+  lassign $seed seed_name seed_x seed_y
+  if {[dict exists $taken $seed_name]} continue
+  set cluster {}
+  foreach entry $clock_cells {
+    lassign $entry name x y
+    if {[dict exists $taken $name]} continue
+    if {[ord::dbu_to_microns [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] <= $spread_reach} {
+      lappend cluster $entry
     }
   }
-  # by place, and by name where places tie
-  set column [lsort -integer -index 2 [lsort -index 0 $column]]
-  if {![llength $column]} continue
-  set centre [mean [lmap entry $column {lindex $entry 2}]]
-  set count [llength $column]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $column $index] name x y inst
-    set target [expr {$centre + ($index - ($count - 1) / 2.0) * $root_rows * $row_height}]
-    set target [expr {$core_y0 + round(($target - $core_y0) / $row_height) * $row_height}]
-    $inst setLocation $x $target
+  if {[llength $cluster] < $spread_least} continue
+  foreach entry $cluster {
+    dict set taken [lindex $entry 0] 1
   }
+  set middle [mean [lmap entry $cluster {lindex $entry 1}]]
+  foreach side {west east} {
+    set column {}
+    foreach entry $cluster {
+      if {([lindex $entry 1] < $middle) == ($side eq "west")} {
+        lappend column $entry
+      }
+    }
+    # by place, and by name where places tie
+    set column [lsort -integer -index 2 [lsort -index 0 $column]]
+    if {![llength $column]} continue
+    set centre [mean [lmap entry $column {lindex $entry 2}]]
+    set count [llength $column]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $column $index] name x y inst
+      set target [expr {$centre + ($index - ($count - 1) / 2.0) * $spread_rows * $row_height}]
+      set target [expr {$core_y0 + round(($target - $core_y0) / $row_height) * $row_height}]
+      $inst setLocation $x $target
+    }
+  }
+  incr spread_groups
+  incr spread_cells [llength $cluster]
 }
-puts "root spread: [llength $cluster] clock buffers within $root_reach um of the root, one every $root_rows rows"
+puts "spread: $spread_cells clock buffers in $spread_groups groups of at least $spread_least within $spread_reach um, one every $spread_rows rows"
 detailed_placement
 
 set_propagated_clock [all_clocks]
