@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.1: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_1.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.1 (record 'Release 1.1 run') stands for commit `3c0cd44` up to the top's GDS. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +36.3 ps at SS, hold +3.5 ps at FF and clock-pin slew 53.0 ps at TT, and the partition's kit-update ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool. The top (`scu`) fails sign-off on one scan path's hold (-21.4 ps at FF, from a clock trim inside the post-route ECO that came out later once routed), one data pin's slew (329.4 ps at SS against 320 ps) and static drop (2.012% on VSS against 2.0%), with routing, clocks and the other checks passing. On its netlists the project's flat clock skew passes for the first time, 88.2 ps at SS and 64.6 ps at FF against 100 ps, and flat setup is +29.0 ps at SS, while flat hold misses on the same scan path and on two partition-to-merge paths (-5.2 ps). The run's make stopped before the top's kit-update ECO: a file pulled into the clone during the run was in the stamp of the top's tree stage, so the last sub-make began to build the top again, and it was stopped. The top's ECO (`scu_eco`) was therefore not built in release 1.1; its last figures are those of release 1.0 at commit `77355bd` (record 'Release 1.0 run'), where it failed on data slew at one clock buffer input and on hold at SS (-0.8 ps). The changes behind release 1.1 are in the record 'Top clock buffer distance'. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.1 (record 'Release 1.1 run') stands for commit `3c0cd44` up to the top's GDS. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +36.3 ps at SS, hold +3.5 ps at FF and clock-pin slew 53.0 ps at TT, and the partition's kit-update ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool. The top (`scu`) fails sign-off on one scan path's hold (-21.4 ps at FF, from a clock trim inside the post-route ECO that came out later once routed), one data pin's slew (329.4 ps at SS against 320 ps) and static drop (2.012% on VSS against 2.0%), with routing, clocks and the other checks passing. On its netlists the project's flat clock skew passes for the first time, 88.2 ps at SS and 64.6 ps at FF against 100 ps, and flat setup is +29.0 ps at SS, while flat hold misses on the same scan path and on two partition-to-merge paths (-5.2 ps). The run's make stopped before the top's kit-update ECO: a file pulled into the clone during the run was in the stamp of the top's tree stage, so the last sub-make began to build the top again, and it was stopped. The top's ECO (`scu_eco`) was therefore not built in release 1.1; its last figures are those of release 1.0 at commit `77355bd` (record 'Release 1.0 run'), where it failed on data slew at one clock buffer input and on hold at SS (-0.8 ps). The changes behind release 1.1 are in the record 'Top clock buffer distance', with one made after it from its results and tried only at the tree stage: the drop sat at eight clock buffers that the builder stacked in a channel, and the tree stage now spreads every such group (`cd8aa40`; that channel's tile fell from 1.57% to 1.27% in the tree-stage estimate). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
