@@ -279,8 +279,8 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
    * - `release_1_1 <release_1_1.rst>`_
      - ``scu``
      - ``3c0cd44``
-     - GDS from a clean checkout, whole sign-off by its own command (FAIL: slack, electrical, IR), flat timing and skew
-     - +29.0 (flat)
+     - GDS from a clean checkout, whole sign-off by its own command (SIGNOFF FAIL: slack, electrical, IR; 25 passed), recorded, flat timing and skew
+     - +29.0
      - 0
      - -21.4
      - 0

@@ -64,8 +64,10 @@ From the files' dates in the run's build folder:
      - 00:52
    * - top GDS
      - 00:53
-   * - partition ECO sign-off, top sign-off
-     - started 00:53 and 00:54
+   * - partition ECO sign-off (started 00:53)
+     - 01:12
+   * - top sign-off (started 00:54)
+     - 02:13
 
 Partition
 ---------
@@ -143,7 +145,11 @@ Sign-off's figures: setup +6.3 ps at SS, hold +3.6 ps at FF, clock-pin slew 53.1
 Top sign-off and flat checks
 ----------------------------
 
-Sign-off of the top, started by its own command as described above, judged slack, electrical and IR as failed::
+Sign-off of the top, started by its own command as described above at 00:54 and ended at 02:13, gave SIGNOFF FAIL with 25 checks passed, including routing, clocks, DRC and levels (on the partition's passing run)::
+
+  SIGNOFF FAIL scu (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures, written to ``runs/signoff.csv`` by ``--record``: setup +29.0 ps at SS, hold -21.4 ps at FF, clock-pin slew 45.8 ps at TT, 22,111 placed cells of the top's own and 213,816 at all levels, 244.3 mW on the workload. The three failed checks::
 
   FAIL  electrical   11 of 13 items passed
         fail slew/func/SS: 1 pins over; worst _24406_/A 0.3294 ns (at most 0.32)
