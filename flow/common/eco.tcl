@@ -238,7 +238,7 @@ proc eco_clear_rules {} {
 # access points, also on nets that were not touched (once after 68 minutes
 # and once after 23 minutes on the partition). The pin's net loses its wire
 # too, and the router runs again, at most three times.
-proc eco_route {drc_report {pass 0}} {
+proc eco_route {drc_report {pass 0} {previous ""}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # the error carries only its number, so the pin is read from the output
@@ -284,8 +284,24 @@ proc eco_route {drc_report {pass 0}} {
 
   # Markers that the router keeps through its iterations (213 in the top's
   # port regions, the same from the 4th to the 64th) lose their nets' wires,
-  # and those nets are routed again in a new route, at most twice.
-  if {[lindex $counts end] == 0 || $pass >= 2} {
+  # and those nets are routed again in a new route, at most twice. A new
+  # route is not started when the count stood still over the router's last
+  # ten iterations, nor after one that kept as many markers as the route
+  # before it: in release 1.1 the top's post-route ECO kept 343 markers from
+  # its 4th to its 24th iteration and through two such routes, and its
+  # second session 197 the same way, at about 25 minutes a route, and
+  # sign-off's routing and DRC checks passed on that layout.
+  set last [lindex $counts end]
+  if {$last == 0 || $pass >= 2} {
+    return
+  }
+  # the list holds each match and its count, two items an iteration
+  if {[llength $counts] >= 22 && [lindex $counts end-20] == $last} {
+    puts "eco: $last markers kept over the router's last ten iterations, no new route"
+    return
+  }
+  if {$previous ne "" && $last >= $previous} {
+    puts "eco: $last markers after a new route, against $previous before it, no further route"
     return
   }
   set channel [open $drc_report]
@@ -303,7 +319,7 @@ proc eco_route {drc_report {pass 0}} {
   close $channel
   puts "eco: $released nets at the markers are routed again"
   if {$released} {
-    eco_route $drc_report [expr {$pass + 1}]
+    eco_route $drc_report [expr {$pass + 1}] $last
   }
 }
 

@@ -69,7 +69,42 @@ estimate_parasitics -placement
 # left a scan input at 5.9 ps at SS, above a margin of 5, and the routing of
 # its changed nets moved it to -0.8 ps.
 set hold_pass_margin 10
+
+# Another pass follows while a corner's hold slack on the extraction lies
+# below this floor, or a pin misses its slew or capacitance limit, up to
+# the make rule's count of passes. The floor is above zero because the
+# flat design reads hold 4 to 6 ps worse than the top on its partitions'
+# views: release 1.1 met hold at the top on the paths from u_bank6's
+# rec_valid_reg into g_merge[6] and missed them by 5.2 ps in flat timing.
+set hold_floor 6.0
+
+# misses on the extracted wires that call for another pass
+proc hold_pass_misses {} {
+  global eco_corners hold_floor
+  set misses {}
+  foreach corner $eco_corners {
+    set slack [sta::worst_slack_scene $corner min]
+    if {$slack < $hold_floor} {
+      lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
+    }
+  }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    lappend misses "slew or capacitance"
+  }
+  return $misses
+}
+
 if {$hold_pass} {
+  # The first pass trims the clock again when the first session's result
+  # left the clock window too wide. A later pass repairs slew and hold only:
+  # in release 1.1 the single pass trimmed a leaf in g_merge[6] whose
+  # buffers came out later once routed, and its scan capture missed hold by
+  # 21.4 ps at FF with nothing left to repair it.
+  set channel [open $build_dir/eco_hold.todo]
+  set todo [read $channel]
+  close $channel
+  set trim_again [expr {[string first "clock window" $todo] >= 0}]
+  puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): for [join [split [string trim $todo] \n] {, }]"
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass before" $eco_corners
   set start [clock seconds]
@@ -84,10 +119,12 @@ if {$hold_pass} {
     estimate_parasitics -placement
     eco_read_spef $eco_corners $build_dir/eco.spef
   }
-  trim_report "hold pass start"
-  set trims [trim_pins $trim_step [lindex $clock_buffers 0] eco_hold_trim_ 0 hold_trim_reread]
-  incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] eco_hold_trim_ $trims hold_trim_reread]
-  puts "eco hold pass trim: $trims buffers added"
+  if {$trim_again} {
+    trim_report "hold pass start"
+    set trims [trim_pins $trim_step [lindex $clock_buffers 0] eco_hold_trim_ 0 hold_trim_reread]
+    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] eco_hold_trim_ $trims hold_trim_reread]
+    puts "eco hold pass trim: $trims buffers added"
+  }
 
   repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_pass_margin
@@ -111,7 +148,16 @@ if {$hold_pass} {
   write_spef $build_dir/eco.spef
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass after" $eco_corners
-  file delete -force $build_dir/eco_hold.todo
+  set misses [hold_pass_misses]
+  if {[llength $misses]} {
+    set channel [open $build_dir/eco_hold.todo w]
+    puts $channel [join $misses \n]
+    close $channel
+    puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): [join $misses {, }] on the extracted wires"
+  } else {
+    file delete -force $build_dir/eco_hold.todo
+    puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): hold at or above [format %.1f $hold_floor] ps, slew and capacitance met on the extracted wires"
+  }
   exit
 }
 
@@ -215,19 +261,12 @@ eco_read_spef $eco_corners $build_dir/eco.spef
 eco_report_timing after $eco_corners
 
 # The hold pass runs in a session of its own on the written database, when
-# a corner misses hold, a pin misses its slew or capacitance limit, or the
-# clock window is wider than the trim's on the extracted wires. The make rule starts it when this session leaves
+# a corner's hold lies below the floor, a pin misses its slew or capacitance
+# limit, or the clock window is wider than the trim's on the extracted
+# wires. The make rule starts it when this session leaves
 # eco_hold.todo behind, so that the two sessions do not hold the design
 # in memory at the same time (29.5 GB in the release run).
-set misses {}
-foreach corner $eco_corners {
-  if {[sta::worst_slack_scene $corner min] < 0} {
-    lappend misses "hold at $corner"
-  }
-}
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  lappend misses "slew or capacitance"
-}
+set misses [hold_pass_misses]
 lassign [bank_insertion SS] least greatest
 set pins [dict values [clock_pin_arrivals]]
 set own [concat {*}[dict values [leaf_arrivals SS]]]
@@ -244,5 +283,5 @@ if {[llength $misses]} {
   puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
 } else {
   file delete -force $build_dir/eco_hold.todo
-  puts "eco: hold, slew, capacitance and clock window met on the extracted wires, no hold pass"
+  puts "eco: hold above its floor, slew, capacitance and clock window met on the extracted wires, no hold pass"
 }
