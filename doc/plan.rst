@@ -787,7 +787,7 @@ The three leaves left late were the reset pipe registers and the east spine's ou
 
 The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel, and with its buffers at most 80 um apart it also stacks a first level with delay buffers in the channel between ``u_bank4`` and ``u_bank5``, where release 1.1 read 2.012% of drop on VSS. Every group of at least four clock buffers within 12 um of one of them is therefore spread, as the root's group below. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
-The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more ``BUFx4`` ahead of their pin buffers, for the k that leaves the least spread, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The buffers' own nets are estimated during the trim, and a buffer ahead of a pin buffer comes out later once routed, because its input has no node in the extraction that the trim reads. When the clock window on the extraction of the routed result is wider than the trim's window by more than half a step, the stage's second session therefore trims the pins and the leaves again on that extraction. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
+The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more ``BUFx4`` ahead of their pin buffers, for the k that leaves the least spread, in at most four rounds. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's. Last, a leaf of registers alone with a register below the window gets a ``BUFx4`` ahead of its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Each buffer stands beside the driver, so that the leaf keeps its extracted wire. The buffers' own nets are estimated during the trim, and a buffer ahead of a pin buffer comes out later once routed, because its input has no node in the extraction that the trim reads. When the clock window on the extraction of the routed result is wider than the trim's window by more than half a step, the stage's second session therefore trims the pins and the leaves again on that extraction. Further sessions, at most three in all after the first, repair slew and hold on the extraction of the last one while its hold slack at any corner lies below 6 ps or a pin misses its slew or capacitance limit, and do not trim. The floor is above zero because flat timing reads hold 4 to 6 ps worse than the top does on the partition's views. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a copy of its driver after it, one in each round. A ``BUFx4`` there left 72 ps of clock-pin slew at TT on a leaf of 30 registers. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
@@ -942,7 +942,7 @@ Eighteen complex gates exist in the kit only at xp33, among them ``A2O1A1Ixp33``
      - 33
      - the LVT cell of the same name and footprint
 
-The stage (``flow/scu_bank/kit_eco.tcl``, ``flow/scu/kit_eco.tcl``, ``make kit-eco``) works on a copy of each level's signed-off ``final.odb`` in ``build/scu_bank_eco`` and ``build/scu_eco``. It checks the layout for spacing faults in tiles, applies the list, and times the design on the updated Liberty with the signed-off wires extracted on the updated rules. That timing is the ECO's starting point. Clock drivers slower than 55 ps at TT are sized up first. Repair then works to 10 ps of setup at SS and to 10 ps of hold, since the new nets are judged on placement estimates (a margin of 0 left -2.6 ps at FF on the partition once extracted, and 5 ps left -0.1 ps), the changed cells are legalized with every other cell locked, and the nets of changed cells and of their neighbours are routed again by the post-route ECO procedures. At the top, when hold, slew or capacitance still misses on the extracted result, a second session of the stage repairs slew and then hold to 5 ps on the extracted wires and routes only the nets it changes; the top's post-route ECO has the same pass. Fill, the final database, netlist, DEF and SPEF (from the updated rules) follow in the same session, and the partition's views are written one corner a session. The top's ECO reads those views. Outline, pins, SRAMs and partitions do not move.
+The stage (``flow/scu_bank/kit_eco.tcl``, ``flow/scu/kit_eco.tcl``, ``make kit-eco``) works on a copy of each level's signed-off ``final.odb`` in ``build/scu_bank_eco`` and ``build/scu_eco``. It checks the layout for spacing faults in tiles, applies the list, and times the design on the updated Liberty with the signed-off wires extracted on the updated rules. That timing is the ECO's starting point. Clock drivers slower than 55 ps at TT are sized up first. Repair then works to 10 ps of setup at SS and to 10 ps of hold, since the new nets are judged on placement estimates (a margin of 0 left -2.6 ps at FF on the partition once extracted, and 5 ps left -0.1 ps), the changed cells are legalized with every other cell locked, and the nets of changed cells and of their neighbours are routed again by the post-route ECO procedures. At the top, when hold lies below 6 ps or slew or capacitance misses on the extracted result, a further session of the stage repairs slew and then hold to 10 ps on the extracted wires and routes only the nets it changes, up to three such sessions, as in the top's post-route ECO. Fill, the final database, netlist, DEF and SPEF (from the updated rules) follow in the same session, and the partition's views are written one corner a session. The top's ECO reads those views. Outline, pins, SRAMs and partitions do not move.
 
 Checks
 ~~~~~~
@@ -1276,11 +1276,11 @@ Open items
    * - Flat clock skew
      - Closed for the signed-off design in release 1.1: 88.2 ps at SS and 64.6 ps at FF (105.0 ps at SS in release 1.0), after the builder's buffer distance, the 75 ps window and the second trim on the extraction (record 'Top clock buffer distance'). Not yet measured on the top's ECO.
    * - Hold of the top after its post-route ECO
-     - Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repairs hold after that session's routing: a trim there needs a further round of hold repair on its extraction. Flat hold also misses by 5.2 ps on two paths from ``u_bank6`` into the merge stage.
+     - Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also misses by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps. Not yet routed or signed off.
    * - Hold of the top's ECO
      - -0.8 ps at SS on one scan input in release 1.0. The hold pass now repairs to 10 ps (``78e8e48``). Not built in release 1.1.
    * - Routing markers of the top's post-route ECO
-     - 343 and 197 markers kept through the routes of release 1.1's two sessions, and pins without access points that cost a route each. Sign-off's routing check passed.
+     - 343 and 197 markers kept through the routes of release 1.1's two sessions, and pins without access points that cost a route each. Sign-off's routing check passed. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session.
    * - Static drop of the top
      - Release 1.1: 2.012% on VSS against 2.0%, at ``max_length4516`` in the channel between ``u_bank4`` and ``u_bank5``, one of eight clock buffers stacked there (1.46% in release 1.0). The tree stage now spreads every such group; on the tree-stage estimate that channel's tile fell from 1.57% to 1.27% (record 'Top clock buffer distance'). Not yet routed or signed off.
    * - Release run
