@@ -39,7 +39,8 @@ endif
 
 .PHONY: checks check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x \
   checks-bad check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad \
-  check-placed-netlists check-floorplan cell-breakdown checks-eco checks-eco-bad check-macros-eco check-macros-eco-bad
+  check-placed-netlists check-floorplan cell-breakdown checks-eco checks-eco-bad check-macros-eco check-macros-eco-bad \
+  check-trunk-mirror
 
 checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan
 
@@ -94,6 +95,22 @@ check-clock-skew: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
 	@grep -h "clock_skew" $^ || true
 	@test "$$(grep -h '^PASS clock_skew' $^ | wc -l)" -eq 2 || { echo "FAIL check-clock-skew"; exit 1; }
 	@echo "PASS check-clock-skew"
+
+# partition clock trunk, mirror branches side by side at SS and FF
+# The inputs are read where they stand, so that no check starts a stage.
+check-trunk-mirror:
+	@mkdir -p $(CHECKS)/trunk_mirror
+	@status=0; \
+	for corner in SS FF; do \
+	  log=$(CHECKS)/trunk_mirror/$$corner.log; \
+	  TRUNK_CORNER=$$corner TRUNK_NETLIST=$(CHECK_TOP_NETLIST) TRUNK_SPEF=$(call CHECK_TOP_SPEF,$$corner) \
+	    timeout 900 $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/trunk_mirror.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|  )" $$log; \
+	  grep -qE "^(PASS|FAIL) trunk_mirror" $$log || { tail -5 $$log; echo "FAIL trunk_mirror $$corner: the session did not finish, see $$log"; }; \
+	  grep -q "^PASS trunk_mirror $$corner:" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-trunk-mirror"; exit 1; fi
+	@echo "PASS check-trunk-mirror"
 
 # SLVT share of each level's own cells
 check-slvt: $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST)

@@ -296,3 +296,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 
      - 7,863 banned instances replaced
+   * - `scu_trunk_mirror <scu_trunk_mirror.rst>`_
+     - ``scu``
+     - ``3c0cd44`` (release 1.1 sign-off outputs)
+     - trunk arrivals on the sign-off SPEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mirror halves 32.6 ps apart at SS (limit 10)

@@ -1,0 +1,29 @@
+Top trunk mirror branches
+=========================
+
+The partition trunk of the top runs from ``clkbuf_bank_root`` at the clock port to a buffer in each half (``clkbuf_bank_west``, ``clkbuf_bank_east``), a buffer between each pair of partitions and one above each partition clock pin. Halves, pairs and pins stand at equal distances from the buffer that feeds them (pairs 111.024 um from their half buffer, pins 55.512 um from their pair buffer), so mirror branches are meant to have the same wire. ``make check-trunk-mirror`` (``scripts/trunk_mirror.tcl``) reads the top's sign-off netlist with the partition views and the sign-off SPEF, one corner a session, and compares the clock arrival at each trunk buffer with its mirror. Halves and pairs must agree within 10 ps. The pin buffers are reported apart, since the post-route ECO puts trim buffers ahead of them on purpose.
+
+Result
+------
+
+Run on release 1.1's sign-off outputs (commit ``3c0cd44``), the check fails at both corners::
+
+  SS half  clkbuf_bank_west/A    182.5  clkbuf_bank_east/A    215.1  difference  +32.6 ps
+  SS pair  clkbuf_bank_pair0/A   246.3  clkbuf_bank_pair2/A   252.3  difference   +6.0 ps
+  SS pair  clkbuf_bank_pair4/A   299.9  clkbuf_bank_pair6/A   283.4  difference  -16.5 ps
+  SS pair  clkbuf_bank_pair0/Y   276.0  clkbuf_bank_pair2/Y   285.2  difference   +9.2 ps
+  SS pair  clkbuf_bank_pair4/Y   334.3  clkbuf_bank_pair6/Y   312.8  difference  -21.5 ps
+  FAIL trunk_mirror SS: 3 of 5 mirror pairs over 10 ps, widest 32.6 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  FAIL trunk_mirror FF: 3 of 5 mirror pairs over 10 ps, widest 32.0 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+Below the trims the pins agree within 6.9 ps at SS (pins 2 and 3, four trim buffers above each).
+
+Cause
+-----
+
+The two branches of ``clknet_bank_root`` have about the same capacitance (12.4 fF each way in the SPEF) but 2,621 ohm to the west and 4,014 ohm to the east. In the routed DEF, the west run of 221 um lies on M6 and the east run of 223 um on M4, which is narrower. The clock nets are routed on M4 to M7 with the signal nets, so the router chose each branch's layer by congestion. The pair level differs for the same reason.
+
+Not done
+--------
+
+The trunk is not yet routed on named layers ahead of the signal nets. The post-route trim at the pin buffers absorbs the difference (the flat skew of release 1.1 is 88.2 ps at SS), but the mirror target of 10 ps is missed. The check is outside ``make checks``. It was seen to fail on a SPEF of the partition in place of the top's, on a missing SPEF, on a netlist whose trunk buffers were renamed and on one whose root input was tied low.

@@ -70,6 +70,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make checks` | the own checks on the sign-off outputs: flat timing and clock skew of the whole hierarchy in `sta`, SLVT share, scan shift through every chain, the four-state reset simulation and the floorplan checks |
 | `make checks-bad` | each own check on a deliberately broken input, where it must fail |
 | `make cell-breakdown` | placed cells of each level by kind |
+| `make check-trunk-mirror` | clock arrival at each buffer of the top's partition trunk, on the top's netlist with the partition views, at SS and FF; mirror branches of the halves and pairs must lie within 10 ps, and pin buffers below trim buffers are reported apart (not part of `make checks`) |
 | `make handoff`, `make handoff-eco` | the hand-off views of each level into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without driving cells), netlist, SPEF per corner and SDC per mode, of the signed-off and of the ECO databases; run on the release build |
 | `make kit-update`, `make kit-update-check`, `make check-banned` | the updated kit views, their per-layer check against the kit, and the banned-cell check (each with a `-bad` target) |
 | `make scu_bank-eco`, `make scu-eco` | the post-route ECO stage, in each level's chain |
