@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/common/eco.tcl
+source flow/scu/eco_wires.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
 set_thread_count $threads
@@ -54,7 +55,6 @@ set_global_routing_layer_adjustment M7 0.15
 # guides miss pins (EST-0026, then RSZ-0074 in repair_design).
 # The tiled check of the finished layout is left to the partition, where
 # the router left spacing faults. At the top it would take about 400 tiles.
-set drc_nets {}
 
 remove_fillers
 global_route -start_incremental
@@ -83,7 +83,7 @@ proc hold_pass_misses {} {
   global eco_corners hold_floor
   set misses {}
   foreach corner $eco_corners {
-    set slack [sta::worst_slack_scene $corner min]
+    set slack [expr {1e12 * [sta::worst_slack_scene $corner min]}]
     if {$slack < $hold_floor} {
       lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
     }
@@ -131,7 +131,7 @@ if {$hold_pass} {
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
-  set dirty [eco_release_wires]
+  set dirty [eco_release_wires_keep_clocks]
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
   eco_cover_guides
   global_connect
@@ -236,7 +236,7 @@ repair_timing -hold -hold_margin $hold_margin
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
-set dirty [eco_release_wires $drc_nets]
+set dirty [eco_release_wires_keep_clocks]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 eco_cover_guides
 global_connect

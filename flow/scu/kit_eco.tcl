@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/common/kit_update.tcl
 source flow/common/eco.tcl
+source flow/scu/eco_wires.tcl
 source flow/common/kit_eco.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
@@ -118,7 +119,7 @@ proc hold_pass_misses {} {
   global eco_corners hold_floor
   set misses {}
   foreach corner $eco_corners {
-    set slack [sta::worst_slack_scene $corner min]
+    set slack [expr {1e12 * [sta::worst_slack_scene $corner min]}]
     if {$slack < $hold_floor} {
       lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
     }
@@ -139,7 +140,7 @@ if {$hold_pass} {
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
-  set dirty [eco_release_wires]
+  set dirty [eco_release_wires_keep_clocks]
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
   eco_cover_guides
   global_connect
@@ -197,7 +198,7 @@ repair_timing -hold -hold_margin $hold_margin
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
-set dirty [eco_release_wires]
+set dirty [eco_release_wires_keep_clocks]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 eco_cover_guides
 global_connect
