@@ -36,6 +36,6 @@ proc eco_release_wires_keep_clocks {} {
   foreach {net wire} $kept {
     $wire attach $net
   }
-  puts "eco: [expr {[llength $kept] / 2}] clock nets whose pins did not change keep their wires"
+  puts "eco: [expr {[llength $kept] / 2}] clock nets, whose own pins and cells did not change, keep their wires"
   return $dirty
 }
