@@ -306,3 +306,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 
      - 
      - mirror halves 32.6 ps apart at SS (limit 10)
+   * - `scu_hold_pass <scu_hold_pass.rst>`_
+     - ``scu``
+     - ``b6ddfb9`` on copies of release 1.1's ECO database
+     - one hold session of the post-route ECO, routed and extracted
+     - +29.2
+     - 0
+     - +0.1
+     - 
+     - 72 router markers kept
+     - scan hold -21.4 to +10.1 ps, slew pin mended, one counter bit 12.4 to 0.1 ps from a rerouted leaf
