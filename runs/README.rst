@@ -316,3 +316,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 
      - 72 router markers kept
      - scan hold -21.4 to +10.1 ps, slew pin mended, one counter bit 12.4 to 0.1 ps from a rerouted leaf
+   * - `scu_trunk_mirror <scu_trunk_mirror.rst>`_
+     - ``scu``
+     - ``2955007`` with the trunk guides, on release 1.2's global route
+     - detailed route (0 violations), extracted, trunk arrivals at SS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - mirror halves 4.2 ps apart (51.8 without), pin buffers within 23.1 ps (91.4)

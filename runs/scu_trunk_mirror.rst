@@ -27,3 +27,29 @@ Not done
 --------
 
 The trunk is not yet routed on named layers ahead of the signal nets. The post-route trim at the pin buffers absorbs the difference (the flat skew of release 1.1 is 88.2 ps at SS), but the mirror target of 10 ps is missed. The check is outside ``make checks``. It was seen to fail on a SPEF of the partition in place of the top's, on a missing SPEF, on a netlist whose trunk buffers were renamed and on one whose root input was tied low.
+
+Trunk guides on M6
+------------------
+
+The route stage now replaces the global router's guides of the seven trunk nets (``clknet_bank_root``, the two halves' and the four pairs' nets) with guides on M1 to M6 over each pin's cell and one guide on M6 along the run. It was tried on release 1.2's global route (commit ``2955007`` with the change), routed to 0 violations, extracted with the kit's rules and timed at SS on the partition views, against release 1.2's own route of the same global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival at SS
+     - Release 1.2 route
+     - Trunk on M6
+   * - ``clkbuf_bank_west/A``, ``clkbuf_bank_east/A``
+     - 244.1, 295.9 ps (51.8 apart)
+     - 291.2, 295.4 ps (4.2 apart)
+   * - ``clkbuf_bank_pair0/A``, ``pair2/A``
+     - 310.8, 310.4 ps (0.4 apart)
+     - 368.8, 374.2 ps (5.4 apart)
+   * - ``clkbuf_bank_pair4/A``, ``pair6/A``
+     - 391.8, 373.8 ps (18.0 apart)
+     - 380.3, 373.9 ps (6.4 apart)
+   * - pin buffer inputs, eight
+     - 350.3 to 441.7 ps (91.4)
+     - 410.0 to 433.1 ps (23.1)
+
+Every mirror pair of the trunk then lies within 10 ps, and the partition clock pins start 68 ps closer together before the post-route trim, at a later mean arrival (the west half no longer has the faster wire). The change was not carried through the post-route ECO or sign-off, and ``make check-trunk-mirror`` has not been run on a sign-off SPEF with it.
