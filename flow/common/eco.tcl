@@ -237,7 +237,9 @@ proc eco_clear_rules {} {
 # The router stops with DRT-1231 when a pin beside the changes has lost its
 # access points, also on nets that were not touched (once after 68 minutes
 # and once after 23 minutes on the partition). The pin's net loses its wire
-# too, and the router runs again, at most three times.
+# too, and the router runs again, at most six times. The top's post-route
+# ECO in release 1.2 met it twice in one session, each time in the third
+# iteration, about 20 minutes into the route.
 proc eco_route {drc_report {pass 0} {previous ""}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -258,7 +260,7 @@ proc eco_route {drc_report {pass 0} {previous ""}} {
       eco_cover_net $net
       continue
     }
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    if {$attempt > 6 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error $message
     }
     set split [string last / $pin]
