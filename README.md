@@ -4,29 +4,30 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.1: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_1.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.1 (record 'Release 1.1 run') stands for commit `3c0cd44` up to the top's GDS. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +36.3 ps at SS, hold +3.5 ps at FF and clock-pin slew 53.0 ps at TT, and the partition's kit-update ECO (`scu_bank_eco`) is OPEN on frozen logic alone, which is listed as a fault of the tool. The top (`scu`) gives SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF, from a clock trim inside the post-route ECO that came out later once routed), one data pin's slew (329.4 ps at SS against 320 ps) and static drop (2.012% on VSS against 2.0%), with routing, clocks and the other checks passing. On its netlists the project's flat clock skew passes for the first time, 88.2 ps at SS and 64.6 ps at FF against 100 ps, and flat setup is +29.0 ps at SS, while flat hold misses on the same scan path and on two partition-to-merge paths (-5.2 ps). The run's make stopped before the top's kit-update ECO: a file pulled into the clone during the run was in the stamp of the top's tree stage, so the last sub-make began to build the top again, and it was stopped. The top's ECO (`scu_eco`) was therefore not built in release 1.1; its last figures are those of release 1.0 at commit `77355bd` (record 'Release 1.0 run'), where it failed on data slew at one clock buffer input and on hold at SS (-0.8 ps). The changes behind release 1.1 are in the record 'Top clock buffer distance', with one made after it from its results and tried only at the tree stage: the drop sat at eight clock buffers that the builder stacked in a channel, and the tree stage now spreads every such group (`cd8aa40`; that channel's tile fell from 1.57% to 1.27% in the tree-stage estimate). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007` and was under way when this was written. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +42.8 ps at SS, hold +1.6 ps at FF, clock-pin slew 53.8 ps at TT and 0.51% of static drop, and its kit-update ECO replaced all 7,863 banned instances, leaving setup at +9.9 ps at SS. The top's post-route ECO now repeats its hold pass on each extraction while hold lies below 6 ps, and keeps the wires of clock nets that are only neighbours of a change (record 'Top hold passes'). The top's last complete sign-off is release 1.1's (commit `3c0cd44`, record 'Release 1.1 run'): SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF), one data pin's slew (329.4 ps at SS) and static drop (2.012% on VSS), with routing, clocks and DRC passing, flat clock skew 88.2 ps at SS and 64.6 ps at FF, and flat setup +29.0 ps. The top's kit-update ECO (`scu_eco`) was last built in release 1.0 (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures come from release 1.1 (commit `3c0cd44`) where the row says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
+Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +36.3 ps, `scu` +29.0 ps, flat +29.0 ps (func SS) (1.1); `scu` +58.2 ps, flat +41.3 ps (1.0) | release 1.1 and its flat check, release 1.0 |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +3.5 ps at FF; `scu` -21.4 ps at FF and -13.4 ps at TT on one scan path, flat -21.4 ps (1.1, over); `scu` +3.4 ps at FF (1.0) | release 1.1 and its flat check, release 1.0 |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +42.8 ps (1.2); `scu` +29.0 ps, flat +29.0 ps (func SS) (1.1); `scu` +58.2 ps, flat +41.3 ps (1.0) | release 1.2, release 1.1 and its flat check, release 1.0 |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +1.6 ps at FF (1.2); `scu` -21.4 ps at FF and -13.4 ps at TT on one scan path, flat -21.4 ps (1.1, over); `scu` +3.4 ps at FF (1.0) | release 1.2, release 1.1 and its flat check, release 1.0 |
 | Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.1 |
 | Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.1 |
-| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +36.3 ps, `scu` +29.0 ps (1.1) | release 1.1 |
+| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +42.8 ps (1.2), `scu` +29.0 ps (1.1) | release 1.2, release 1.1 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
 | Core clock skew | at most 100 ps over the flat design | 88.2 ps at SS and 64.6 ps at FF over 64,827 flip-flops (1.1); 105.0 ps at SS and 85.3 ps at FF (1.0, over), 88.1 and 82.1 ps in its ECO | release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
-| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.0 ps, `scu` 45.8 ps (1.1); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.1, release 1.0 |
+| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 32.6 ps apart at SS (1.1, over); 4.2 ps with the trunk on M6 (`fa83f2a`, detailed route of release 1.2's global route, extracted, not signed off) | `make check-trunk-mirror` on release 1.1, record 'Top trunk mirror branches' |
+| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps (1.2), `scu` 45.8 ps (1.1); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.1, release 1.0 |
 | Data slew | 320 ps | `scu_bank` met (1.1); `scu` one pin over, `_24406_/A` 329.4 ps at SS (1.1); three clock buffer inputs over in 1.0 | release 1.1, release 1.0 |
 | SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.0% in `scu` (8 of 21,471 cells) | `make check-slvt` |
 | Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release 1.1 |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.1); `scu` 2.012% on VSS at a clock buffer in the channel between `u_bank4` and `u_bank5` (1.1, over); 1.46% on each rail (1.0) | release 1.1, release 1.0 |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.2); `scu` 2.012% on VSS at a clock buffer in the channel between `u_bank4` and `u_bank5` (1.1, over); 1.46% on each rail (1.0) | release 1.2, release 1.1, release 1.0 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 22,111 of the top's own, 213,816 at all levels (1.1, sign-off's count) | release 1.1 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` | release 1.0, kit-update ECO log |
 | Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -40.3 ps at SS before repair, +6.3 ps after; hold +3.6 ps at FF; clock-pin slew 53.1 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.1) | release 1.1 |
