@@ -54,14 +54,19 @@ SIGNOFF_NAMES := scu_bank scu scu_bank_eco scu_eco
 # which is committed with the run's record. SIGNOFF_RECORD= compares them
 # with the committed figures instead.
 SIGNOFF_RECORD ?= --record
-.PHONY: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-verdict
+.PHONY: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-verdict signoff-scu-checks
 
 signoff:
 	$(MAKE) scu_bank-final scu_bank-views
 	$(MAKE) -j3 scu-final scu_bank-kit-views eco-synth signoff-scu_bank
-	$(MAKE) -j3 scu-kit-eco signoff-scu signoff-scu_bank_eco
+	$(MAKE) -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco
 	$(MAKE) signoff-scu_eco
 	$(MAKE) signoff-verdict
+
+# The own checks of the signed-off design run as soon as the top's sign-off
+# ends, beside the kit-update ECO. The verdict reads them again.
+signoff-scu-checks: signoff-scu
+	-$(MAKE) -k checks
 
 # one sign-off; its exit status is kept for the verdict
 signoff-scu_bank: scu_bank-final scu_bank-views
