@@ -44,3 +44,62 @@ From the files' dates in the run's build folder:
      - 04:49
    * - top detailed route
      - 05:21
+   * - top post-route ECO, first session (two routes lost to pins without access points, 575 markers kept)
+     - 06:43
+
+Partition
+---------
+
+``scu_bank`` gave SIGNOFF PASS, 27 checks passed, with its figures written to ``runs/signoff.csv`` by ``--record``::
+
+  SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - setup WNS at SS
+     - +42.8 ps
+     - +36.3 ps
+   * - hold WNS (FF)
+     - +1.6 ps
+     - +3.5 ps
+   * - clock-pin slew at TT
+     - 53.8 ps
+     - 53.0 ps
+   * - static IR drop
+     - 0.51%
+     - 0.51%
+   * - placed cells, utilization
+     - 28,296, 56.6%
+     - 28,296, 56.6%
+   * - power on the workload
+     - 29.8 mW, 22.4 mW in the SRAMs (estimate, typical-only SRAM view)
+     - 29.8 mW
+
+The partition's kit-update ECO replaced the 7,863 banned instances (7,440 swapped, 423 split) and routed 26,137 nets with no marker left::
+
+  eco start: SS setup WNS -31.2 ps TNS -114.6 ps, hold WNS 18.2 ps TNS 0.0 ps
+  eco start: 120 slew, 0 capacitance violations
+  eco after: SS setup WNS 9.9 ps TNS 0.0 ps, hold WNS 22.6 ps TNS 0.0 ps
+  eco after: FF setup WNS 201.0 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+
+Top
+---
+
+The tree stage spread 729 clock buffers in 49 groups, and its estimate read the top's registers at 650.9 to 682.4 ps and the partitions' at 638.4 to 708.0 ps at SS (flat skew 69.6 ps). Global route left setup at +29.2 ps at SS after repair, and detailed routing ended with no violation. The routed top then read one endpoint at -78.3 ps of setup at SS, which the post-route ECO repaired. Its first session brought the partition clock pins from 356.5 to 446.1 ps to 366.9 to 379.9 ps, took out three delay buffers ahead of the trunk and trimmed four leaves::
+
+  eco before: SS setup WNS -78.3 ps TNS -78.3 ps, hold WNS 10.0 ps TNS 0.0 ps
+  eco before: FF setup WNS 232.9 ps TNS 0.0 ps, hold WNS -17.7 ps TNS -403.1 ps
+  eco before: 56 slew, 0 capacitance violations
+  eco: 431 cells new, moved or resized, 1920 beside them, 4169 nets to route, of which 3371 lost their wires here
+  eco: g_merge\[5\].u_stage.g_entry\[3\].entry_record\[58\]_reg/SI has no access point, _02906_ is routed again
+  eco: g_merge\[1\].u_stage.out_data\[12\]_reg/D has no access point, _00434_ is routed again
+  eco: 575 markers kept over the router's last ten iterations, no new route
+  eco after: SS setup WNS 59.5 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
+  eco after: FF setup WNS 309.9 ps TNS 0.0 ps, hold WNS 0.9 ps TNS 0.0 ps
+  eco: clock window 105.6 ps at SS on the extracted wires
+
+Two routes stopped in their third iteration at a pin without an access point, about 20 minutes each, so the session's routing took 4,421 s. The first hold session trimmed the pins to 382.6 to 399.2 ps and 101 leaves with 107 buffers on the extraction, and repaired hold to 10 ps on estimates.
