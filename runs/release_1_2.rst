@@ -46,6 +46,12 @@ From the files' dates in the run's build folder:
      - 05:21
    * - top post-route ECO, first session (two routes lost to pins without access points, 575 markers kept)
      - 06:43
+   * - top post-route ECO, three hold sessions
+     - 08:08
+   * - top GDS
+     - 08:09
+   * - partition ECO sign-off and top sign-off started (third sub-make, beside the top's kit-update ECO)
+     - 08:09
 
 Partition
 ---------
@@ -102,4 +108,35 @@ The tree stage spread 729 clock buffers in 49 groups, and its estimate read the 
   eco after: FF setup WNS 309.9 ps TNS 0.0 ps, hold WNS 0.9 ps TNS 0.0 ps
   eco: clock window 105.6 ps at SS on the extracted wires
 
-Two routes stopped in their third iteration at a pin without an access point, about 20 minutes each, so the session's routing took 4,421 s. The first hold session trimmed the pins to 382.6 to 399.2 ps and 101 leaves with 107 buffers on the extraction, and repaired hold to 10 ps on estimates.
+Two routes stopped in their third iteration at a pin without an access point, about 20 minutes each, so the session's routing took 4,421 s. The first hold session trimmed the pins to 382.6 to 399.2 ps and the early leaves with 107 buffers on the extraction, and repaired hold to 10 ps on estimates. As in release 1.1, the trim buffers came out later once routed, and the second and third sessions repaired hold without trimming:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Cells added
+     - Routing
+     - Hold WNS on its extraction, SS / TT / FF
+     - Slew misses
+   * - first
+     - 400 (431 changed)
+     - 4,421 s, two pins without access points
+     - +10.5 / +8.7 / +0.9 ps
+     - 0
+   * - hold 1 (trims)
+     - 170
+     - 2,620 s, one pin without an access point
+     - -18.1 / -20.2 / -22.7 ps
+     - 0
+   * - hold 2
+     - 26
+     - 1,163 s
+     - +27.1 / +14.7 / +4.2 ps
+     - 1
+   * - hold 3
+     - 4
+     - 1,270 s
+     - +27.1 / +14.7 / +4.2 ps
+     - 0
+
+Setup after the last session is +35.0 ps at SS on the stage's extraction. Hold at FF stayed at 4.2 ps, under the 6 ps floor, and the stage ended after its third hold session as its make rule allows, leaving that figure for sign-off.
