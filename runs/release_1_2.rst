@@ -140,3 +140,8 @@ Two routes stopped in their third iteration at a pin without an access point, ab
      - 0
 
 Setup after the last session is +35.0 ps at SS on the stage's extraction. Hold at FF stayed at 4.2 ps, under the 6 ps floor, and the stage ended after its third hold session as its make rule allows, leaving that figure for sign-off.
+
+Picture
+-------
+
+``runs/release_1_2.png`` is drawn by ``flow/common/image.py`` (the renderer of the top's final report) from the run's ``build/scu/final.def`` and the partition's ``final.def``, with the same clock net pattern as ``make scu-final-report``: the eight partitions with their SRAMs, the cells of the north and south bands, and the partition clock trunk in red. The final report's timing part was not run.

@@ -2,7 +2,7 @@
 
 Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of a core router ASIC. Each route lookup result adds one packet and its length in bytes to a source-class counter and a destination-class counter, in two matrices of 64 interfaces by 64 classes (8,192 counters of a 24-bit packet count and a 32-bit byte count with SEC-DED). The counters are held in 32 single-port SRAMs, four in each of eight hardened bank partitions (`scu_bank`) that sit in one row under the top (`scu`). Reads, read-clears, configuration writes and diagnostic writes arrive in-band on the lookup stream, and replies and wrap records leave on the export stream in the management clock. The design is built on ASAP7 for 1.1 GHz.
 
-![Top-level layout of release 1.1: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_1.png)
+![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
 The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007` and was under way when this was written. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +42.8 ps at SS, hold +1.6 ps at FF, clock-pin slew 53.8 ps at TT and 0.51% of static drop, and its kit-update ECO replaced all 7,863 banned instances, leaving setup at +9.9 ps at SS. The top's post-route ECO now repeats its hold pass on each extraction while hold lies below 6 ps, and keeps the wires of clock nets that are only neighbours of a change (record 'Top hold passes'). The top's last complete sign-off is release 1.1's (commit `3c0cd44`, record 'Release 1.1 run'): SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF), one data pin's slew (329.4 ps at SS) and static drop (2.012% on VSS), with routing, clocks and DRC passing, flat clock skew 88.2 ps at SS and 64.6 ps at FF, and flat setup +29.0 ps. The top's kit-update ECO (`scu_eco`) was last built in release 1.0 (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
