@@ -92,6 +92,12 @@ The partition's kit-update ECO replaced the 7,863 banned instances (7,440 swappe
   eco after: SS setup WNS 9.9 ps TNS 0.0 ps, hold WNS 22.6 ps TNS 0.0 ps
   eco after: FF setup WNS 201.0 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
 
+Its sign-off is OPEN on frozen logic alone, the item listed in ``signoff/pending`` as a fault of the tool, with 27 checks passed::
+
+  SIGNOFF OPEN scu_bank_eco (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures: setup +9.9 ps at SS, hold +7.5 ps at FF, clock-pin slew 51.7 ps at TT, IR 0.51%, 28,856 placed cells, 58.1% utilization, 30.1 mW on the workload.
+
 Top
 ---
 

@@ -29,18 +29,18 @@ scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
 scu_bank,wire_length_um,171744
 scu_bank_eco,bench_cycles,5674
-scu_bank_eco,cell_area_um2,4884.46
+scu_bank_eco,cell_area_um2,4886.75
 scu_bank_eco,core_area_um2,13316.8
 scu_bank_eco,die_area_um2,13371.1
 scu_bank_eco,excepted_endpoints,0
 scu_bank_eco,exceptions,2
-scu_bank_eco,hold_slack_ns,0.003644
+scu_bank_eco,hold_slack_ns,0.0075
 scu_bank_eco,period_ns,0.909
-scu_bank_eco,power_mw,30.0833
-scu_bank_eco,setup_slack_ns,0.006284
+scu_bank_eco,power_mw,30.0881
+scu_bank_eco,setup_slack_ns,0.009864
 scu_bank_eco,synth_cells,25274
 scu_bank_eco,timed_endpoints,30754
-scu_bank_eco,wire_length_um,172332
+scu_bank_eco,wire_length_um,172280
 scu_eco,bench_throughput_pct,100
 scu_eco,bench_traffic_end_ns,3096.5
 scu_eco,bench_traffic_start_ns,278.6

@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007` and was under way when this was written. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +42.8 ps at SS, hold +1.6 ps at FF, clock-pin slew 53.8 ps at TT and 0.51% of static drop, and its kit-update ECO replaced all 7,863 banned instances, leaving setup at +9.9 ps at SS. The top's post-route ECO now repeats its hold pass on each extraction while hold lies below 6 ps, and keeps the wires of clock nets that are only neighbours of a change (record 'Top hold passes'). The top's last complete sign-off is release 1.1's (commit `3c0cd44`, record 'Release 1.1 run'): SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF), one data pin's slew (329.4 ps at SS) and static drop (2.012% on VSS), with routing, clocks and DRC passing, flat clock skew 88.2 ps at SS and 64.6 ps at FF, and flat setup +29.0 ps. The top's kit-update ECO (`scu_eco`) was last built in release 1.0 (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007` and was under way when this was written. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +42.8 ps at SS, hold +1.6 ps at FF, clock-pin slew 53.8 ps at TT and 0.51% of static drop, and its kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF, clock-pin slew 51.7 ps, 0.51% of drop). The top's post-route ECO now repeats its hold pass on each extraction while hold lies below 6 ps, and keeps the wires of clock nets that are only neighbours of a change (record 'Top hold passes'). The top's last complete sign-off is release 1.1's (commit `3c0cd44`, record 'Release 1.1 run'): SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF), one data pin's slew (329.4 ps at SS) and static drop (2.012% on VSS), with routing, clocks and DRC passing, flat clock skew 88.2 ps at SS and 64.6 ps at FF, and flat setup +29.0 ps. The top's kit-update ECO (`scu_eco`) was last built in release 1.0 (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from re
 | Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.2); `scu` 2.012% on VSS at a clock buffer in the channel between `u_bank4` and `u_bank5` (1.1, over); 1.46% on each rail (1.0) | release 1.2, release 1.1, release 1.0 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 22,111 of the top's own, 213,816 at all levels (1.1, sign-off's count) | release 1.1 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` | release 1.0, kit-update ECO log |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -40.3 ps at SS before repair, +6.3 ps after; hold +3.6 ps at FF; clock-pin slew 53.1 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.1) | release 1.1 |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -31.2 ps at SS before repair, +9.9 ps after; hold +7.5 ps at FF; clock-pin slew 51.7 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.2) | release 1.2 |
 | Kit-update ECO, top | every target met, no banned cell | not built in 1.1. Release 1.0: 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
