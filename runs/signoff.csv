@@ -2,19 +2,19 @@ name,figure,value
 scu,bench_throughput_pct,100
 scu,bench_traffic_end_ns,3096.5
 scu,bench_traffic_start_ns,278.6
-scu,cell_area_um2,3764.41
+scu,cell_area_um2,3692.5
 scu,core_area_um2,161365
 scu,die_area_um2,162649
 scu,excepted_endpoints,650
 scu,exceptions,22
-scu,hold_slack_ns,-0.021445
+scu,hold_slack_ns,0.004166
 scu,max_delays_ns,0.909
 scu,period_ns,0.909
-scu,power_mw,244.328
-scu,setup_slack_ns,0.028963
+scu,power_mw,244.359
+scu,setup_slack_ns,0.035039
 scu,synth_cells,16011
 scu,timed_endpoints,24384
-scu,wire_length_um,295623
+scu,wire_length_um,294364
 scu_bank,bench_cycles,5674
 scu_bank,cell_area_um2,4685.57
 scu_bank,core_area_um2,13316.8

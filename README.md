@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007` and was under way when this was written. Its partition (`scu_bank`) gave SIGNOFF PASS, with setup +42.8 ps at SS, hold +1.6 ps at FF, clock-pin slew 53.8 ps at TT and 0.51% of static drop, and its kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF, clock-pin slew 51.7 ps, 0.51% of drop). The top's post-route ECO now repeats its hold pass on each extraction while hold lies below 6 ps, and keeps the wires of clock nets that are only neighbours of a change (record 'Top hold passes'). The top's last complete sign-off is release 1.1's (commit `3c0cd44`, record 'Release 1.1 run'): SIGNOFF FAIL, 25 checks passed, on one scan path's hold (-21.4 ps at FF), one data pin's slew (329.4 ps at SS) and static drop (2.012% on VSS), with routing, clocks and DRC passing, flat clock skew 88.2 ps at SS and 64.6 ps at FF, and flat setup +29.0 ps. The top's kit-update ECO (`scu_eco`) was last built in release 1.0 (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped when the detailed router crashed (`vector<bool>::_M_fill_insert`) in its fifth iteration, at 5 markers, so it has no result in release 1.2. Its last figures are release 1.0's (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
@@ -12,26 +12,26 @@ Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from re
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +42.8 ps (1.2); `scu` +29.0 ps, flat +29.0 ps (func SS) (1.1); `scu` +58.2 ps, flat +41.3 ps (1.0) | release 1.2, release 1.1 and its flat check, release 1.0 |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +1.6 ps at FF (1.2); `scu` -21.4 ps at FF and -13.4 ps at TT on one scan path, flat -21.4 ps (1.1, over); `scu` +3.4 ps at FF (1.0) | release 1.2, release 1.1 and its flat check, release 1.0 |
-| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.1 |
-| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.1 |
-| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +42.8 ps (1.2), `scu` +29.0 ps (1.1) | release 1.2, release 1.1 |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +42.8 ps, `scu` +35.0 ps, flat +35.0 ps (func SS) (1.2) | release 1.2 and its flat check |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +1.6 ps at FF, `scu` +4.2 ps at FF, flat +2.2 ps at FF (1.2); `scu` -21.4 ps at FF in 1.1 | release 1.2 and its flat check, release 1.1 |
+| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.2 |
+| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.2 |
+| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +42.8 ps, `scu` +35.0 ps (1.2) | release 1.2 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | 88.2 ps at SS and 64.6 ps at FF over 64,827 flip-flops (1.1); 105.0 ps at SS and 85.3 ps at FF (1.0, over), 88.1 and 82.1 ps in its ECO | release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
+| Core clock skew | at most 100 ps over the flat design | 101.6 ps at SS (over by 1.6 ps) and 75.1 ps at FF over 64,827 flip-flops (1.2); 88.2 ps at SS and 64.6 ps at FF (1.1); 105.0 ps at SS (1.0, over) | release 1.2 and release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
 | Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 32.6 ps apart at SS (1.1, over); 4.2 ps with the trunk on M6 (`fa83f2a`, detailed route of release 1.2's global route, extracted, not signed off) | `make check-trunk-mirror` on release 1.1, record 'Top trunk mirror branches' |
-| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps (1.2), `scu` 45.8 ps (1.1); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.1, release 1.0 |
-| Data slew | 320 ps | `scu_bank` met (1.1); `scu` one pin over, `_24406_/A` 329.4 ps at SS (1.1); three clock buffer inputs over in 1.0 | release 1.1, release 1.0 |
-| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank`, 0.0% in `scu` (8 of 21,471 cells) | `make check-slvt` |
-| Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release 1.1 |
+| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps, `scu` 43.4 ps (1.2); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.0 |
+| Data slew | 320 ps | met at both levels (1.2); `scu` one pin over in 1.1 (329.4 ps at SS) | release 1.2, release 1.1 |
+| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (17 of 21,278 cells) (1.2) | release 1.2 `make check-slvt` |
+| Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release 1.2 |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51% (1.2); `scu` 2.012% on VSS at a clock buffer in the channel between `u_bank4` and `u_bank5` (1.1, over); 1.46% on each rail (1.0) | release 1.2, release 1.1, release 1.0 |
-| Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 22,111 of the top's own, 213,816 at all levels (1.1, sign-off's count) | release 1.1 |
-| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` | release 1.0, kit-update ECO log |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 1.47% (1.2); `scu` 2.012% on VSS at a stacked clock buffer in 1.1 | release 1.2, release 1.1 |
+| Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,279 of the top's own, 213,816 at all levels (1.2, sign-off's count) | release 1.2 |
+| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,207 in `scu` (7,792 and 5,205 xp33 cells, 71 and 2 SLVT flip-flops, no SLVT latch or clock gate) | release 1.2 `make check-slvt` |
 | Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -31.2 ps at SS before repair, +9.9 ps after; hold +7.5 ps at FF; clock-pin slew 51.7 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.2) | release 1.2 |
-| Kit-update ECO, top | every target met, no banned cell | not built in 1.1. Release 1.0: 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
+| Kit-update ECO, top | every target met, no banned cell | release 1.2: stopped by a router crash in its first route, no result. Release 1.0: 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
 Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
@@ -67,7 +67,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make scu_bank-report` | the partition through detailed placement, with its timing report and picture |
 | `make scu-report` | the top through detailed placement, on the partition's views |
 | `make scu_bank-check`, `make scu-check` | the floorplan and scan checks of each level |
-| `make signoff` | both levels from a clean checkout to GDS, then the kit-update ECO of both, the whole sign-off of all four configurations with `--record` (each as soon as its design is built, partition before top) and the project's own checks on both; it took about six and a half hours in the release run and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, then the kit-update ECO of both, the whole sign-off of all four configurations with `--record` (each as soon as its design is built, partition before top) and the project's own checks on both, those of the signed-off design as soon as the top's sign-off ends; release 1.2 reached the end of the top's sign-off in six and a half hours, and the whole run needs about nine. It runs outside CI |
 | `make checks` | the own checks on the sign-off outputs: flat timing and clock skew of the whole hierarchy in `sta`, SLVT share, scan shift through every chain, the four-state reset simulation and the floorplan checks |
 | `make checks-bad` | each own check on a deliberately broken input, where it must fail |
 | `make cell-breakdown` | placed cells of each level by kind |
