@@ -52,6 +52,12 @@ From the files' dates in the run's build folder:
      - 08:09
    * - partition ECO sign-off and top sign-off started (third sub-make, beside the top's kit-update ECO)
      - 08:09
+   * - partition ECO sign-off
+     - 08:33
+   * - top's kit-update ECO stopped by a router crash
+     - 09:10
+   * - top sign-off (its DRC check took 77 minutes)
+     - 09:29
 
 Partition
 ---------
@@ -146,6 +152,72 @@ Two routes stopped in their third iteration at a pin without an access point, ab
      - 0
 
 Setup after the last session is +35.0 ps at SS on the stage's extraction. Hold at FF stayed at 4.2 ps, under the 6 ps floor, and the stage ended after its third hold session as its make rule allows, leaving that figure for sign-off.
+
+Top sign-off and own checks
+---------------------------
+
+The top's sign-off gave SIGNOFF PASS, the first at the top from a clean checkout, with its figures written to ``runs/signoff.csv`` by ``--record``::
+
+  SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - setup WNS at SS
+     - +35.0 ps
+     - +29.0 ps
+   * - hold WNS at SS, TT, FF
+     - +27.1, +14.7, +4.2 ps
+     - +0.5, -13.4, -21.4 ps
+   * - data slew over 320 ps
+     - none
+     - one pin, 329.4 ps
+   * - clock-pin slew at TT
+     - 43.4 ps
+     - 45.8 ps
+   * - static IR drop
+     - 1.47%
+     - 2.012% (over)
+   * - placed cells, top's own and all levels
+     - 21,279 and 213,816
+     - 22,111 and 213,816
+   * - utilization
+     - 68.8%
+     - 
+   * - power on the workload
+     - 244.4 mW (estimate, typical-only SRAM view)
+     - 244.3 mW
+
+The drop fell from 2.012% to 1.47% with the tree stage's spread of stacked clock buffers. The own checks of the signed-off design were started by ``make -k checks`` in the run's checkout at 09:11, once the top's sign-off had written its netlist and parasitics, because the run's make stopped before its verdict step (see below)::
+
+  PASS check-flat-timing: setup WNS 35.0 ps (func SS), hold WNS 2.2 ps (func FF), 6 of 6 sessions timed
+  FAIL clock_skew SS: 101.6 ps over 64827 clk flip-flops (latest 709.4 ps at g_merge[6].u_stage.rec_credit_reg/CLK, earliest 523.2 ps at u_crossing.g_entry[14].entry_flit[60]_reg/CLK)
+  PASS clock_skew FF: 75.1 ps over 64827 clk flip-flops (latest 447.2 ps at g_merge[6].u_stage.rec_credit_reg/CLK, earliest 322.6 ps at g_merge[5].u_stage.g_entry[2].entry_record[55]_reg/CLK)
+  PASS slvt_share scu_bank: 1.5% SLVT (436 of 28295 standard cells, 5 other instances left out); kit-update work list: 7792 xp33 cells, 71 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS slvt_share scu: 0.1% SLVT (17 of 21278 standard cells, 9 other instances left out); kit-update work list: 5205 xp33 cells, 2 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS check-scan-shift
+  PASS check-reset-x
+  PASS check-floorplan
+
+Flat hold passes for the first time in a release (+2.2 ps at FF in func, +4.8 ps in shift). Flat skew misses at SS by 1.6 ps. Its latest register, ``g_merge[6].u_stage.rec_credit_reg``, sits on a leaf that the first hold session trimmed, and its earliest lies in the crossing's entry array, so the spread comes from the trim that came out later once routed, the same register as release 1.1's hold miss.
+
+Top kit-update ECO
+------------------
+
+The top's kit-update ECO started from the signed-off top at 08:09. It replaced 5,207 banned instances (5,016 swapped, 191 split), sized 12 clock drivers, trimmed the partition pins and the early leaves with 933 buffers, and repaired setup from -0.4 ps to +22.2 ps at SS on estimates. Its detailed route (20,721 nets) was down to 5 markers in its fourth iteration when the router stopped::
+
+  [INFO DRT-0195] Start 4th guides tiles iteration.
+  Error: kit_eco.tcl, 210 vector<bool>::_M_fill_insert
+
+The make rule failed, the third sub-make waited for the two sign-offs and the run's make ended with an error, so neither the ECO's sign-off nor ``make checks-eco`` nor the verdict step ran. ``eco_route`` retries only the router's pin access and guide errors, not a crash.
+
+Hand-off
+--------
+
+The partition's hand-off views of release 1.2 were written by the project's make rules from the run's databases (``make HANDOFF=<folder> HANDOFF_BANK_FROM=<run>/build/scu_bank <folder>/scu_bank/scu_bank.lef``, and the same for ``scu_bank_eco`` with the run's updated kit): GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC per mode. The FF view's clock-to-output is its own (186.8 ps at the smallest load on ``dst_credit``, against 316.7 ps at SS). The top's views were not written.
 
 Picture
 -------
