@@ -326,3 +326,43 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 
      - 0
      - mirror halves 4.2 ps apart (51.8 without), pin buffers within 23.1 ps (91.4)
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``scu_bank``
+     - ``2955007``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded
+     - +42.8
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - clock-pin slew 53.8 ps at TT
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``scu``
+     - ``2955007``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS, 28 passed), recorded, own checks
+     - +35.0
+     - 0
+     - +4.2
+     - 0
+     - 0 (sign-off), 575 router markers kept in the ECO's first session
+     - IR 1.47%, flat hold +2.2 ps, flat skew 101.6 ps at SS (over)
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``2955007``
+     - GDS, whole sign-off (OPEN: frozen, tool), recorded
+     - +9.9
+     - 0
+     - +7.5
+     - 0
+     - 
+     - 7,863 banned instances replaced
+   * - `release_1_2 <release_1_2.rst>`_
+     - ``scu`` kit-update ECO
+     - ``2955007``
+     - stopped in detailed routing by a router crash
+     - +22.2 (estimate)
+     - 
+     - 
+     - 
+     - 5 markers at the crash
+     - 5,207 banned instances replaced, not routed
