@@ -1270,20 +1270,20 @@ Open items
    * - Item
      - State
    * - Partition clock-pin slew
-     - Closed: 53.0 ps at TT in release 1.1, SIGNOFF PASS of the partition from a clean checkout (record 'Release 1.1 run'), after 63.2 ps in release 1.0.
+     - Closed: 53.8 ps at TT in release 1.2 and 53.0 ps in release 1.1, each SIGNOFF PASS of the partition from a clean checkout, after 63.2 ps in release 1.0.
    * - Data slew at the top and its ECO
-     - Release 1.1: no clock buffer input over 320 ps (the redrive limit of ``0b110f2`` and the buffer distance of ``78e8e48``), one data pin over (``_24406_/A``, 329.4 ps at SS). The top's ECO was not built in release 1.1.
+     - Closed for the signed-off top: no pin over 320 ps in release 1.2 (one data pin at 329.4 ps in release 1.1, repaired by the further hold sessions). The top's kit-update ECO has no routed result in release 1.2.
    * - Flat clock skew
-     - Closed for the signed-off design in release 1.1: 88.2 ps at SS and 64.6 ps at FF (105.0 ps at SS in release 1.0), after the builder's buffer distance, the 75 ps window and the second trim on the extraction (record 'Top clock buffer distance'). Not yet measured on the top's ECO.
+     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed and that came out later once routed. Not measured on the top's kit-update ECO.
    * - Hold of the top after its post-route ECO
-     - Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that.
+     - Closed in release 1.2. Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that. Sign-off of release 1.2: hold +4.2 ps at FF, SIGNOFF PASS, and flat hold +2.2 ps.
    * - Hold of the top's ECO
-     - -0.8 ps at SS on one scan input in release 1.0. The hold pass now repairs to 10 ps (``78e8e48``). Not built in release 1.1.
+     - -0.8 ps at SS on one scan input in release 1.0. The hold sessions of the kit-update ECO now repeat as in the post-route ECO. Release 1.2's kit-update ECO of the top stopped in its first detailed route when the router crashed (``vector<bool>::_M_fill_insert`` in its fourth iteration, 5 markers left), so it has no result.
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk
      - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. Not yet through the ECO or sign-off.
    * - Static drop of the top
-     - Release 1.1: 2.012% on VSS against 2.0%, at ``max_length4516`` in the channel between ``u_bank4`` and ``u_bank5``, one of eight clock buffers stacked there (1.46% in release 1.0). The tree stage now spreads every such group; on the tree-stage estimate that channel's tile fell from 1.57% to 1.27% (record 'Top clock buffer distance'). Not yet routed or signed off.
+     - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
    * - Release run
-     - Release 1.1's make stopped before the top's kit-update ECO, because a file pulled into the run's clone was in the stamp of the top's tree stage. The top's ECO, its sign-off, the own checks other than flat timing and skew, and the hand-off views were not run.
+     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so the top ECO's sign-off, ``make checks-eco`` and the verdict step did not run. The whole run needs about nine hours, longer than one session.
