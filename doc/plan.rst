@@ -1278,7 +1278,7 @@ Open items
    * - Hold of the top after its post-route ECO
      - Closed in release 1.2. Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that. Sign-off of release 1.2: hold +4.2 ps at FF, SIGNOFF PASS, and flat hold +2.2 ps.
    * - Hold of the top's ECO
-     - -0.8 ps at SS on one scan input in release 1.0. The hold sessions of the kit-update ECO now repeat as in the post-route ECO. Release 1.2's kit-update ECO of the top stopped in its first detailed route when the router crashed (``vector<bool>::_M_fill_insert`` in its fourth iteration, 5 markers left), so it has no result.
+     - -0.8 ps at SS on one scan input in release 1.0. The hold sessions of the kit-update ECO now repeat as in the post-route ECO. Release 1.2's kit-update ECO of the top stopped in its first detailed route when the router crashed (``vector<bool>::_M_fill_insert`` in its fifth iteration, with 5 markers left), so it has no result.
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk

@@ -207,7 +207,7 @@ Flat hold passes for the first time in a release (+2.2 ps at FF in func, +4.8 ps
 Top kit-update ECO
 ------------------
 
-The top's kit-update ECO started from the signed-off top at 08:09. It replaced 5,207 banned instances (5,016 swapped, 191 split), sized 12 clock drivers, trimmed the partition pins and the early leaves with 933 buffers, and repaired setup from -0.4 ps to +22.2 ps at SS on estimates. Its detailed route (20,721 nets) was down to 5 markers in its fourth iteration when the router stopped::
+The top's kit-update ECO started from the signed-off top at 08:09. It replaced 5,207 banned instances (5,016 swapped, 191 split), sized 12 clock drivers, trimmed the partition pins and the early leaves with 933 buffers, and repaired setup from -0.4 ps to +22.2 ps at SS on estimates. Its detailed route (20,721 nets) had 5 markers left after its fourth iteration and stopped in the fifth::
 
   [INFO DRT-0195] Start 4th guides tiles iteration.
   Error: kit_eco.tcl, 210 vector<bool>::_M_fill_insert

@@ -4,11 +4,11 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped when the detailed router crashed (`vector<bool>::_M_fill_insert`) in its fifth iteration, at 5 markers, so it has no result in release 1.2. Its last figures are release 1.0's (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped when the detailed router crashed (`vector<bool>::_M_fill_insert`) in its fifth iteration, with 5 markers left, so it has no result in release 1.2. Its last figures are release 1.0's (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco` at the end of the release run.
+Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco`. In release 1.2 `make checks` was started by hand on the signed-off design, because the run's make ended at the top's kit-update ECO, and `make checks-eco` did not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
