@@ -19,7 +19,7 @@ One such session (``SCU_ECO_HOLD_PASS=2``, no trim) was run on copies of release
   eco hold pass after: FF setup WNS 259.3 ps TNS 0.0 ps, hold WNS 0.1 ps TNS 0.0 ps
   eco hold pass after: 0 slew, 0 capacitance violations
 
-The scan path and the slew pin were mended, but one endpoint, ``u_dispatch.dst_count[27]_reg/D``, fell from 12.4 ps to 0.1 ps at FF, and every other endpoint stayed at 7.3 ps or more. Its launch leaf ``clkbuf_leaf_0_clk_regs`` (30 registers) was routed again because two of its registers stood beside new buffers, and the leaf's delay fell from 106.5 to 94.0 ps at FF with the same load (24.1 fF). The capture clock and the data path did not change. The stage's clock nets released only as neighbours of a change now keep their wires (``flow/scu/eco_wires.tcl``), while a clock net whose own pins or cells change is routed again as before. The same trial with that rule was stopped by the machine's memory guard in its second route, while the release run used the memory, so it has no result.
+The scan path and the slew pin were mended, but one endpoint, ``u_dispatch.dst_count[27]_reg/D``, fell from 12.4 ps to 0.1 ps at FF, and every other endpoint stayed at 7.3 ps or more. Its launch leaf ``clkbuf_leaf_0_clk_regs`` (30 registers) was routed again because two of its registers stood beside new buffers, and the leaf's delay fell from 106.5 to 94.0 ps at FF with the same load (24.1 fF). The capture clock and the data path did not change. The stage's clock nets released only as neighbours of a change now keep their wires (``flow/scu/eco_common.tcl``, ``eco_wires.tcl`` at ``2955007``), while a clock net whose own pins or cells change is routed again as before. The same trial with that rule was stopped by the machine's memory guard in its second route, while the release run used the memory, so it has no result.
 
 The trial also showed that the session's floor was compared in seconds against a value in ps, so every session would have asked for another. That was corrected before the release run read it.
 

@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/common/eco.tcl
-source flow/scu/eco_wires.tcl
+source flow/scu/eco_common.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
 set_thread_count $threads
@@ -70,30 +70,6 @@ estimate_parasitics -placement
 # its changed nets moved it to -0.8 ps.
 set hold_pass_margin 10
 
-# Another pass follows while a corner's hold slack on the extraction lies
-# below this floor, or a pin misses its slew or capacitance limit, up to
-# the make rule's count of passes. The floor is above zero because the
-# flat design reads hold 4 to 6 ps worse than the top on its partitions'
-# views: release 1.1 met hold at the top on the paths from u_bank6's
-# rec_valid_reg into g_merge[6] and missed them by 5.2 ps in flat timing.
-set hold_floor 6.0
-
-# misses on the extracted wires that call for another pass
-proc hold_pass_misses {} {
-  global eco_corners hold_floor
-  set misses {}
-  foreach corner $eco_corners {
-    set slack [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-    if {$slack < $hold_floor} {
-      lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
-    }
-  }
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    lappend misses "slew or capacitance"
-  }
-  return $misses
-}
-
 if {$hold_pass} {
   # The first pass trims the clock again when the first session's result
   # left the clock window too wide. A later pass repairs slew and hold only:
@@ -148,16 +124,7 @@ if {$hold_pass} {
   write_spef $build_dir/eco.spef
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass after" $eco_corners
-  set misses [hold_pass_misses]
-  if {[llength $misses]} {
-    set channel [open $build_dir/eco_hold.todo w]
-    puts $channel [join $misses \n]
-    close $channel
-    puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): [join $misses {, }] on the extracted wires"
-  } else {
-    file delete -force $build_dir/eco_hold.todo
-    puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): hold at or above [format %.1f $hold_floor] ps, slew and capacitance met on the extracted wires"
-  }
+  hold_pass_todo $build_dir/eco_hold.todo "eco hold pass $::env(SCU_ECO_HOLD_PASS)" [hold_pass_misses]
   exit
 }
 
@@ -276,12 +243,4 @@ puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
 if {$span > $trim_window + $trim_step / 2} {
   lappend misses "clock window"
 }
-if {[llength $misses]} {
-  set channel [open $build_dir/eco_hold.todo w]
-  puts $channel [join $misses \n]
-  close $channel
-  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
-} else {
-  file delete -force $build_dir/eco_hold.todo
-  puts "eco: hold above its floor, slew, capacitance and clock window met on the extracted wires, no hold pass"
-}
+hold_pass_todo $build_dir/eco_hold.todo eco $misses

@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 source flow/common/load.tcl
 source flow/common/kit_update.tcl
 source flow/common/eco.tcl
-source flow/scu/eco_wires.tcl
+source flow/scu/eco_common.tcl
 source flow/common/kit_eco.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
@@ -110,26 +110,6 @@ estimate_parasitics -placement
 # nets moved it to -0.8 ps.
 set hold_pass_margin 10
 
-# Another pass follows while a corner's hold slack on the extraction lies
-# below this floor, or a pin misses its slew or capacitance limit, up to
-# the make rule's count of passes, as in the top's post-route ECO: the flat
-# design reads hold 4 to 6 ps worse than the top on its partitions' views.
-set hold_floor 6.0
-proc hold_pass_misses {} {
-  global eco_corners hold_floor
-  set misses {}
-  foreach corner $eco_corners {
-    set slack [expr {1e12 * [sta::worst_slack_scene $corner min]}]
-    if {$slack < $hold_floor} {
-      lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
-    }
-  }
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    lappend misses "slew or capacitance"
-  }
-  return $misses
-}
-
 if {$hold_pass} {
   eco_read_spef $eco_corners $build_dir/final.spef
   eco_report_timing "hold pass before" $eco_corners
@@ -154,16 +134,7 @@ if {$hold_pass} {
   set_thread_count $threads
   puts "eco hold pass: [kit_banned_count $kit_banned] banned instances left"
   kit_eco_finish "hold pass after"
-  set misses [hold_pass_misses]
-  if {[llength $misses]} {
-    set channel [open $build_dir/kit_eco_hold.todo w]
-    puts $channel [join $misses \n]
-    close $channel
-    puts "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS): [join $misses {, }] on the extracted wires"
-  } else {
-    file delete -force $build_dir/kit_eco_hold.todo
-    puts "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS): hold at or above [format %.1f $hold_floor] ps, slew and capacitance met on the extracted wires"
-  }
+  hold_pass_todo $build_dir/kit_eco_hold.todo "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS)" [hold_pass_misses]
   exit
 }
 
@@ -219,13 +190,4 @@ kit_eco_finish after
 # capacitance limit on the extracted wires. The make rule starts it when this session leaves
 # kit_eco_hold.todo behind, so that the two sessions do not hold the design
 # in memory at the same time (29.5 GB in the release run).
-set misses [hold_pass_misses]
-if {[llength $misses]} {
-  set channel [open $build_dir/kit_eco_hold.todo w]
-  puts $channel [join $misses \n]
-  close $channel
-  puts "eco: [join $misses {, }] missed on the extracted wires, hold pass follows"
-} else {
-  file delete -force $build_dir/kit_eco_hold.todo
-  puts "eco: hold above its floor, slew and capacitance met on the extracted wires, no hold pass"
-}
+hold_pass_todo $build_dir/kit_eco_hold.todo eco [hold_pass_misses]

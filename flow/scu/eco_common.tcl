@@ -39,3 +39,39 @@ proc eco_release_wires_keep_clocks {} {
   puts "eco: [expr {[llength $kept] / 2}] clock nets, whose own pins and cells did not change, keep their wires"
   return $dirty
 }
+
+# Another hold pass follows while a corner's hold slack on the extraction
+# lies below this floor, or a pin misses its slew or capacitance limit, up
+# to the make rule's count of passes. The floor is above zero because the
+# flat design reads hold 4 to 6 ps worse than the top on its partitions'
+# views: release 1.1 met hold at the top on the paths from u_bank6's
+# rec_valid_reg into g_merge[6] and missed them by 5.2 ps in flat timing.
+set hold_floor 6.0
+
+proc hold_pass_misses {} {
+  global eco_corners hold_floor
+  set misses {}
+  foreach corner $eco_corners {
+    set slack [expr {1e12 * [sta::worst_slack_scene $corner min]}]
+    if {$slack < $hold_floor} {
+      lappend misses [format "hold at %s (%.1f ps, floor %.1f ps)" $corner $slack $hold_floor]
+    }
+  }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    lappend misses "slew or capacitance"
+  }
+  return $misses
+}
+
+# the make rule runs a hold pass while the list is left behind
+proc hold_pass_todo {todo label misses} {
+  if {[llength $misses]} {
+    set channel [open $todo w]
+    puts $channel [join $misses \n]
+    close $channel
+    puts "$label: [join $misses {, }] on the extracted wires, a hold pass follows"
+  } else {
+    file delete -force $todo
+    puts "$label: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass"
+  }
+}
