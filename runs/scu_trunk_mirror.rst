@@ -16,7 +16,9 @@ Run on release 1.1's sign-off outputs (commit ``3c0cd44``), the check fails at b
   FAIL trunk_mirror SS: 3 of 5 mirror pairs over 10 ps, widest 32.6 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
   FAIL trunk_mirror FF: 3 of 5 mirror pairs over 10 ps, widest 32.0 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
 
-Below the trims the pins agree within 6.9 ps at SS (pins 2 and 3, four trim buffers above each).
+Below the trims the pins agree within 6.9 ps at SS (pins 2 and 3, four trim buffers above each). On release 1.2's signed-off top (commit ``2955007``, built before the change below) the same check reads the halves 47.4 ps apart at SS and 46.6 ps at FF, the pairs 16.6 ps, and the pins below their trims within 7.5 ps::
+
+  FAIL trunk_mirror SS: 3 of 5 mirror pairs over 10 ps, widest 47.4 ps at clkbuf_bank_west/A and clkbuf_bank_east/A; 4 pin pairs below trims, widest 7.5 ps at clkbuf_bank_pin2/A and clkbuf_bank_pin3/A, not judged
 
 Cause
 -----

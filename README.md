@@ -20,7 +20,7 @@ Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from re
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
 | Core clock skew | at most 100 ps over the flat design | 101.6 ps at SS (over by 1.6 ps) and 75.1 ps at FF over 64,827 flip-flops (1.2); 88.2 ps at SS and 64.6 ps at FF (1.1); 105.0 ps at SS (1.0, over) | release 1.2 and release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
-| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 32.6 ps apart at SS (1.1, over); 4.2 ps with the trunk on M6 (`fa83f2a`, detailed route of release 1.2's global route, extracted, not signed off) | `make check-trunk-mirror` on release 1.1, record 'Top trunk mirror branches' |
+| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 47.4 ps apart at SS (1.2, over; 32.6 ps in 1.1); 4.2 ps with the trunk on M6 (`fa83f2a`, detailed route of release 1.2's global route, extracted, not signed off) | `make check-trunk-mirror` on releases 1.2 and 1.1, record 'Top trunk mirror branches' |
 | Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps, `scu` 43.4 ps (1.2); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.0 |
 | Data slew | 320 ps | met at both levels (1.2); `scu` one pin over in 1.1 (329.4 ps at SS) | release 1.2, release 1.1 |
 | SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (17 of 21,278 cells) (1.2) | release 1.2 `make check-slvt` |
