@@ -240,17 +240,33 @@ proc eco_clear_rules {} {
 # too, and the router runs again, at most six times. The top's post-route
 # ECO in release 1.2 met it twice in one session, each time in the third
 # iteration, about 20 minutes into the route.
+#
+# The router itself can stop with an internal error: in release 1.2 the
+# top's kit-update ECO had 5 markers left after its 4th iteration (index 3)
+# and stopped in the next, a guides tiles iteration, with
+# "vector<bool>::_M_fill_insert". The route then runs once more, ending
+# before the iteration that stopped, and the markers that it leaves go to a
+# new route below like any others.
 proc eco_route {drc_report {pass 0} {previous ""}} {
   set block [ord::get_db_block]
+  set end_iter 24
+  set stopped 0
   for {set attempt 1} {1} {incr attempt} {
     # the error carries only its number, so the pin is read from the output
     set output [file rootname $drc_report]_route.log
-    if {![catch {tee -file $output [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 24 -save_guide_updates -verbose 1]} message]} {
+    if {![catch {tee -file $output [list detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter $end_iter -save_guide_updates -verbose 1]} message]} {
       break
     }
     set channel [open $output]
     set text [read $channel]
     close $channel
+    set iterations [regexp -all -inline {Start (\d+)(?:st|nd|rd|th) [a-z ]+ iteration} $text]
+    if {!$stopped && ![regexp {DRT-\d+} $message] && [llength $iterations] && [lindex $iterations end] >= 1} {
+      set stopped 1
+      set end_iter [lindex $iterations end]
+      puts "eco: the router stopped in its iteration [lindex $iterations end] with: $message; it runs again to iteration [expr {$end_iter - 1}]"
+      continue
+    }
     if {$attempt <= 8 && [regexp {Guide is not connected to design for net (\S+)} $text -> net_name]} {
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
