@@ -81,11 +81,29 @@ proc clock_pin_arrivals {} {
   return $arrivals
 }
 
-# A trim buffer stands beside the driver it feeds, so that the leaf keeps
-# its extracted wire.
-proc trim_ahead {input name master} {
-  lassign [[$input getInst] getLocation] x y
-  add_clock_buffer $name $master [$input getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [list $input]
+# A trim buffer stands beside the driver that it delays and takes over the
+# driver's loads, so that the net that feeds the driver keeps its routed
+# wire and only the net behind the driver is routed again. Release 1.2's
+# trims stood ahead of the driver instead: the feed net clknet_feed_4 then
+# lost its wire for a new pin, came back with 3.1 kohm to that pin (2.0 kohm
+# to the driver's pin on the routed database) and a slew of 175 ps there, and its leaf of eight g_merge[6]
+# registers, trimmed three times, came out at 709.4 ps at SS, 51.9 ps after
+# every other register of the top (flat skew 101.6 ps). The buffer takes the
+# driver's own master when that is a buffer, since it now drives the
+# driver's load, and the given one otherwise.
+proc trim_behind {output name master} {
+  set driver_master [[[$output getInst] getMaster] getName]
+  if {[string match BUF* $driver_master]} {
+    set master $driver_master
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[$output getInst] getLocation] x y
+  add_clock_buffer $name $master [$output getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads
 }
 
 proc trim_report {step} {
@@ -100,15 +118,21 @@ proc trim_report {step} {
 }
 
 # Partition clock pins. In each round the k earliest pins get one more
-# buffer ahead of their pin buffer, for the k that leaves the least spread,
+# buffer behind their pin buffer, for the k that leaves the least spread,
 # taking a buffer as one step, while that narrows the spread; the buffers
 # are then inserted and the pins read again, in up to four rounds. A buffer
 # adds 24 to 27 ps, so a fixed target left one pin 11 ps over it and one
 # 12 ps under (22.6 ps of spread where 12.7 ps had been), and a target read
-# again in each round moved every pin later.
+# again in each round moved every pin later. No pin is planned past half a
+# step above the latest pin of the first round: in release 1.2's kit-update
+# ECO the pins spread over 19.8 ps, each round moved the earliest past the
+# latest, and all eight ended 38 ps later (384.5 to 404.3 ps, then 422.1 to
+# 438.0 ps), which raised the window's top and sent 554 of the top's leaves
+# to a trim.
 proc trim_pins {step master prefix first reread} {
   set block [ord::get_db_block]
   set added 0
+  set ceiling [expr {[tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $step / 2.0}]
   for {set round 0} {$round < 4} {incr round} {
     set times [clock_pin_arrivals]
     set planned {}
@@ -122,7 +146,7 @@ proc trim_pins {step master prefix first reread} {
         set moved [lmap value [lrange $values 0 [expr {$count - 1}]] {expr {$value + $step}}]
         set all [concat $moved [lrange $values $count end]]
         set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-        if {$spread < $best_spread - 0.5} {
+        if {$spread < $best_spread - 0.5 && [tcl::mathfunc::max {*}$all] <= $ceiling} {
           set best_spread $spread
           set best [lrange $names 0 [expr {$count - 1}]]
         }
@@ -140,7 +164,7 @@ proc trim_pins {step master prefix first reread} {
     }
     foreach name $planned {
       set net [[[$block findInst $name] findITerm clk] getNet]
-      trim_ahead [[[$net getFirstOutput] getInst] findITerm A] $prefix[expr {$first + $added}] $master
+      trim_behind [$net getFirstOutput] $prefix[expr {$first + $added}] $master
       incr added
     }
     $reread
@@ -158,7 +182,7 @@ set trim_window 75.0
 set trim_step 25.0
 
 # Leaves of the top's registers alone, with a register more than the window
-# below the latest register of either kind, get a buffer ahead of their
+# below the latest register of either kind, get a buffer behind their
 # driver, one more in each round. A leaf whose latest register would then
 # pass the top of the window is left, because the window would rise with it.
 proc trim_leaves {window step master prefix first reread} {
@@ -169,7 +193,7 @@ proc trim_leaves {window step master prefix first reread} {
     set high [expr {max([tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]], \
       [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest)}]
     set floor [expr {$high - $window}]
-    set inputs {}
+    set outputs {}
     dict for {net values} $leaves {
       if {[tcl::mathfunc::min {*}$values] >= $floor || [tcl::mathfunc::max {*}$values] + $step > $high} continue
       set registers_only 1
@@ -179,18 +203,18 @@ proc trim_leaves {window step master prefix first reread} {
         }
       }
       if {$registers_only} {
-        lappend inputs [[[$net getFirstOutput] getInst] findITerm A]
+        lappend outputs [$net getFirstOutput]
       }
     }
-    if {![llength $inputs]} {
+    if {![llength $outputs]} {
       break
     }
-    foreach input $inputs {
-      trim_ahead $input $prefix[expr {$first + $added}] $master
+    foreach output $outputs {
+      trim_behind $output $prefix[expr {$first + $added}] $master
       incr added
     }
     $reread
-    trim_report "leaves, round $round, [llength $inputs] early below [format %.1f $floor] ps"
+    trim_report "leaves, round $round, [llength $outputs] early below [format %.1f $floor] ps"
   }
   return $added
 }

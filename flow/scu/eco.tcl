@@ -11,8 +11,8 @@ set eco_corners {SS TT FF}
 set eco_rules $kit_dir/rcx_patterns.rules
 
 # The stage runs in one session, and a second session of this script, the
-# hold pass below, runs on its result when hold, slew or capacitance misses
-# on the extracted wires.
+# hold pass below, runs on its result when hold, slew, capacitance or the
+# clock window misses on the extracted wires.
 set hold_pass [expr {[info exists ::env(SCU_ECO_HOLD_PASS)] && $::env(SCU_ECO_HOLD_PASS) ne ""}]
 if {$hold_pass} {
   read_db $build_dir/eco.odb
@@ -71,11 +71,12 @@ estimate_parasitics -placement
 set hold_pass_margin 10
 
 if {$hold_pass} {
-  # The first pass trims the clock again when the first session's result
-  # left the clock window too wide. A later pass repairs slew and hold only:
-  # in release 1.1 the single pass trimmed a leaf in g_merge[6] whose
-  # buffers came out later once routed, and its scan capture missed hold by
-  # 21.4 ps at FF with nothing left to repair it.
+  # A pass trims the clock again when the result before it left the clock
+  # window too wide, and repairs hold after the trim. In release 1.1 the
+  # single pass trimmed a leaf in g_merge[6] whose buffers came out later
+  # once routed, and its scan capture missed hold by 21.4 ps at FF with
+  # nothing left to repair it; passes now follow while hold, slew or the
+  # window miss.
   set channel [open $build_dir/eco_hold.todo]
   set todo [read $channel]
   close $channel
@@ -97,8 +98,9 @@ if {$hold_pass} {
   }
   if {$trim_again} {
     trim_report "hold pass start"
-    set trims [trim_pins $trim_step [lindex $clock_buffers 0] eco_hold_trim_ 0 hold_trim_reread]
-    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] eco_hold_trim_ $trims hold_trim_reread]
+    set prefix eco_hold$::env(SCU_ECO_HOLD_PASS)_trim_
+    set trims [trim_pins $trim_step [lindex $clock_buffers 0] $prefix 0 hold_trim_reread]
+    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] $prefix $trims hold_trim_reread]
     puts "eco hold pass trim: $trims buffers added"
   }
 
@@ -124,7 +126,7 @@ if {$hold_pass} {
   write_spef $build_dir/eco.spef
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass after" $eco_corners
-  hold_pass_todo $build_dir/eco_hold.todo "eco hold pass $::env(SCU_ECO_HOLD_PASS)" [hold_pass_misses]
+  hold_pass_todo $build_dir/eco_hold.todo "eco hold pass $::env(SCU_ECO_HOLD_PASS)" [concat [hold_pass_misses] [clock_window_misses]]
   exit
 }
 
@@ -142,13 +144,14 @@ set block [ord::get_db_block]
 # 55 ps at SS, the partitions' registers lay up to 70 ps after the top's,
 # and the top's own registers spread over 124 ps. Three steps follow, each
 # read again on the extracted wires. The partition clock pins are brought to
-# the latest one by a BUFx4 ahead of the early pins' buffers. Delay buffers
+# the latest one by a buffer behind the early pins' buffers. Delay buffers
 # that the tree stage put ahead of the partition trunk are taken out while
 # the partitions' registers end later than the top's. Last, the latest
 # register of either kind sets the top of a window, and a leaf of
-# registers alone with a register below it gets a BUFx4 ahead of its driver,
-# one more in each round. A buffer stands beside the driver it feeds, so
-# that the leaf keeps its extracted wire. Nothing is delayed whose latest
+# registers alone with a register below it gets a buffer behind its driver,
+# one more in each round. A trim buffer stands beside the driver that it
+# delays (trim_behind in the clock script), so that the feed net keeps its
+# extracted wire. Nothing is delayed whose latest
 # register would then pass the top of the window, because the window would
 # rise with it (a first version delayed the whole trunk in each round and
 # ran away).
@@ -233,14 +236,4 @@ eco_report_timing after $eco_corners
 # wires. The make rule starts it when this session leaves
 # eco_hold.todo behind, so that the two sessions do not hold the design
 # in memory at the same time (29.5 GB in the release run).
-set misses [hold_pass_misses]
-lassign [bank_insertion SS] least greatest
-set pins [dict values [clock_pin_arrivals]]
-set own [concat {*}[dict values [leaf_arrivals SS]]]
-set span [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest) - \
-  min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}]
-puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
-if {$span > $trim_window + $trim_step / 2} {
-  lappend misses "clock window"
-}
-hold_pass_todo $build_dir/eco_hold.todo eco $misses
+hold_pass_todo $build_dir/eco_hold.todo eco [concat [hold_pass_misses] [clock_window_misses]]

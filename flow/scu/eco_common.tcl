@@ -75,3 +75,23 @@ proc hold_pass_todo {todo label misses} {
     puts "$label: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass"
   }
 }
+
+# The clock window at SS on the wires read: from the earliest to the latest
+# register of the top, the partitions' registers taken as their clock pin
+# plus their view's least and greatest insertion. A hold pass trims again
+# while it lies more than half a step over the trim's window. Release 1.2's
+# top checked it only ahead of its first hold pass, whose trims came out
+# later once routed, and the flat skew was 101.6 ps at SS.
+proc clock_window_misses {} {
+  global trim_window trim_step
+  lassign [bank_insertion SS] least greatest
+  set pins [dict values [clock_pin_arrivals]]
+  set own [concat {*}[dict values [leaf_arrivals SS]]]
+  set span [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest) - \
+    min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}]
+  puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
+  if {$span > $trim_window + $trim_step / 2} {
+    return [list "clock window"]
+  }
+  return {}
+}

@@ -50,8 +50,8 @@ proc kit_eco_finish {label} {
 }
 
 # The stage runs in one session, and a second session of this script, the
-# hold pass below, runs on its result when hold, slew or capacitance misses
-# on the extracted wires.
+# hold pass below, runs on its result when hold, slew, capacitance or the
+# clock window misses on the extracted wires.
 set hold_pass [expr {[info exists ::env(SCU_KIT_ECO_HOLD_PASS)] && $::env(SCU_KIT_ECO_HOLD_PASS) ne ""}]
 if {$hold_pass} {
   read_db $build_dir/final.odb
@@ -111,10 +111,30 @@ estimate_parasitics -placement
 set hold_pass_margin 10
 
 if {$hold_pass} {
+  set channel [open $build_dir/kit_eco_hold.todo]
+  set todo [read $channel]
+  close $channel
+  puts "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS): for [join [split [string trim $todo] \n] {, }]"
   eco_read_spef $eco_corners $build_dir/final.spef
   eco_report_timing "hold pass before" $eco_corners
   set start [clock seconds]
   eco_snapshot
+
+  # the trims again on the extraction when the clock window was missed, as
+  # in the top's post-route ECO
+  if {[string first "clock window" $todo] >= 0} {
+    proc hold_trim_reread {} {
+      global eco_corners build_dir
+      estimate_parasitics -placement
+      eco_read_spef $eco_corners $build_dir/final.spef
+    }
+    set prefix kit_hold$::env(SCU_KIT_ECO_HOLD_PASS)_trim_
+    trim_report "hold pass start"
+    set trims [trim_pins $trim_step [lindex $clock_buffers 0] $prefix 0 hold_trim_reread]
+    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] $prefix $trims hold_trim_reread]
+    puts "eco hold pass trim: $trims buffers added"
+  }
+
   repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_pass_margin
   eco_report_timing "hold pass repaired" $eco_corners
@@ -134,7 +154,7 @@ if {$hold_pass} {
   set_thread_count $threads
   puts "eco hold pass: [kit_banned_count $kit_banned] banned instances left"
   kit_eco_finish "hold pass after"
-  hold_pass_todo $build_dir/kit_eco_hold.todo "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS)" [hold_pass_misses]
+  hold_pass_todo $build_dir/kit_eco_hold.todo "eco hold pass $::env(SCU_KIT_ECO_HOLD_PASS)" [concat [hold_pass_misses] [clock_window_misses]]
   exit
 }
 
@@ -186,8 +206,9 @@ puts "eco: [kit_banned_count $kit_banned] banned instances left"
 kit_eco_finish after
 
 # The hold pass runs in a session of its own on the written database, when
-# a corner's hold lies below the floor or a pin misses its slew or
-# capacitance limit on the extracted wires. The make rule starts it when this session leaves
-# kit_eco_hold.todo behind, so that the two sessions do not hold the design
-# in memory at the same time (29.5 GB in the release run).
-hold_pass_todo $build_dir/kit_eco_hold.todo eco [hold_pass_misses]
+# a corner's hold lies below the floor, a pin misses its slew or
+# capacitance limit, or the clock window is missed on the extracted wires.
+# The make rule starts it when this session leaves kit_eco_hold.todo behind,
+# so that the two sessions do not hold the design in memory at the same
+# time (29.5 GB in the release run).
+hold_pass_todo $build_dir/kit_eco_hold.todo eco [concat [hold_pass_misses] [clock_window_misses]]
