@@ -90,7 +90,10 @@ proc clock_pin_arrivals {} {
 # registers, trimmed three times, came out at 709.4 ps at SS, 51.9 ps after
 # every other register of the top (flat skew 101.6 ps). The buffer takes the
 # driver's own master when that is a buffer, since it now drives the
-# driver's load, and the given one otherwise.
+# driver's load, and the given one (the largest clock buffer) behind a
+# clock gate. The net left between driver and buffer keeps its name and
+# its extracted wire until it is routed again, so the trim reads a step a
+# few ps larger than routing gives.
 proc trim_behind {output name master} {
   set driver_master [[[$output getInst] getMaster] getName]
   if {[string match BUF* $driver_master]} {
@@ -146,7 +149,7 @@ proc trim_pins {step master prefix first reread} {
         set moved [lmap value [lrange $values 0 [expr {$count - 1}]] {expr {$value + $step}}]
         set all [concat $moved [lrange $values $count end]]
         set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-        if {$spread < $best_spread - 0.5 && [tcl::mathfunc::max {*}$all] <= $ceiling} {
+        if {$spread < $best_spread - 0.5 && [tcl::mathfunc::max {*}$moved] <= $ceiling} {
           set best_spread $spread
           set best [lrange $names 0 [expr {$count - 1}]]
         }
@@ -180,6 +183,10 @@ proc trim_pins {step master prefix first reread} {
 # SS against the 100 ps limit.
 set trim_window 75.0
 set trim_step 25.0
+
+# A hold pass trims again while the window on the extraction lies above
+# the window that this relation puts at the 100 ps limit.
+set trim_window_limit [expr {(100.0 - 11.5) / 1.05}]
 
 # Leaves of the top's registers alone, with a register more than the window
 # below the latest register of either kind, get a buffer behind their

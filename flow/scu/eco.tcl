@@ -80,7 +80,7 @@ if {$hold_pass} {
   set channel [open $build_dir/eco_hold.todo]
   set todo [read $channel]
   close $channel
-  set trim_again [expr {[string first "clock window" $todo] >= 0}]
+  set trim_again [hold_pass_trims $::env(SCU_ECO_HOLD_PASS) $todo]
   puts "eco hold pass $::env(SCU_ECO_HOLD_PASS): for [join [split [string trim $todo] \n] {, }]"
   eco_read_spef $eco_corners $build_dir/eco.spef
   eco_report_timing "hold pass before" $eco_corners
@@ -99,9 +99,10 @@ if {$hold_pass} {
   if {$trim_again} {
     trim_report "hold pass start"
     set prefix eco_hold$::env(SCU_ECO_HOLD_PASS)_trim_
-    set trims [trim_pins $trim_step [lindex $clock_buffers 0] $prefix 0 hold_trim_reread]
-    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] $prefix $trims hold_trim_reread]
+    set trims [trim_pins $trim_step [lindex $clock_buffers end] $prefix 0 hold_trim_reread]
+    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers end] $prefix $trims hold_trim_reread]
     puts "eco hold pass trim: $trims buffers added"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
 
   repair_design -slew_margin 20
@@ -155,7 +156,7 @@ set block [ord::get_db_block]
 # register would then pass the top of the window, because the window would
 # rise with it (a first version delayed the whole trunk in each round and
 # ran away).
-set trim_buffer [lindex $clock_buffers 0]
+set trim_buffer [lindex $clock_buffers end]
 set trims 0
 set removed_delays 0
 

@@ -63,6 +63,17 @@ proc hold_pass_misses {} {
   return $misses
 }
 
+# The make rules run up to three hold passes. Only the first two trim,
+# because the routing of a trim moves hold (release 1.2's trimming pass
+# went from +0.9 to -22.7 ps at FF) and a later pass must repair it. A
+# trimming pass repairs setup to the session's margin before hold.
+set hold_pass_last 3
+
+proc hold_pass_trims {pass todo} {
+  global hold_pass_last
+  return [expr {$pass < $hold_pass_last && [string first "clock window" $todo] >= 0}]
+}
+
 # the make rule runs a hold pass while the list is left behind
 proc hold_pass_todo {todo label misses} {
   if {[llength $misses]} {
@@ -79,18 +90,18 @@ proc hold_pass_todo {todo label misses} {
 # The clock window at SS on the wires read: from the earliest to the latest
 # register of the top, the partitions' registers taken as their clock pin
 # plus their view's least and greatest insertion. A hold pass trims again
-# while it lies more than half a step over the trim's window. Release 1.2's
+# while it lies over the trim's limit. Release 1.2's
 # top checked it only ahead of its first hold pass, whose trims came out
 # later once routed, and the flat skew was 101.6 ps at SS.
 proc clock_window_misses {} {
-  global trim_window trim_step
+  global trim_window_limit
   lassign [bank_insertion SS] least greatest
   set pins [dict values [clock_pin_arrivals]]
   set own [concat {*}[dict values [leaf_arrivals SS]]]
   set span [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest) - \
     min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}]
   puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
-  if {$span > $trim_window + $trim_step / 2} {
+  if {$span > $trim_window_limit} {
     return [list "clock window"]
   }
   return {}

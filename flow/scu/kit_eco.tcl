@@ -122,7 +122,7 @@ if {$hold_pass} {
 
   # the trims again on the extraction when the clock window was missed, as
   # in the top's post-route ECO
-  if {[string first "clock window" $todo] >= 0} {
+  if {[hold_pass_trims $::env(SCU_KIT_ECO_HOLD_PASS) $todo]} {
     proc hold_trim_reread {} {
       global eco_corners build_dir
       estimate_parasitics -placement
@@ -130,9 +130,10 @@ if {$hold_pass} {
     }
     set prefix kit_hold$::env(SCU_KIT_ECO_HOLD_PASS)_trim_
     trim_report "hold pass start"
-    set trims [trim_pins $trim_step [lindex $clock_buffers 0] $prefix 0 hold_trim_reread]
-    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] $prefix $trims hold_trim_reread]
+    set trims [trim_pins $trim_step [lindex $clock_buffers end] $prefix 0 hold_trim_reread]
+    incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers end] $prefix $trims hold_trim_reread]
     puts "eco hold pass trim: $trims buffers added"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
 
   repair_design -slew_margin 20
@@ -177,8 +178,8 @@ proc kit_trim_reread {} {
   eco_read_spef $eco_corners $build_dir/eco_input.spef
 }
 trim_report start
-set kit_trims [trim_pins $trim_step [lindex $clock_buffers 0] kit_trim_ 0 kit_trim_reread]
-incr kit_trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers 0] kit_trim_ $kit_trims kit_trim_reread]
+set kit_trims [trim_pins $trim_step [lindex $clock_buffers end] kit_trim_ 0 kit_trim_reread]
+incr kit_trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers end] kit_trim_ $kit_trims kit_trim_reread]
 puts "eco trim: $kit_trims buffers added"
 
 # repair, with the slew margin of the top's post-route ECO
