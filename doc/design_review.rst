@@ -1,7 +1,7 @@
 Quiberon-SCU design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``. Rows C8 to C17 come from a review of the top's clock trim once its buffers were moved behind their drivers (the plan's Clock structure, with the top's ECO scripts at ``d6ed294``).
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,53 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Low
      - The plan now gives 22.4 mW, an estimate from the SRAM's typical-only view.
      - Partition sign-off ``power`` (macro power 22.4 mW)
+   * - C8
+     - Every hold session may trim, and a trim's routing moves hold (release 1.2's trimming session went from +0.9 to -22.7 ps at FF). A third session that trims leaves hold unrepaired, as release 1.1's single session did (-21.4 ps at FF).
+     - High
+     - The last of the three sessions does not trim (``3fbb187``).
+     - Top post-route ECO and kit-update ECO hold sessions: not yet run with the fix
+   * - C9
+     - The ceiling on the partition pin trims can leave the window missed by the partitions alone. With the pins 19.8 ps apart and a 25 ps step, a pin can move only if it lies 5.7 ps below its neighbour, and the partitions' view spreads their registers over 68.6 ps.
+     - High
+     - None yet. A finer step for the pins (sizing the pin buffers) is not written. The window at each session is printed, and the flat skew check judges the result.
+     - Flat skew of the top's kit-update ECO (``make checks-eco``), release 1.2's clone at ``3fbb187``
+   * - C10
+     - A hold session that trims does not protect the 25 ps setup reserve. In release 1.2 setup fell from +59.5 ps after the first session to +35.0 ps after the hold sessions.
+     - High
+     - A trimming session repairs setup to the stage's margin before hold (``3fbb187``). Setup below the reserve does not yet call a session.
+     - Hold session logs, ``hold pass repaired`` lines, and sign-off ``slack``
+   * - C11
+     - The loads move to a new net, so each trimmed leaf is routed in full again. A new net that the incremental global route leaves without guides gets guides on M1 to M4 over its pins, off the clock layers M4 to M7.
+     - Medium
+     - None yet. In the kit-update ECO's first session 65 nets had no guides after the global route, of 613 trims. The plan now says the leaf is routed again.
+     - Sign-off clock-pin slew of the top's kit-update ECO
+   * - C12
+     - A leaf driven by a clock gate took the fallback ``BUFx4``, which left 71.7 ps of slew on a 30-register leaf in the partition.
+     - High
+     - The fallback is ``BUFx12f`` (``3fbb187``). The first session of the kit-update ECO run at ``d6ed294`` still had ``BUFx4`` as its fallback.
+     - Sign-off ``clocks`` of the top's kit-update ECO
+   * - C13
+     - The net left between a driver and its trim buffer keeps its name, so the trim reads its old extraction of the whole leaf wire, and each step looks a few ps larger than routing gives.
+     - Medium
+     - None. The error is a few ps against a 25 ps step, and the next session reads the routed result.
+     - Clock window lines of the hold sessions
+   * - C14
+     - The pin ceiling is worked out again in every session, so four sessions could lift the latest pin by up to 50 ps.
+     - Medium
+     - Only the first two hold sessions trim now, which bounds the rise to 37.5 ps. The ceiling is not kept between sessions.
+     - Pin ranges in the ``eco trim`` lines of each session
+   * - C15
+     - The window that called a session, 87.5 ps, corresponds to 103.4 ps of flat skew by the plan's relation.
+     - Medium
+     - A session is called above 84.3 ps (``3fbb187``).
+     - ``eco: clock window`` lines against ``make check-clock-skew``
+   * - C16
+     - The ceiling test took the latest of all pins, so one pin that landed 1 ps over the ceiling blocked every later move.
+     - Low
+     - The test judges only the moved pins (``3fbb187``).
+     - Pin trim lines of the ECO logs
+   * - C17
+     - Trim buffers start on their driver and are legalized beside it, up to four strong buffers within a few um, the kind of stack that raised the top's drop to 2.012% in release 1.1.
+     - Low
+     - None yet. Sign-off's IR check judges it.
+     - Sign-off ``ir`` of the top's ECOs
