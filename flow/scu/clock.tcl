@@ -184,9 +184,11 @@ proc trim_pins {step master prefix first reread} {
 set trim_window 75.0
 set trim_step 25.0
 
-# A hold pass trims again while the window on the extraction lies above
-# the window that this relation puts at the 100 ps limit.
-set trim_window_limit [expr {(100.0 - 11.5) / 1.05}]
+# A hold pass trims again while the window on the extraction lies more
+# than half a step above the trim's. The relation above does not hold for
+# every result: the first session of release 1.2's kit-update ECO read a
+# window of 87.3 ps and a flat skew of 77.1 ps at SS.
+set trim_window_limit [expr {$trim_window + $trim_step / 2}]
 
 # Leaves of the top's registers alone, with a register more than the window
 # below the latest register of either kind, get a buffer behind their
