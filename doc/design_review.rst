@@ -155,7 +155,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - C15
      - The window that called a session, 87.5 ps, corresponds to 103.4 ps of flat skew by the plan's relation.
      - Medium
-     - A session is called above 84.3 ps (``3fbb187``).
+     - None kept. ``3fbb187`` called a session above 84.3 ps, and ``24204d2`` went back to 87.5 ps once the first session of release 1.2's kit-update ECO read a window of 87.3 ps where flat timing of the same result read 77.1 ps of skew at SS, so the relation overstates the skew there.
      - ``eco: clock window`` lines against ``make check-clock-skew``
    * - C16
      - The ceiling test took the latest of all pins, so one pin that landed 1 ps over the ceiling blocked every later move.
