@@ -130,7 +130,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - C10
      - A hold session that trims does not protect the 25 ps setup reserve. In release 1.2 setup fell from +59.5 ps after the first session to +35.0 ps after the hold sessions.
      - High
-     - A trimming session repairs setup to the stage's margin before hold (``3fbb187``). Setup below the reserve does not yet call a session.
+     - None kept. ``3fbb187`` repaired setup after a trim in a hold session, and that repair stopped with RSZ-0074 in the kit-update ECO's second session (a tree from the global routes that reached 1 of 3 pins), so it was taken out again. Setup below the reserve does not call a session.
      - Hold session logs, ``hold pass repaired`` lines, and sign-off ``slack``
    * - C11
      - The loads move to a new net, so each trimmed leaf is routed in full again. A new net that the incremental global route leaves without guides gets guides on M1 to M4 over its pins, off the clock layers M4 to M7.

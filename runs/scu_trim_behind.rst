@@ -44,4 +44,4 @@ Fix
 
 The same change bounds the partition clock pin trims. In release 1.2's kit-update ECO the pins started at 384.5 to 404.3 ps and every round moved the earliest pins past the latest, so all eight ended 38 ps later (422.1 to 438.0 ps). That raised the window's top, and 554 of the top's leaves were trimmed in the first round. No pin is now moved past half a step above the latest pin of the first round. On the same start, the pins ended at 394.5 to 408.0 ps and 613 trim buffers were added in all, the leaves in two rounds, against 933 and five rounds.
 
-Every hold session of both top ECOs now also measures the clock window on its extraction. In release 1.2 only the first session's result was measured, and the trim of the first hold session was never checked once routed. A review of the change (the design review, rows C8 to C17) led to ``3fbb187``: the last of the three hold sessions does not trim, a trimming session repairs setup before hold, a trim behind a clock gate is a ``BUFx12f``, and the pin ceiling judges only the pins that move. That commit also called a session above 84.3 ps of window, the flat relation's figure for 100 ps of skew, and ``24204d2`` went back to 87.5 ps after the kit-update ECO's first session (below) read 87.3 ps of window and 77.1 ps of flat skew.
+Every hold session of both top ECOs now also measures the clock window on its extraction. In release 1.2 only the first session's result was measured, and the trim of the first hold session was never checked once routed. A review of the change (the design review, rows C8 to C17) led to ``3fbb187``: the last of the three hold sessions does not trim, a trimming session repaired setup before hold (taken out again when ``repair_timing -setup`` stopped there with RSZ-0074), a trim behind a clock gate is a ``BUFx12f``, and the pin ceiling judges only the pins that move. That commit also called a session above 84.3 ps of window, the flat relation's figure for 100 ps of skew, and ``24204d2`` went back to 87.5 ps after the kit-update ECO's first session (below) read 87.3 ps of window and 77.1 ps of flat skew.

@@ -65,8 +65,10 @@ proc hold_pass_misses {} {
 
 # The make rules run up to three hold passes. Only the first two trim,
 # because the routing of a trim moves hold (release 1.2's trimming pass
-# went from +0.9 to -22.7 ps at FF) and a later pass must repair it. A
-# trimming pass repairs setup to the session's margin before hold.
+# went from +0.9 to -22.7 ps at FF) and a later pass must repair it.
+# Setup is not repaired in a pass: repair_timing -setup stopped there with
+# RSZ-0074 (a tree from the global routes that reached 1 of 3 pins) in the
+# kit-update ECO's second pass.
 set hold_pass_last 3
 
 proc hold_pass_trims {pass todo} {

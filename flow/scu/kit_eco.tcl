@@ -133,7 +133,6 @@ if {$hold_pass} {
     set trims [trim_pins $trim_step [lindex $clock_buffers end] $prefix 0 hold_trim_reread]
     incr trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers end] $prefix $trims hold_trim_reread]
     puts "eco hold pass trim: $trims buffers added"
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
 
   repair_design -slew_margin 20
