@@ -212,7 +212,96 @@ The top's kit-update ECO started from the signed-off top at 08:09. It replaced 5
   [INFO DRT-0195] Start 4th guides tiles iteration.
   Error: kit_eco.tcl, 210 vector<bool>::_M_fill_insert
 
-The make rule failed, the third sub-make waited for the two sign-offs and the run's make ended with an error, so neither the ECO's sign-off nor ``make checks-eco`` nor the verdict step ran. ``eco_route`` retries only the router's pin access and guide errors, not a crash.
+The make rule failed, the third sub-make waited for the two sign-offs and the run's make ended with an error, so neither the ECO's sign-off nor ``make checks-eco`` nor the verdict step ran. ``eco_route`` retried only the router's pin access and guide errors, not a crash.
+
+Top kit-update ECO, run again
+-----------------------------
+
+On the next day of work the stage was run again in the run's checkout, on the same signed-off databases and the same partition ECO views. Every finished stage's stamp was held by ``make -o``, so the newer commits pulled into the checkout rebuilt nothing before the stage. The code changed between the sessions, as the stage's fixes were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Commit
+     - Time
+     - Result
+   * - first
+     - ``d6ed294``
+     - 10:27 to 10:56
+     - 5,207 replaced (5,016 swapped, 191 split), 613 trim buffers behind their drivers, routed with no marker in 1,533 s
+   * - hold pass 1
+     - ``3fbb187``
+     - 10:56 to 11:19
+     - 25 hold buffers; hold at FF +0.1 ps before and 0.0 ps after
+   * - hold pass 2
+     - ``39e2619``
+     - 11:19 to 11:39
+     - stopped with RSZ-0074 in a setup repair that ``3fbb187`` had added after the trim
+   * - hold pass 2, again
+     - ``49fd104``
+     - 11:39 to 12:02
+     - 6 hold buffers; hold at FF +9.6 ps; no further pass
+   * - sign-off
+     - ``49fd104``
+     - 12:03 to 13:33
+     - SIGNOFF OPEN, frozen logic and levels only
+
+``eco_route`` now runs the route once more after a router stop, ending before the iteration that stopped (``ee90cfb``), but this time the router did not stop, and no pin lacked an access point. The trims stand behind the driver that they delay (``d6ed294``, record 'Top clock trims behind their driver'), and the partition pin trims stop half a step above the latest pin, so the pins ended at 394.5 to 408.0 ps instead of 422.1 to 438.0 ps and the trim added 613 buffers instead of 933::
+
+  eco start: SS setup WNS -0.4 ps TNS -0.4 ps, hold WNS 28.9 ps TNS 0.0 ps
+  eco start: FF setup WNS 277.3 ps TNS 0.0 ps, hold WNS 4.4 ps TNS 0.0 ps
+  eco trim: partition pins, top registers 570.6 to 676.7 ps, partition pins 394.5 to 408.0 ps, their registers 581.8 to 663.9 ps
+  eco trim: 613 buffers added
+  eco repaired: SS setup WNS 22.8 ps TNS 0.0 ps, hold WNS 21.8 ps TNS 0.0 ps
+  eco: 0 routing violations
+  eco after: SS setup WNS 25.4 ps TNS 0.0 ps, hold WNS 17.6 ps TNS 0.0 ps
+  eco after: FF setup WNS 280.0 ps TNS 0.0 ps, hold WNS 0.1 ps TNS 0.0 ps
+  eco: clock window 87.3 ps at SS on the extracted wires
+
+The first hold pass was called by hold at FF alone. Its window limit was then 84.3 ps, so it also asked for a trim in the second pass, which added none. The second pass first stopped in a setup repair placed after the trim, and was run again by hand with the make rule's own command once that repair was taken out. The last session was followed by ``make -o <stamps> signoff-scu_eco`` and ``make -o <stamps> checks-eco``.
+
+The first pass missed one endpoint. Its repair read ``g_merge[1].u_stage.g_entry[3].entry_record[42]_reg/SI`` at +0.1 ps at FF as its worst endpoint and ended at +10.0 ps, yet its result has no buffer on that pin's net, and flat timing of the result read 0.0 ps there. A trial session on a copy of that result, with the same setup, put a buffer on the pin and read +41.9 ps once the extraction was read again. The second pass mended it the same way. Why the first pass's buffer is missing was not found.
+
+Sign-off (``scu_eco``, 27 passed): SIGNOFF OPEN, with two items open. Frozen logic is the tool's row as before (10,759 changes). The levels item follows from the partition ECO's own verdict, which is OPEN on the same tool row, and sign-off lists it open at the block's level. Every other check passed, DRC and routing included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's ECO
+     - This run
+   * - Setup at SS
+     - +17.1 ps
+     - +25.5 ps
+   * - Hold
+     - -0.8 ps at SS
+     - +9.3 ps
+   * - Clock-pin slew at TT
+     - not recorded
+     - 40.1 ps
+   * - Data slew
+     - 337.0 ps at ``clkbuf_split_7/A``
+     - 281.9 ps at ``clkbuf_bank_east/A``
+   * - Static drop
+     - not recorded
+     - 1.576% on VDD, 1.483% on VSS
+   * - Cells added, resized, moved
+     - not recorded
+     - 1,069, 5,229, 1,281 (17,146 nets routed again)
+
+Own checks (``make checks-eco``)::
+
+  PASS check-flat-timing: setup WNS 9.9 ps (func SS), hold WNS 7.5 ps (func FF), 6 of 6 sessions timed
+  PASS clock_skew SS: 77.0 ps over 64827 clk flip-flops (latest 717.2 ps at g_merge[6].u_stage.rec_credit_reg/CLK, ...)
+  PASS clock_skew FF: 64.6 ps over 64827 clk flip-flops
+  PASS slvt_share scu: 0.1% SLVT (28 of 22347 standard cells, ...); kit-update work list: 0 xp33 cells, 0 SLVT flip-flops, ...
+  PASS banned_cells scu: no banned cell among 205071 standard-cell instances
+  PASS macro_places scu: 8 block instances (scu_bank) in place, 8 kept, 0 moved, ...
+  PASS eco_logic scu: 21287 logic instances kept by name, 191 split, 878 buffers added, 0 removed
+  PASS checks-eco
+
+The latest register is still the ``g_merge[6]`` leaf that release 1.2's post-route ECO trimmed ahead of its driver, whose feed net the kit-update ECO left as it was. Flat setup is +9.9 ps at SS, on the partition ECO's own worst path (``merge_hit[4]_reg`` to a clock gate in ``u_coalesce``), as in the partition ECO's sign-off.
 
 Hand-off
 --------

@@ -44,16 +44,16 @@ scu_bank_eco,wire_length_um,172280
 scu_eco,bench_throughput_pct,100
 scu_eco,bench_traffic_end_ns,3096.5
 scu_eco,bench_traffic_start_ns,278.6
-scu_eco,cell_area_um2,3720.64
+scu_eco,cell_area_um2,3990.06
 scu_eco,core_area_um2,161365
 scu_eco,die_area_um2,162649
 scu_eco,excepted_endpoints,650
 scu_eco,exceptions,22
-scu_eco,hold_slack_ns,-0.000786
+scu_eco,hold_slack_ns,0.009304
 scu_eco,max_delays_ns,0.909
 scu_eco,period_ns,0.909
-scu_eco,power_mw,246.553
-scu_eco,setup_slack_ns,0.017133
+scu_eco,power_mw,247.061
+scu_eco,setup_slack_ns,0.025483
 scu_eco,synth_cells,16202
 scu_eco,timed_endpoints,24384
-scu_eco,wire_length_um,272649
+scu_eco,wire_length_um,295990
