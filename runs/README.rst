@@ -366,3 +366,33 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 
      - 5 markers at the crash
      - 5,207 banned instances replaced, not routed
+   * - `release_1_2 <release_1_2.rst>`_, run again
+     - ``scu`` kit-update ECO
+     - ``d6ed294`` to ``49fd104``
+     - GDS on release 1.2's signed-off databases, whole sign-off (OPEN: frozen and levels, tool), recorded, own checks
+     - +25.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,207 banned instances replaced, IR 1.58%, flat skew 77.0 ps at SS
+   * - `scu_trim_behind <scu_trim_behind.rst>`_
+     - ``scu``
+     - ``cb3988a``
+     - flat arrivals on release 1.2's sign-off netlists and SPEF
+     -
+     -
+     -
+     -
+     -
+     - eight ``g_merge[6]`` registers 51.9 ps after the rest, from a rerouted feed net
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``scu_bank``
+     - ``49fd104``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded
+     - +37.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 

@@ -1,0 +1,54 @@
+Release 1.3 run
+===============
+
+The fourth release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, on this machine with the flows' pinned four threads (eight in detailed routing) and four threads a sign-off. It carries the changes made after release 1.2: the route stage guides the seven partition trunk nets on M6 (``fa83f2a``), ``eco_route`` runs the route once more after a router stop (``ee90cfb``) and retries a pin without access point up to six times (``ff6d06a``), ``make signoff`` starts the own checks as soon as the top's sign-off ends (``ee5f820``), and the top's trims stand behind their drivers, with a ceiling on the partition pin trims and a window check in every hold pass (``d6ed294`` to ``49fd104``, record 'Top clock trims behind their driver').
+
+The run is longer than a working day (about nine hours in release 1.2), and this record gives its state where the day ended. A later ``make signoff`` in the same checkout continues from the last finished stage, since every stage is stamped by the content of its inputs.
+
+Commit
+------
+
+The clone was made at ``d6ed294`` at 10:27 on 2026-12-27, and ``make scu_bank-final scu_bank-views``, the first step of ``make signoff``, ran there until 11:39. The clone was then fast-forwarded to ``49fd104``, which changed only top-level files and documents, none in the stamp of a finished partition stage, and ``make signoff`` was started at 11:40. The run therefore stands for a clean ``make signoff`` at ``49fd104``.
+
+While it ran, the machine also carried the top's kit-update ECO of release 1.2 (record 'Release 1.2 run'). A memory guard stopped the top's detailed route twice for a few minutes while less than 6 GB were free, and let it go on once 16 GB were free again.
+
+Partition
+---------
+
+The partition reached GDS by 11:37 and its sign-off gave SIGNOFF PASS (27 passed, recorded): setup +37.7 ps at SS, hold +4.0 ps at FF, 29.8 mW. The post-route ECO's last lines::
+
+  eco after: SS setup WNS 37.7 ps TNS 0.0 ps, hold WNS 20.6 ps TNS 0.0 ps
+  eco after: FF setup WNS 209.3 ps TNS 0.0 ps, hold WNS 4.0 ps TNS 0.0 ps
+  eco after: 0 slew, 0 capacitance violations
+
+The partition's kit-update ECO went from -30.5 ps to +10.5 ps of setup at SS with no routing marker, hold +5.9 ps at FF, and its views were written by 12:23. Its sign-off had not started when the day ended.
+
+Top
+---
+
+The top reached its detailed route at 11:56 and its post-route ECO at 13:00. The route stage guided the trunk on M6 with no violation::
+
+  route: 7 trunk nets guided on M6
+  route: 0 violations
+
+The trunk mirror check (``scripts/trunk_mirror.tcl``, the script of ``make check-trunk-mirror``) was run by hand on the routed database's netlist and its extraction (``eco_input.spef``), before the ECO. The halves lie 16.5 ps apart at SS and 15.7 ps at FF, against 47.4 ps on release 1.2's sign-off and the 10 ps target, and the pin buffers of each pair lie within 3.8 ps::
+
+  SS half  clkbuf_bank_west/A    288.0  clkbuf_bank_east/A    271.6  difference  -16.5 ps
+  SS pair  clkbuf_bank_pair4/Y   397.0  clkbuf_bank_pair6/Y   381.4  difference  -15.6 ps
+  SS pin   clkbuf_bank_pin6/A    389.6  clkbuf_bank_pin7/A    385.8  difference   -3.8 ps
+  FAIL trunk_mirror SS: 3 of 9 mirror pairs over 10 ps, widest 16.5 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+The post-route ECO's first session trimmed the pins and 134 leaves behind their drivers, and repaired setup only to +7.9 ps at SS on estimates, short of its 25 ps margin::
+
+  eco before: SS setup WNS -13.1 ps TNS -13.1 ps, hold WNS 10.0 ps TNS 0.0 ps
+  eco before: FF setup WNS 286.9 ps TNS 0.0 ps, hold WNS -14.5 ps TNS -134.9 ps
+  eco trim: leaves, round 1, 4 early below 568.5 ps, top registers 568.5 to 640.5 ps, partition pins 384.6 to 398.9 ps, their registers 561.7 to 643.5 ps
+  eco trim: 136 buffers added, 1 delay buffers taken out
+  eco repaired: SS setup WNS 7.9 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
+
+The endpoint that limits setup was not read. Its detailed route was under way when the day ended, after one pin without access point (``g_merge[0].u_stage.g_entry[3].entry_record[78]_reg/D``).
+
+Not reached
+-----------
+
+The top's ECO result and hold passes, its sign-off and own checks, both kit-update ECOs' sign-offs and ``make checks-eco``, and the verdict step.

@@ -4,11 +4,11 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped when the detailed router crashed (`vector<bool>::_M_fill_insert`) in its fifth iteration, with 5 markers left, so it has no result in release 1.2. Its last figures are release 1.0's (commit `77355bd`), where it failed on data slew and on hold at SS (-0.8 ps). The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped in that run when the detailed router crashed (`vector<bool>::_M_fill_insert`). It was run again on release 1.2's signed-off databases with the fixes of commits `ee90cfb` to `49fd104` (record 'Release 1.2 run', section Top kit-update ECO, run again): it replaced all 5,207 banned instances and gave SIGNOFF OPEN on frozen logic and levels alone, both following from the tool's fault, with setup +25.5 ps at SS, hold +9.3 ps, clock-pin slew 40.1 ps and 1.58% of static drop. Its own checks (`make checks-eco`) all pass, with flat skew 77.0 ps at SS. The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). Its cause was found on the sign-off data: a trim buffer placed ahead of a leaf driver made the feed net above it lose its wire, and the rerouted net put that leaf 51.9 ps after every other register. Trim buffers now stand behind the driver that they delay (`d6ed294`, record 'Top clock trims behind their driver'). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. Release 1.3, `make signoff` from a clean clone at `49fd104` with both fixes, was started and had reached the top's post-route ECO when this README was written, with the partition at SIGNOFF PASS (setup +37.7 ps, hold +4.0 ps); it runs longer than a working day (record 'Release 1.3 run'). The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco`. In release 1.2 `make checks` was started by hand on the signed-off design, because the run's make ended at the top's kit-update ECO, and `make checks-eco` did not run.
+Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from the top's kit-update ECO run again on release 1.2's databases (commit `49fd104`) where it says 1.2 ECO, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco`. In release 1.2 `make checks` was started by hand on the signed-off design, because the run's make ended at the top's kit-update ECO, and `make checks-eco` ran after the ECO was run again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -19,7 +19,7 @@ Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from re
 | Setup reserve for the kit update | 25 ps at SS | `scu_bank` +42.8 ps, `scu` +35.0 ps (1.2) | release 1.2 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | 101.6 ps at SS (over by 1.6 ps) and 75.1 ps at FF over 64,827 flip-flops (1.2); 88.2 ps at SS and 64.6 ps at FF (1.1); 105.0 ps at SS (1.0, over) | release 1.2 and release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
+| Core clock skew | at most 100 ps over the flat design | 101.6 ps at SS (over by 1.6 ps) and 75.1 ps at FF over 64,827 flip-flops (1.2); 77.0 ps at SS and 64.6 ps at FF (1.2 ECO); 88.2 ps at SS and 64.6 ps at FF (1.1); 105.0 ps at SS (1.0, over) | release 1.2 and release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
 | Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 47.4 ps apart at SS (1.2, over; 32.6 ps in 1.1); 4.2 ps with the trunk on M6 (`fa83f2a`, detailed route of release 1.2's global route, extracted, not signed off) | `make check-trunk-mirror` on releases 1.2 and 1.1, record 'Top trunk mirror branches' |
 | Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps, `scu` 43.4 ps (1.2); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.0 |
 | Data slew | 320 ps | met at both levels (1.2); `scu` one pin over in 1.1 (329.4 ps at SS) | release 1.2, release 1.1 |
@@ -31,7 +31,7 @@ Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from re
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,279 of the top's own, 213,816 at all levels (1.2, sign-off's count) | release 1.2 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,207 in `scu` (7,792 and 5,205 xp33 cells, 71 and 2 SLVT flip-flops, no SLVT latch or clock gate) | release 1.2 `make check-slvt` |
 | Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -31.2 ps at SS before repair, +9.9 ps after; hold +7.5 ps at FF; clock-pin slew 51.7 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.2) | release 1.2 |
-| Kit-update ECO, top | every target met, no banned cell | release 1.2: stopped by a router crash in its first route, no result. Release 1.0: 5,211 replaced (5,020 swapped, 191 split), none left; setup -3.0 ps at SS before repair, +17.1 ps after; hold -0.8 ps at SS on one scan input after the hold pass (+1.5 ps at FF); one clock buffer input at 337.0 ps at SS; frozen logic open (fault of the tool) | release 1.0 |
+| Kit-update ECO, top | every target met, no banned cell | 5,207 replaced (5,016 swapped, 191 split), none left; setup -0.4 ps at SS before repair, +25.5 ps after; hold +9.3 ps; clock-pin slew 40.1 ps; data slew 281.9 ps; IR 1.58%; flat setup +9.9 ps, hold +7.5 ps, skew 77.0 ps; SIGNOFF OPEN on frozen logic and levels (fault of the tool) (1.2 ECO). In release 1.2's own run it stopped on a router crash | 1.2 ECO, `make checks-eco` |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
 Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
