@@ -176,7 +176,7 @@ The drop holds only for a chip that feeds the block through bumps at least as de
 Views
 -----
 
-``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. Both were run on the release run's build (record 'Release 1.0 run'), and all four folders were written.
+``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. All four folders were last written from release 1.2's databases: the signed-off design from that run, and the ECO from the top's kit-update ECO run again on the same databases (record 'Release 1.2 run').
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ After the first sign-off the kit was updated. The update bans every xp33 cell an
 Open items
 ----------
 
-No level is signed off in the release run (runs/, record 'Release 1.0 run'), and the views of that run are the ones described here. The targets and the figures of that run are listed in the README (section Targets and results). The items below concern the chip.
+Release 1.2 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave SIGNOFF OPEN at both levels on the items that the sign-off tool cannot judge on this ECO (record 'Release 1.2 run'). The views described here are those databases'. The targets and figures are listed in the README (section Targets and results). The items below concern the chip.
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +246,9 @@ No level is signed off in the release run (runs/, record 'Release 1.0 run'), and
 
    * - Item
      - State
-   * - Clock-pin slew of the partition
-     - 63.2 ps at TT on 10 leaf pins in the release run, over the 60 ps limit; the partition's timing models are from that database. The fixed post-route ECO gave 54.3 ps on the same routed partition in a development run, whose views are not part of the release.
-   * - Data slew at the top
-     - Three clock buffer inputs over 320 ps at SS in the release run, worst 357.8 ps. They lie inside the block's clock tree and change no port's timing.
-   * - Static drop of the top
-     - 1.46% on each rail in the release run, within the 2.0% share.
+   * - Flat clock skew of the signed-off design
+     - 101.6 ps at SS, 1.6 ps over the 100 ps limit, on eight registers of ``g_merge[6]`` inside the top. Paths to and from the ports are not affected, and the sign-off's port skew passes. The ECO's views read 77.0 ps.
    * - Clock tree arcs of the top's model
      - Below the arrival of the top's registers, and inverted at FF. Not yet explained.
    * - Kit-update ECO
-     - Partition: every check passes but frozen logic, which sign-off cannot judge on this ECO (a fault of the tool). Top: fails on data slew at one clock buffer input (`clkbuf_split_7/A`, 337.0 ps at SS) and on hold at SS (-0.8 ps on one scan input), with frozen logic open as for the partition.
+     - Every check passes at both levels except frozen logic, which the sign-off tool cannot judge on this ECO (a fault of the tool), and at the top the levels item, which follows from the partition's. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.
