@@ -306,7 +306,7 @@ The latest register is still the ``g_merge[6]`` leaf that release 1.2's post-rou
 Hand-off
 --------
 
-The partition's hand-off views of release 1.2 were written by the project's make rules from the run's databases (``make HANDOFF=<folder> HANDOFF_BANK_FROM=<run>/build/scu_bank <folder>/scu_bank/scu_bank.lef``, and the same for ``scu_bank_eco`` with the run's updated kit): GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC per mode. The FF view's clock-to-output is its own (186.8 ps at the smallest load on ``dst_credit``, against 316.7 ps at SS). The top's views were written the same way on the next day of work, with ``make HANDOFF=<folder> handoff`` in the run's checkout and every finished stage's stamp held by ``make -o``, so that the newer commits in that checkout rebuilt nothing: the final report stage extracted the top (``final.spef``), and the views followed in one session a corner (``handoff scu SS: written``, then FF and TT, then the SDC of both modes). The top's FF view also has its own clock-to-output (71.4 ps on ``ex_valid``, against 119.3 ps at SS). The SPEF is the same file at each corner, because the kit has one set of extraction rules.
+The partition's hand-off views of release 1.2 were written by the project's make rules from the run's databases (``make HANDOFF=<folder> HANDOFF_BANK_FROM=<run>/build/scu_bank <folder>/scu_bank/scu_bank.lef``, and the same for ``scu_bank_eco`` with the run's updated kit): GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC per mode. The FF view's clock-to-output is its own (186.8 ps at the smallest load on ``dst_credit``, against 316.7 ps at SS). The top's views were written the same way on the next day of work, with ``make HANDOFF=<folder> handoff`` in the run's checkout and every finished stage's stamp held by ``make -o``, so that the newer commits in that checkout rebuilt nothing: the final report stage extracted the top (``final.spef``), and the views followed in one session a corner (``handoff scu SS: written``, then FF and TT, then the SDC of both modes). The top's FF view also has its own clock-to-output (71.4 ps on ``ex_valid``, against 119.3 ps at SS). The SPEF is the same file at each corner, because the kit has one set of extraction rules. Once the top's kit-update ECO had been run again, ``make HANDOFF=<folder> handoff-eco`` wrote the ECO's views of both levels the same way (``ex_valid`` 72.1 ps at FF and 120.1 ps at SS in the top's). All four folders are written; they are not kept in the repository.
 
 Picture
 -------
