@@ -109,6 +109,26 @@ proc trim_behind {output name master} {
   add_clock_buffer $name $master [$output getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads
 }
 
+# earliest and latest clock arrival in ps at SS, the top's registers by
+# leaf and the partitions' by clock pin and their view's insertion
+proc window_ends {} {
+  lassign [bank_insertion SS] least greatest
+  set own [concat {*}[dict values [leaf_arrivals SS]]]
+  set pins [dict values [clock_pin_arrivals]]
+  return [list [expr {min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}] \
+    [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest)}]]
+}
+
+# a leaf that clocks flip-flops alone
+proc registers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc trim_report {step} {
   global bank_master
   lassign [bank_insertion SS] least greatest
@@ -176,6 +196,55 @@ proc trim_pins {step master prefix first reread} {
   return $added
 }
 
+# Setup against the tree's trims. The tree stage trims leaves on placement
+# estimates, and in release 1.3's routed top the leaf of u_intake.skid_count
+# sat behind four of its trims at 638.4 ps at SS, near the top of the
+# window, while its path into u_decoder.dst_op[4] had 4.1 ps of setup. A
+# leaf that launches a path below the setup margin loses the trim buffer
+# that drives it, one in each round, when that buffer is fed by a net of
+# its own and the leaf's earliest register stays above the window's lower
+# end. The buffer's driver takes over the leaf net, so the leaf keeps its
+# wire.
+proc untrim_setup {margin step reread} {
+  set removed 0
+  for {set round 0} {$round < 3} {incr round} {
+    set leaves [leaf_arrivals SS]
+    set low [lindex [window_ends] 0]
+    set buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL" || ![dict exists $leaves $net]} continue
+      if {[tcl::mathfunc::min {*}[dict get $leaves $net]] - $step < $low} continue
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} continue
+      set buffer [$output getInst]
+      if {![string match clkbuf_*trim_* [$buffer getName]] || $buffer in $buffers} continue
+      set input [[$buffer findITerm A] getNet]
+      if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] || ![registers_only $net]} continue
+      lappend buffers $buffer
+    }
+    if {![llength $buffers]} {
+      break
+    }
+    foreach buffer $buffers {
+      set input [[$buffer findITerm A] getNet]
+      set leaf [[$buffer findITerm Y] getNet]
+      set driver [$input getFirstOutput]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      $driver disconnect
+      $driver connect $leaf
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $input
+      incr removed
+    }
+    $reread
+    trim_report "setup, round $round, [llength $buffers] trim buffers taken out ahead of leaves below [format %.1f $margin] ps"
+  }
+  return $removed
+}
+
 # Post-route trim of the top's leaves, below the latest register. Flat
 # timing reads the late spread as about 1.05 times the window plus 11.5 ps,
 # because the partitions' latest registers lie later in the flat design
@@ -197,21 +266,13 @@ set trim_window_limit [expr {$trim_window + $trim_step / 2}]
 proc trim_leaves {window step master prefix first reread} {
   set added 0
   for {set round 0} {$round < 6} {incr round} {
-    lassign [bank_insertion SS] least greatest
     set leaves [leaf_arrivals SS]
-    set high [expr {max([tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]], \
-      [tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest)}]
+    set high [lindex [window_ends] 1]
     set floor [expr {$high - $window}]
     set outputs {}
     dict for {net values} $leaves {
       if {[tcl::mathfunc::min {*}$values] >= $floor || [tcl::mathfunc::max {*}$values] + $step > $high} continue
-      set registers_only 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-          set registers_only 0
-        }
-      }
-      if {$registers_only} {
+      if {[registers_only $net]} {
         lappend outputs [$net getFirstOutput]
       }
     }

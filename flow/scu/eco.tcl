@@ -194,7 +194,8 @@ while {1} {
 trim_report "trunk, $removed_delays delay buffers taken out"
 
 incr trims [trim_leaves $trim_window $trim_step $trim_buffer eco_trim_ $trims trim_reread]
-puts "eco trim: $trims buffers added, $removed_delays delay buffers taken out"
+set untrims [untrim_setup $setup_margin $trim_step trim_reread]
+puts "eco trim: $trims buffers added, $removed_delays delay buffers and $untrims trims for setup taken out"
 eco_report_timing trimmed $eco_corners
 
 # The changed nets are judged on placement estimates, and five long dispatch

@@ -97,11 +97,8 @@ proc hold_pass_todo {todo label misses} {
 # later once routed, and the flat skew was 101.6 ps at SS.
 proc clock_window_misses {} {
   global trim_window_limit
-  lassign [bank_insertion SS] least greatest
-  set pins [dict values [clock_pin_arrivals]]
-  set own [concat {*}[dict values [leaf_arrivals SS]]]
-  set span [expr {max([tcl::mathfunc::max {*}$own], [tcl::mathfunc::max {*}$pins] + $greatest) - \
-    min([tcl::mathfunc::min {*}$own], [tcl::mathfunc::min {*}$pins] + $least)}]
+  lassign [window_ends] low high
+  set span [expr {$high - $low}]
   puts [format "eco: clock window %.1f ps at SS on the extracted wires" $span]
   if {$span > $trim_window_limit} {
     return [list "clock window"]

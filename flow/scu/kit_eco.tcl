@@ -179,7 +179,8 @@ proc kit_trim_reread {} {
 trim_report start
 set kit_trims [trim_pins $trim_step [lindex $clock_buffers end] kit_trim_ 0 kit_trim_reread]
 incr kit_trims [trim_leaves $trim_window $trim_step [lindex $clock_buffers end] kit_trim_ $kit_trims kit_trim_reread]
-puts "eco trim: $kit_trims buffers added"
+set untrims [untrim_setup $eco_setup_margin $trim_step kit_trim_reread]
+puts "eco trim: $kit_trims buffers added, $untrims trims for setup taken out"
 
 # repair, with the slew margin of the top's post-route ECO
 set start [clock seconds]
