@@ -46,7 +46,15 @@ The post-route ECO's first session trimmed the pins and 134 leaves behind their 
   eco trim: 136 buffers added, 1 delay buffers taken out
   eco repaired: SS setup WNS 7.9 ps TNS 0.0 ps, hold WNS 11.5 ps TNS 0.0 ps
 
-The endpoint that limits setup was not read. Its detailed route was under way when the day ended, after one pin without access point (``g_merge[0].u_stage.g_entry[3].entry_record[78]_reg/D``).
+Its detailed route met one pin without access point (``g_merge[0].u_stage.g_entry[3].entry_record[78]_reg/D``), kept 465 markers over its last ten iterations and took 2,719 s. One data pin then missed its slew limit, and one hold session repaired it with 53 cells, routed with no marker::
+
+  eco after: SS setup WNS 4.1 ps TNS 0.0 ps, hold WNS 7.3 ps TNS 0.0 ps
+  eco: clock window 80.9 ps at SS on the extracted wires
+  eco hold pass after: SS setup WNS 3.4 ps TNS 0.0 ps, hold WNS 10.7 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 278.7 ps TNS 0.0 ps, hold WNS 9.5 ps TNS 0.0 ps
+  eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
+
+The clock window on the extraction was 80.9 ps, against 105.6 ps in release 1.2, with the trims behind their drivers. Setup missed the 25 ps reserve. Its worst path launches from a leaf that the tree stage had delayed with four trim buffers (record 'Top clock trims behind their driver', section Setup against the tree's trims), and ``029a047``, made after this run started, takes such a buffer out in the ECO. The top's final stage ended at 14:09, and its sign-off and the top's kit-update ECO started.
 
 Not reached
 -----------
