@@ -56,6 +56,18 @@ Its detailed route met one pin without access point (``g_merge[0].u_stage.g_entr
 
 The clock window on the extraction was 80.9 ps, against 105.6 ps in release 1.2, with the trims behind their drivers. Setup missed the 25 ps reserve. Its worst path launches from a leaf that the tree stage had delayed with four trim buffers (record 'Top clock trims behind their driver', section Setup against the tree's trims), and ``029a047``, made after this run started, takes such a buffer out in the ECO. The top's final stage ended at 14:09, and its sign-off and the top's kit-update ECO started.
 
+Flat timing and skew
+--------------------
+
+Once the top's sign-off had written its netlist and extraction, the flat check's script (``scripts/flat_timing.tcl``, as ``make checks`` runs it) was run by hand at SS and FF in ``func`` on those outputs and the partition's, into a folder of its own, while the sign-off went on::
+
+  PASS flat_timing func SS: setup WNS 3.4 ps TNS 0.0 ps (0 failing), hold WNS 10.7 ps TNS 0.0 ps (0 failing)
+  PASS clock_skew SS: 80.7 ps over 64827 clk flip-flops (latest 688.4 ps at u_bank2/g_subbank[1].u_subbank.u_rmw.read_word[1]_reg/CLK, earliest 525.3 ps at u_spine_west.src_op_out[18]_reg/CLK)
+  PASS flat_timing func FF: setup WNS 272.8 ps TNS 0.0 ps (0 failing), hold WNS 4.0 ps TNS 0.0 ps (0 failing)
+  PASS clock_skew FF: 72.5 ps over 64827 clk flip-flops (latest 437.8 ps at u_bank2/g_subbank[1].u_subbank.u_rmw.read_word[1]_reg/CLK, earliest 315.9 ps at g_merge[5].u_stage.g_entry[0].entry_record[56]_reg/CLK)
+
+Flat skew is within the 100 ps limit at both corners, against 101.6 ps at SS in release 1.2, and its latest register is now a partition's. The ``shift`` sessions and the TT sessions were not run by hand.
+
 Not reached
 -----------
 
