@@ -55,3 +55,17 @@ The route stage now replaces the global router's guides of the seven trunk nets 
      - 410.0 to 433.1 ps (23.1)
 
 Every mirror pair of the trunk then lies within 10 ps, and the partition clock pins start 68 ps closer together before the post-route trim, at a later mean arrival (the west half no longer has the faster wire). The change was not carried through the post-route ECO or sign-off, and ``make check-trunk-mirror`` has not been run on a sign-off SPEF with it.
+
+Release 1.3
+-----------
+
+Release 1.3 carries the M6 guides and puts the pin trims behind the pin buffers, so the check now follows a pin buffer's net through such trim buffers to its partition. The same script on release 1.2's sign-off outputs still reads 47.4 ps. Run by hand on release 1.3's top sign-off netlist and SPEF (``49fd104``), the halves lie 13.2 ps apart at SS and 12.6 ps at FF, and all nine pairs are judged, since no pin buffer sits below a trim any more::
+
+  SS half  clkbuf_bank_west/A    265.8  clkbuf_bank_east/A    252.6  difference  -13.2 ps
+  SS pair  clkbuf_bank_pair4/Y   379.1  clkbuf_bank_pair6/Y   364.1  difference  -15.1 ps
+  SS pin   clkbuf_bank_pin6/A    372.3  clkbuf_bank_pin7/A    368.5  difference   -3.8 ps
+  FAIL trunk_mirror SS: 3 of 9 mirror pairs over 10 ps, widest 15.1 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
+  FAIL trunk_mirror FF: 3 of 9 mirror pairs over 10 ps, widest 13.5 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
+
+The 10 ps target is still missed, by 5.1 ps, against 37.4 ps in release 1.2. The east half and the pair below it come out early, which the trunk's guides alone do not explain; the wires of those nets were not read.
+

@@ -91,13 +91,24 @@ proc first_partition {name} {
   if {[dict exists $children $name]} {
     return [lindex [lsort -dictionary [lmap child [dict get $children $name] {first_partition $child}]] 0]
   }
-  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set partitions {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $bank_master} {
-      lappend partitions [get_full_name $cell]
+  # trim buffers behind a pin buffer are passed through
+  set cell [get_cells $name]
+  while {1} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set partitions {}
+    set trims {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      if {[get_property $load ref_name] eq $bank_master} {
+        lappend partitions [get_full_name $load]
+      } elseif {[string match clkbuf_*trim_* [get_full_name $load]]} {
+        lappend trims $load
+      }
     }
+    if {[llength $partitions] || [llength $trims] != 1} {
+      break
+    }
+    set cell [lindex $trims 0]
   }
   if {[llength $partitions] != 1} {
     stop "$name clocks [llength $partitions] partitions"
