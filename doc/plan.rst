@@ -1274,7 +1274,7 @@ Open items
    * - Data slew at the top and its ECO
      - Closed for the signed-off top: no pin over 320 ps in release 1.2 (one data pin at 329.4 ps in release 1.1, repaired by the further hold sessions). The top's kit-update ECO, run again on release 1.2's databases, has no pin over it (281.9 ps worst).
    * - Flat clock skew
-     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``), which release 1.3 carries. The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF.
+     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``). The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF, and release 1.3's top, whose trims stand behind their drivers, 80.7 ps at SS and 72.5 ps at FF on its sign-off outputs (the flat check's script run by hand, record 'Release 1.3 run').
    * - Hold of the top after its post-route ECO
      - Closed in release 1.2. Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that. Sign-off of release 1.2: hold +4.2 ps at FF, SIGNOFF PASS, and flat hold +2.2 ps.
    * - Hold of the top's ECO
@@ -1282,7 +1282,7 @@ Open items
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk
-     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. In release 1.3's routed top, before its ECO, the halves lie 16.5 ps apart at SS and 15.7 ps at FF, with three of nine pairs over 10 ps (record 'Release 1.3 run'). Not yet through the ECO or sign-off.
+     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches').
    * - Static drop of the top
      - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
    * - Release run
