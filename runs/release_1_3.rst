@@ -68,7 +68,23 @@ Once the top's sign-off had written its netlist and extraction, the flat check's
 
 Flat skew is within the 100 ps limit at both corners, against 101.6 ps at SS in release 1.2, and its latest register is now a partition's. The ``shift`` sessions and the TT sessions were not run by hand.
 
+Top kit-update ECO
+------------------
+
+The top's kit-update ECO started at 14:10 on the new top, with the trims behind their drivers. Its first session routed with no marker::
+
+  eco start: SS setup WNS -65.1 ps TNS -253.4 ps, hold WNS 13.2 ps TNS 0.0 ps
+  eco trim: leaves, round 1, 60 early below 598.9 ps, top registers 598.9 to 639.6 ps, partition pins 402.1 to 416.7 ps, their registers 590.0 to 673.9 ps
+  eco trim: 507 buffers added
+  eco repaired: SS setup WNS 11.2 ps TNS 0.0 ps, hold WNS 20.3 ps TNS 0.0 ps
+  eco: 0 routing violations
+  eco after: SS setup WNS 25.3 ps TNS 0.0 ps, hold WNS 13.7 ps TNS 0.0 ps
+  eco after: FF setup WNS 281.0 ps TNS 0.0 ps, hold WNS 4.0 ps TNS 0.0 ps
+  eco: clock window 84.6 ps at SS on the extracted wires
+
+A hold pass for hold at FF and one slew miss was running when the day ended.
+
 Not reached
 -----------
 
-The top's ECO result and hold passes, its sign-off and own checks, both kit-update ECOs' sign-offs and ``make checks-eco``, and the verdict step.
+The end of the top's sign-off (DRC was running, every other check had passed), ``make checks`` on the top, the kit-update ECO's hold passes and both kit-update ECOs' sign-offs, ``make checks-eco``, and the verdict step.
