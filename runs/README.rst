@@ -396,3 +396,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``scu``
+     - ``49fd104``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS, 28 passed), recorded, own checks (all pass)
+     - +3.4
+     - 0
+     - +9.5
+     - 0
+     - 0 (sign-off), 465 router markers kept in the ECO's first session
+     - IR 1.82%, flat skew 80.7 ps at SS, flat hold +4.0 ps

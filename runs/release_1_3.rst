@@ -66,7 +66,22 @@ Once the top's sign-off had written its netlist and extraction, the flat check's
   PASS flat_timing func FF: setup WNS 272.8 ps TNS 0.0 ps (0 failing), hold WNS 4.0 ps TNS 0.0 ps (0 failing)
   PASS clock_skew FF: 72.5 ps over 64827 clk flip-flops (latest 437.8 ps at u_bank2/g_subbank[1].u_subbank.u_rmw.read_word[1]_reg/CLK, earliest 315.9 ps at g_merge[5].u_stage.g_entry[0].entry_record[56]_reg/CLK)
 
-Flat skew is within the 100 ps limit at both corners, against 101.6 ps at SS in release 1.2, and its latest register is now a partition's. The ``shift`` sessions and the TT sessions were not run by hand.
+Flat skew is within the 100 ps limit at both corners, against 101.6 ps at SS in release 1.2, and its latest register is now a partition's.
+
+Top sign-off and own checks
+---------------------------
+
+The top's sign-off gave SIGNOFF PASS (28 passed, recorded) at 15:40: setup +3.4 ps at SS (``u_intake.skid_count[0]_reg`` to ``u_decoder.dst_op[4]_reg``), hold +9.5 ps at FF, clock-pin slew 47.7 ps at TT, data slew 272.1 ps at most, and 1.48% of static drop on VDD and 1.82% on VSS. ``make -k checks`` followed as ``make signoff`` starts it::
+
+  PASS check-flat-timing: setup WNS 3.4 ps (func SS), hold WNS 4.0 ps (func FF), 6 of 6 sessions timed
+  PASS clock_skew SS: 80.7 ps over 64827 clk flip-flops (...)
+  PASS clock_skew FF: 72.5 ps over 64827 clk flip-flops (...)
+  PASS check-slvt
+  PASS check-floorplan
+  PASS check-scan-shift
+  PASS check-reset-x
+
+Every own check of the signed-off design passes, for the first time in a release. Setup is under the 25 ps reserve of the plan, which the sign-off does not judge.
 
 Top kit-update ECO
 ------------------
@@ -87,4 +102,4 @@ A hold pass for hold at FF and one slew miss was running when the day ended.
 Not reached
 -----------
 
-The end of the top's sign-off (DRC was running, every other check had passed), ``make checks`` on the top, the kit-update ECO's hold passes and both kit-update ECOs' sign-offs, ``make checks-eco``, and the verdict step.
+The kit-update ECO's hold passes and both kit-update ECOs' sign-offs, ``make checks-eco``, and the verdict step.

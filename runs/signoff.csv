@@ -2,32 +2,32 @@ name,figure,value
 scu,bench_throughput_pct,100
 scu,bench_traffic_end_ns,3096.5
 scu,bench_traffic_start_ns,278.6
-scu,cell_area_um2,3692.5
+scu,cell_area_um2,3733.47
 scu,core_area_um2,161365
 scu,die_area_um2,162649
 scu,excepted_endpoints,650
 scu,exceptions,22
-scu,hold_slack_ns,0.004166
+scu,hold_slack_ns,0.009512
 scu,max_delays_ns,0.909
 scu,period_ns,0.909
-scu,power_mw,244.359
-scu,setup_slack_ns,0.035039
+scu,power_mw,244.395
+scu,setup_slack_ns,0.003429
 scu,synth_cells,16011
 scu,timed_endpoints,24384
-scu,wire_length_um,294364
+scu,wire_length_um,294198
 scu_bank,bench_cycles,5674
 scu_bank,cell_area_um2,4685.57
 scu_bank,core_area_um2,13316.8
 scu_bank,die_area_um2,13371.1
 scu_bank,excepted_endpoints,0
 scu_bank,exceptions,2
-scu_bank,hold_slack_ns,0.001606
+scu_bank,hold_slack_ns,0.004021
 scu_bank,period_ns,0.909
-scu_bank,power_mw,29.8158
-scu_bank,setup_slack_ns,0.042782
+scu_bank,power_mw,29.817
+scu_bank,setup_slack_ns,0.037739
 scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
-scu_bank,wire_length_um,171744
+scu_bank,wire_length_um,171777
 scu_bank_eco,bench_cycles,5674
 scu_bank_eco,cell_area_um2,4886.75
 scu_bank_eco,core_area_um2,13316.8

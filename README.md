@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped in that run when the detailed router crashed (`vector<bool>::_M_fill_insert`). It was run again on release 1.2's signed-off databases with the fixes of commits `ee90cfb` to `49fd104` (record 'Release 1.2 run', section Top kit-update ECO, run again): it replaced all 5,207 banned instances and gave SIGNOFF OPEN on frozen logic and levels alone, both following from the tool's fault, with setup +25.5 ps at SS, hold +9.3 ps, clock-pin slew 40.1 ps and 1.58% of static drop. Its own checks (`make checks-eco`) all pass, with flat skew 77.0 ps at SS. The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). Its cause was found on the sign-off data: a trim buffer placed ahead of a leaf driver made the feed net above it lose its wire, and the rerouted net put that leaf 51.9 ps after every other register. Trim buffers now stand behind the driver that they delay (`d6ed294`, record 'Top clock trims behind their driver'). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. Release 1.3, `make signoff` from a clean clone at `49fd104` with both fixes, was started and runs longer than a working day (record 'Release 1.3 run'). Its partition gave SIGNOFF PASS (setup +37.7 ps, hold +4.0 ps). On its top's sign-off outputs, the flat check's script read a flat skew of 80.7 ps at SS and 72.5 ps at FF, within the limit, with flat setup +3.4 ps, under the 25 ps reserve, and the trunk's halves 13.2 ps apart. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped in that run when the detailed router crashed (`vector<bool>::_M_fill_insert`). It was run again on release 1.2's signed-off databases with the fixes of commits `ee90cfb` to `49fd104` (record 'Release 1.2 run', section Top kit-update ECO, run again): it replaced all 5,207 banned instances and gave SIGNOFF OPEN on frozen logic and levels alone, both following from the tool's fault, with setup +25.5 ps at SS, hold +9.3 ps, clock-pin slew 40.1 ps and 1.58% of static drop. Its own checks (`make checks-eco`) all pass, with flat skew 77.0 ps at SS. The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). Its cause was found on the sign-off data: a trim buffer placed ahead of a leaf driver made the feed net above it lose its wire, and the rerouted net put that leaf 51.9 ps after every other register. Trim buffers now stand behind the driver that they delay (`d6ed294`, record 'Top clock trims behind their driver'). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. Release 1.3, `make signoff` from a clean clone at `49fd104` with both fixes, was started and runs longer than a working day (record 'Release 1.3 run'). Its partition and its top both gave SIGNOFF PASS, and every own check of its signed-off design passes, flat skew included (80.7 ps at SS, 72.5 ps at FF). Its top's setup is +3.4 ps, under the plan's 25 ps reserve, and the trunk's halves lie 13.2 ps apart. Its kit-update ECOs had not finished when this README was written. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
