@@ -99,6 +99,11 @@ The top's kit-update ECO started at 14:10 on the new top, with the trims behind 
 
 A hold pass for hold at FF and one slew miss was running when the day ended.
 
+Picture
+-------
+
+``runs/release_1_3.png`` is drawn by ``flow/common/image.py`` from the run's ``build/scu/final.def`` and the partition's ``final.def``, with the clock net pattern of ``make scu-final-report``, as for release 1.2. The two partition clock pins that took a trim buffer behind their pin buffer are fed by nets named ``clknet_eco_trim_*``, which the pattern does not match, so their last drops are not drawn.
+
 Not reached
 -----------
 
