@@ -105,7 +105,7 @@ if {$hold_pass} {
   }
 
   repair_design -slew_margin 20
-  repair_timing -hold -hold_margin $hold_pass_margin
+  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $setup_margin
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
@@ -203,7 +203,11 @@ eco_report_timing trimmed $eco_corners
 # repair works to a fifth below it.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair keeps the setup margin. Without it, release 1.3's ECO put an
+# HB4xp67 ahead of u_decoder.dst_op[4]_reg/D for a few ps of hold at FF,
+# which took 89 ps of setup at SS from that path and left +3.4 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose

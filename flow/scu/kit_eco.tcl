@@ -136,7 +136,7 @@ if {$hold_pass} {
   }
 
   repair_design -slew_margin 20
-  repair_timing -hold -hold_margin $hold_pass_margin
+  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $eco_setup_margin
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
@@ -186,7 +186,7 @@ puts "eco trim: $kit_trims buffers added, $untrims trims for setup taken out"
 set start [clock seconds]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
