@@ -146,7 +146,8 @@ set block [ord::get_db_block]
 # read again on the extracted wires. The partition clock pins are brought to
 # the latest one by a buffer behind the early pins' buffers. Delay buffers
 # that the tree stage put ahead of the partition trunk are taken out while
-# the partitions' registers end later than the top's. Last, the latest
+# the partitions' registers end later than the top's, and copied while they
+# end earlier. Last, the latest
 # register of either kind sets the top of a window, and a leaf of
 # registers alone with a register below it gets a buffer behind its driver,
 # one more in each round. A trim buffer stands beside the driver that it
@@ -191,11 +192,29 @@ while {1} {
   incr removed_delays
   trim_reread
 }
-trim_report "trunk, $removed_delays delay buffers taken out"
+
+# and a copy of the first one behind it while they end a step early: with
+# the trunk's levels in rows of their own (d71118a), release 1.3's global
+# route came out of detailed routing with the partitions' registers ending
+# 58.6 ps before the top's at SS (581.9 against 640.5 ps)
+set added_delays 0
+while {!$removed_delays && $added_delays < 4} {
+  lassign [bank_insertion SS] least greatest
+  set bank_late [expr {[tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest}]
+  set own_late [tcl::mathfunc::max {*}[concat {*}[dict values [leaf_arrivals SS]]]]
+  set driver [[$trunk_input getNet] getFirstOutput]
+  if {$bank_late + $trim_step > $own_late || $driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+    break
+  }
+  trim_behind $driver delay_eco_$added_delays $trim_buffer
+  incr added_delays
+  trim_reread
+}
+trim_report "trunk, $removed_delays delay buffers taken out, $added_delays added"
 
 incr trims [trim_leaves $trim_window $trim_step $trim_buffer eco_trim_ $trims trim_reread]
 set untrims [untrim_setup $setup_margin $trim_step trim_reread]
-puts "eco trim: $trims buffers added, $removed_delays delay buffers and $untrims trims for setup taken out"
+puts "eco trim: $trims buffers added, $removed_delays delay buffers taken out and $added_delays added, $untrims trims for setup taken out"
 eco_report_timing trimmed $eco_corners
 
 # The changed nets are judged on placement estimates, and five long dispatch
