@@ -406,3 +406,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0 (sign-off), 465 router markers kept in the ECO's first session
      - IR 1.82%, flat skew 80.7 ps at SS, flat hold +4.0 ps
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``49fd104``
+     - GDS from a clean checkout, whole sign-off (OPEN: frozen, tool), recorded
+     - +10.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,863 banned instances replaced, IR 0.51%
+   * - `release_1_3 <release_1_3.rst>`_
+     - ``scu`` kit-update ECO
+     - ``49fd104``
+     - GDS from a clean checkout, whole sign-off (OPEN: frozen and levels, tool), recorded, own checks (all pass)
+     - +24.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,207 banned instances replaced, IR 1.87%, flat skew 78.8 ps at SS

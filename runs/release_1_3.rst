@@ -3,7 +3,7 @@ Release 1.3 run
 
 The fourth release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, on this machine with the flows' pinned four threads (eight in detailed routing) and four threads a sign-off. It carries the changes made after release 1.2: the route stage guides the seven partition trunk nets on M6 (``fa83f2a``), ``eco_route`` runs the route once more after a router stop (``ee90cfb``) and retries a pin without access point up to six times (``ff6d06a``), ``make signoff`` starts the own checks as soon as the top's sign-off ends (``ee5f820``), and the top's trims stand behind their drivers, with a ceiling on the partition pin trims and a window check in every hold pass (``d6ed294`` to ``49fd104``, record 'Top clock trims behind their driver').
 
-The run is longer than a working day (about nine hours in release 1.2), and this record gives its state where the day ended. A later ``make signoff`` in the same checkout continues from the last finished stage, since every stage is stamped by the content of its inputs.
+The run was longer than one working session. ``make signoff`` had reached the top's kit-update ECO sign-off when the session ended, and the last two steps of ``make signoff`` were then run in the same checkout (section Kit-update ECO sign-offs). Every stage is stamped by the content of its inputs, so nothing finished was built again.
 
 Commit
 ------
@@ -86,7 +86,7 @@ Every own check of the signed-off design passes, for the first time in a release
 Top kit-update ECO
 ------------------
 
-The top's kit-update ECO started at 14:10 on the new top, with the trims behind their drivers. Its first session routed with no marker::
+The top's kit-update ECO started at 14:10 on the new top, with the trims behind their drivers. It replaced all 5,207 banned instances (5,016 swapped, 191 split with 191 cells added). Its first session routed with no marker::
 
   eco start: SS setup WNS -65.1 ps TNS -253.4 ps, hold WNS 13.2 ps TNS 0.0 ps
   eco trim: leaves, round 1, 60 early below 598.9 ps, top registers 598.9 to 639.6 ps, partition pins 402.1 to 416.7 ps, their registers 590.0 to 673.9 ps
@@ -97,14 +97,95 @@ The top's kit-update ECO started at 14:10 on the new top, with the trims behind 
   eco after: FF setup WNS 281.0 ps TNS 0.0 ps, hold WNS 4.0 ps TNS 0.0 ps
   eco: clock window 84.6 ps at SS on the extracted wires
 
-A hold pass for hold at FF and one slew miss was running when the day ended.
+Three hold sessions followed, each routed with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Called for
+     - Cells added, resized
+     - Nets routed
+     - After: setup SS, hold FF (ps)
+   * - first
+     - the kit update
+     - 892, 5,219
+     - 20,120
+     - +25.3, +4.0
+   * - hold 1
+     - hold at FF (4.0 ps, floor 6.0 ps), one slew miss
+     - 45, 3
+     - 782
+     - +24.6, +10.1 (three slew misses)
+   * - hold 2
+     - slew
+     - 6, 2
+     - 116
+     - +24.6, +3.4
+   * - hold 3
+     - hold at FF (3.4 ps)
+     - 3, 0
+     - 68
+     - +24.6, +10.1
+
+The second hold session mended the slew misses, and its routing moved hold at FF from +10.1 to +3.4 ps, which the third session repaired again. The clock window stayed at 84.7 ps. The ECO's final stage wrote the GDS at 15:47.
+
+Kit-update ECO sign-offs
+------------------------
+
+The partition's ECO gave SIGNOFF OPEN with frozen logic alone, the item listed as the tool's fault (27 passed, recorded), and the same 15,187 changes as in releases 1.1 and 1.2: setup +10.5 ps at SS, hold +5.9 ps at FF, clock-pin slew 48.5 ps at TT, data slew 310.5 ps at most, 0.51% of static drop and 30.1 mW. The top's ECO sign-off started at 15:47 and was stopped at 16:11 when the working session ended. It was run again in the same checkout by the last two steps of ``make signoff`` (``make signoff-scu_eco``, then ``make signoff-verdict``), from 16:38. It gave SIGNOFF OPEN with frozen logic (10,759 changes, as in release 1.2) and levels (which follows from the partition ECO's OPEN) alone, 27 passed, recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, signed off
+     - Top, kit-update ECO
+   * - Setup at SS
+     - +3.4 ps
+     - +24.6 ps
+   * - Hold at FF
+     - +9.5 ps
+     - +10.1 ps
+   * - Clock-pin slew at TT
+     - 47.7 ps
+     - 49.9 ps
+   * - Data slew, worst pin
+     - 272.1 ps (``clkbuf_bank_west/A``)
+     - 289.5 ps (``clkbuf_bank_west/A``)
+   * - Static drop, VDD and VSS
+     - 1.48%, 1.82%
+     - 1.59%, 1.87%
+   * - Power at TT
+     - 244.4 mW
+     - 247.0 mW
+
+The ECO's worst setup path is the signed-off top's (``u_intake.skid_count[0]_reg`` to ``u_decoder.dst_op[4]_reg``), with 21.2 ps more than in the signed-off top. The arrivals on that path were not read.
 
 Picture
 -------
 
 ``runs/release_1_3.png`` is drawn by ``flow/common/image.py`` from the run's ``build/scu/final.def`` and the partition's ``final.def``, with the clock net pattern of ``make scu-final-report``, as for release 1.2. The two partition clock pins that took a trim buffer behind their pin buffer are fed by nets named ``clknet_eco_trim_*``, which the pattern does not match, so their last drops are not drawn.
 
-Not reached
------------
+Verdict
+-------
 
-The kit-update ECO's hold passes and both kit-update ECOs' sign-offs, ``make checks-eco``, and the verdict step.
+``make signoff-verdict`` ran ``make -k checks`` and ``make -k checks-eco`` and read the four sign-offs, and it ended with exit status 0::
+
+  scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  scu: SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  scu_bank_eco: SIGNOFF OPEN scu_bank_eco (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+  scu_eco: SIGNOFF OPEN scu_eco (not signed off): 27 passed; open: frozen, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Every own check of the signed-off design passed again, with the figures of section Top sign-off and own checks. Every own check of the kit-update ECO passed::
+
+  PASS check-flat-timing: setup WNS 10.5 ps (func SS), hold WNS 6.8 ps (func FF), 6 of 6 sessions timed
+  PASS clock_skew SS: 78.8 ps over 64827 clk flip-flops (latest 716.2 ps at u_bank2/g_subbank[2].u_subbank.u_coalesce.g_entry[4].u_entry.pred[2]_reg/CLK, earliest 548.8 ps at g_merge[0].u_stage.g_entry[3].entry_record[53]_reg/CLK)
+  PASS clock_skew FF: 73.4 ps over 64827 clk flip-flops (...)
+  PASS slvt_share scu_bank: 1.3% SLVT (381 of 28807 standard cells, 5 other instances left out); kit-update work list: 0 xp33 cells, 0 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS banned_cells scu: no banned cell among 204886 standard-cell instances
+  PASS macro_places scu: 8 block instances (scu_bank) in place, 8 kept, 0 moved, 0 turned, 0 remastered, 0 missing, 0 added
+  PASS eco_logic scu: 21272 logic instances kept by name, 191 split, 755 buffers added, 0 removed
+  PASS checks-eco
+
+The flat setup of the ECO (+10.5 ps) is the partition ECO's, inside the partition. Release 1.3 is signed off at both levels, and its kit-update ECO is open only on the items listed as the tool's fault. Two targets of the plan are missed: the top's setup reserve (+3.4 ps against 25 ps, and +24.6 ps in the ECO) and the trunk's mirror branches (13.2 ps against 10 ps).

@@ -67,5 +67,99 @@ Release 1.3 carries the M6 guides and puts the pin trims behind the pin buffers,
   FAIL trunk_mirror SS: 3 of 9 mirror pairs over 10 ps, widest 15.1 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
   FAIL trunk_mirror FF: 3 of 9 mirror pairs over 10 ps, widest 13.5 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
 
-The 10 ps target is still missed, by 5.1 ps, against 37.4 ps in release 1.2. The east half arrives 13.2 ps before the west one, and ``clkbuf_bank_pair6`` drives its pin buffers 15.1 ps before ``clkbuf_bank_pair4``. The wires of those nets were not read.
+The 10 ps target is still missed, by 5.1 ps, against 37.4 ps in release 1.2. The east half arrives 13.2 ps before the west one, and ``clkbuf_bank_pair6`` drives its pin buffers 15.1 ps before ``clkbuf_bank_pair4``. The wires of those nets were read later (section Coupling between trunk runs).
 
+Coupling between trunk runs
+---------------------------
+
+Release 1.3's trunk wires were read from its ``route.odb`` and ``final.def``, and each branch's resistance and capacitance from the top's sign-off SPEF, by walking the net's RC tree from its driver. The M6 guides held: 98 to 99.6% of each trunk net lies on M6, and the rest is the climb at the pins and an M4 jog of 0.8 to 1.8 um beside four drivers. The post-route ECO rerouted no trunk net (the seven nets' DEF wires are the same in ``route.odb`` and ``final.odb``), and the check already reads 16.5 ps between the halves on the route's own extraction. Mirror buffers have the same masters (``BUFx16f`` for the root and halves, ``BUFx12f`` for pairs and pins) and stand symmetric about the partition clock pins. The root stands 1.54 um west of the halves' midpoint, which would make the east half later, not earlier.
+
+All seven runs lie in the buffers' gcell row, on three adjacent M6 tracks at y 168.208, 168.272 and 168.336 um. Since the trunk is collinear, each parent's run lies beside the inner branch of its children, and the inner branch of each mirror pair carries more coupling to other trunk nets than the outer one. Static timing counts coupling as grounded capacitance.
+
+.. list-table:: Release 1.3 sign-off SPEF, SS
+   :header-rows: 1
+
+   * - Branch
+     - M6 run (um)
+     - R (ohm)
+     - C to ground / coupling (fF)
+     - Coupling to trunk nets (fF)
+     - Arrival, slew (ps)
+   * - root to ``west/A``
+     - 220.4
+     - 2,783
+     - 14.1 / 29.0
+     - 26.4 (pair2, west)
+     - 265.8, 272.1
+   * - root to ``east/A``
+     - 222.3
+     - 2,814
+     - 18.5 / 20.2
+     - 15.8 (east, pair4)
+     - 252.6, 237.7
+   * - east to ``pair4/A``
+     - 110.5
+     - 1,487
+     - 5.2 / 19.7
+     - 19.7 (root, pair4)
+     - 339.9, 105.8
+   * - east to ``pair6/A``
+     - 109.5
+     - 1,480
+     - 8.8 / 6.6
+     - 6.6 (pair6)
+     - 327.6, 78.1
+   * - west to ``pair0/A``
+     - 111.9
+     - 1,495
+     - 4.4 / 6.6
+     - 6.5 (pair0)
+     - 343.2, 75.8
+   * - west to ``pair2/A``
+     - 109.3
+     - 1,471
+     - 3.5 / 13.0
+     - 13.0 (root)
+     - 348.6, 87.7
+
+Wire length, resistance and loads agree within 2% between mirror branches, and the coupling does not. On the same netlist, with the 26 coupling entries between trunk nets taken out of a copy of the SPEF, the check passes at both corners (widest pair 8.9 ps at SS, 8.6 ps at FF). That copy is not a layout, and signal nets beside a new run may add their own coupling (today 0 to 4.5 fF a branch).
+
+The route stage now gives each trunk level an M6 gcell row of its own (``d71118a``): the root's run two rows above the buffers, the halves' two below and the pairs' four below, with M5 guides from the pins' cells to the run. The stage stops if a run meets the M6 pads of the M8 straps. A trial of the new guides on release 1.3's global route is in section Trunk rows, trial.
+
+
+Trunk rows, trial
+-----------------
+
+The route stage of ``d71118a`` was run in a clone of the repository on a copy of release 1.3's build (its global route, with the stamps of the earlier stages kept), with the flow's eight routing threads. It routed to 0 violations, and the trunk's nets lay in their rows::
+
+  route: clknet_bank_root runs on M6 from 169.29 to 169.86 um
+  route: clknet_bank_west runs on M6 from 167.01 to 167.58 um
+  route: clknet_bank_pair0 runs on M6 from 165.87 to 166.44 um
+  route: 7 trunk nets guided on M6
+  route: 0 violations
+
+The check's script, run on a netlist written from that ``route.odb`` and the post-route ECO's extraction of it (``eco_input.spef``), passes at both corners::
+
+  SS half  clkbuf_bank_west/A    235.8  clkbuf_bank_east/A    236.6  difference   +0.7 ps
+  SS pair  clkbuf_bank_pair4/Y   323.4  clkbuf_bank_pair6/Y   323.0  difference   -0.3 ps
+  SS pin   clkbuf_bank_pin4/A    329.8  clkbuf_bank_pin5/A    328.7  difference   -1.0 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 1.0 ps at clkbuf_bank_pin4/A and clkbuf_bank_pin5/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 1.0 ps at clkbuf_bank_pin4/A and clkbuf_bank_pin5/A
+
+.. list-table:: Trunk on the route's extraction, SS
+   :header-rows: 1
+
+   * - Arrival
+     - Release 1.3 route
+     - Trunk rows
+   * - ``clkbuf_bank_west/A``, ``clkbuf_bank_east/A``
+     - 288.0, 271.6 ps (16.5 apart)
+     - 235.8, 236.6 ps (0.7 apart)
+   * - ``clkbuf_bank_pair4/Y``, ``pair6/Y``
+     - 397.0, 381.4 ps (15.6 apart)
+     - 323.4, 323.0 ps (0.3 apart)
+   * - eight pin buffer inputs
+     - 385.8 to 417.2 ps (31.4)
+     - 327.3 to 329.8 ps (2.5)
+
+Without the coupling the trunk reaches the pin buffers 58 to 88 ps earlier, while the tree stage balanced the top's registers against the slower trunk of its estimates. The post-route ECO of that time only took delay buffers out ahead of the trunk, and the partitions' registers ended 58.6 ps before the top's (581.9 against 640.5 ps at SS). It now also copies the first delay buffer while they end a step early (``b026151``), which put two ``BUFx4`` behind it in this trial and brought the partitions' registers to 562.5 to 633.4 ps, beside the top's 565.5 to 640.5 ps.

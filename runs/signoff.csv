@@ -29,31 +29,31 @@ scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
 scu_bank,wire_length_um,171777
 scu_bank_eco,bench_cycles,5674
-scu_bank_eco,cell_area_um2,4886.75
+scu_bank_eco,cell_area_um2,4881.94
 scu_bank_eco,core_area_um2,13316.8
 scu_bank_eco,die_area_um2,13371.1
 scu_bank_eco,excepted_endpoints,0
 scu_bank_eco,exceptions,2
-scu_bank_eco,hold_slack_ns,0.0075
+scu_bank_eco,hold_slack_ns,0.005941
 scu_bank_eco,period_ns,0.909
-scu_bank_eco,power_mw,30.0881
-scu_bank_eco,setup_slack_ns,0.009864
+scu_bank_eco,power_mw,30.085
+scu_bank_eco,setup_slack_ns,0.010512
 scu_bank_eco,synth_cells,25274
 scu_bank_eco,timed_endpoints,30754
-scu_bank_eco,wire_length_um,172280
+scu_bank_eco,wire_length_um,172220
 scu_eco,bench_throughput_pct,100
 scu_eco,bench_traffic_end_ns,3096.5
 scu_eco,bench_traffic_start_ns,278.6
-scu_eco,cell_area_um2,3990.06
+scu_eco,cell_area_um2,3995.62
 scu_eco,core_area_um2,161365
 scu_eco,die_area_um2,162649
 scu_eco,excepted_endpoints,650
 scu_eco,exceptions,22
-scu_eco,hold_slack_ns,0.009304
+scu_eco,hold_slack_ns,0.010126
 scu_eco,max_delays_ns,0.909
 scu_eco,period_ns,0.909
-scu_eco,power_mw,247.061
-scu_eco,setup_slack_ns,0.025483
+scu_eco,power_mw,246.97
+scu_eco,setup_slack_ns,0.024575
 scu_eco,synth_cells,16202
 scu_eco,timed_endpoints,24384
-scu_eco,wire_length_um,295990
+scu_eco,wire_length_um,295423
