@@ -2,36 +2,38 @@
 
 Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of a core router ASIC. Each route lookup result adds one packet and its length in bytes to a source-class counter and a destination-class counter, in two matrices of 64 interfaces by 64 classes (8,192 counters of a 24-bit packet count and a 32-bit byte count with SEC-DED). The counters are held in 32 single-port SRAMs, four in each of eight hardened bank partitions (`scu_bank`) that sit in one row under the top (`scu`). Reads, read-clears, configuration writes and diagnostic writes arrive in-band on the lookup stream, and replies and wrap records leave on the export stream in the management clock. The design is built on ASAP7 for 1.1 GHz.
 
-![Top-level layout of release 1.2: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_2.png)
+![Top-level layout of release 1.3: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_3.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.2 (record 'Release 1.2 run') stands for commit `2955007`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS, the top for the first time, with 28 checks passed: setup +35.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 43.4 ps at TT and 1.47% of static drop at the top, and setup +42.8 ps, hold +1.6 ps and 0.51% in the partition. The partition's kit-update ECO (`scu_bank_eco`) replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, the item listed as a fault of the tool (setup +9.9 ps at SS, hold +7.5 ps at FF). The top's kit-update ECO (`scu_eco`) stopped in that run when the detailed router crashed (`vector<bool>::_M_fill_insert`). It was run again on release 1.2's signed-off databases with the fixes of commits `ee90cfb` to `49fd104` (record 'Release 1.2 run', section Top kit-update ECO, run again): it replaced all 5,207 banned instances and gave SIGNOFF OPEN on frozen logic and levels alone, both following from the tool's fault, with setup +25.5 ps at SS, hold +9.3 ps, clock-pin slew 40.1 ps and 1.58% of static drop. Its own checks (`make checks-eco`) all pass, with flat skew 77.0 ps at SS. The project's own checks on the signed-off design pass flat timing (setup +35.0 ps, hold +2.2 ps), SLVT share and scan shift. Flat clock skew misses by 1.6 ps at SS (101.6 ps, 75.1 ps at FF). Its cause was found on the sign-off data: a trim buffer placed ahead of a leaf driver made the feed net above it lose its wire, and the rerouted net put that leaf 51.9 ps after every other register. Trim buffers now stand behind the driver that they delay (`d6ed294`, record 'Top clock trims behind their driver'). After release 1.2 started, the route stage was given guides that hold the partition clock trunk on M6 (`fa83f2a`). On release 1.2's global route, that brought the trunk's mirror halves from 51.8 ps apart to 4.2 ps at SS (record 'Top trunk mirror branches'), but it has not been through the ECO or sign-off. Release 1.3, `make signoff` from a clean clone at `49fd104` with both fixes, was started and runs longer than a working day (record 'Release 1.3 run'). Its partition and its top both gave SIGNOFF PASS, and every own check of its signed-off design passes, flat skew included (80.7 ps at SS, 72.5 ps at FF). Its top's setup is +3.4 ps, under the plan's 25 ps reserve, and the trunk's halves lie 13.2 ps apart. Its kit-update ECOs had not finished when this README was written. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+The release runs are `make signoff` from a clean checkout. Release 1.3 (record 'Release 1.3 run') stands for commit `49fd104`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +37.7 ps at SS, hold +4.0 ps at FF and 0.51% of static drop in the partition, and setup +3.4 ps, hold +9.5 ps, clock-pin slew 47.7 ps at TT and 1.82% of static drop at the top. Every own check of the signed-off design passes (`make checks`), flat skew included (80.7 ps at SS, 72.5 ps at FF, limit 100 ps). Its kit-update ECOs replaced all 7,863 banned instances of the partition and all 5,207 of the top, and both gave SIGNOFF OPEN on the items listed in `signoff/pending` as faults of the tool alone (frozen logic, and at the top the levels item that follows from it): setup +10.5 ps and +24.6 ps at SS, hold +5.9 ps and +10.1 ps at FF. Every own check of the ECO passes (`make checks-eco`), with flat skew 78.8 ps at SS. The run's `make signoff` reached the top ECO's sign-off in one working session, and its last two steps were run in the same checkout in the next. Release 1.2 (commit `2955007`, record 'Release 1.2 run') is signed off at both levels too, with flat skew 1.6 ps over its limit.
+
+Two targets of the plan are missed in release 1.3. The top's setup (+3.4 ps) is under the 25 ps reserve for the kit update, which sign-off does not judge. Its worst path was given an 89 ps hold buffer by the post-route ECO for a few ps of hold at FF, and hold repair in the top's ECOs now keeps the setup margin (`17ea922`). The trunk's mirror halves lie 13.2 ps apart on the sign-off SPEF, against 10 ps, because all trunk runs shared one row of M6 tracks and the inner branch of each level ran beside its parent. The route stage now gives each trunk level a row of its own (`d71118a`), which brought every mirror pair within 1.0 ps on a trial route of release 1.3's global route (record 'Top trunk mirror branches'). The faster trunk needs delay ahead of it, which the post-route ECO now adds (`b026151`). These three changes have not yet been through a release run. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures come from release 1.2 (commit `2955007`) where the row says 1.2, from the top's kit-update ECO run again on release 1.2's databases (commit `49fd104`) where it says 1.2 ECO, from release 1.1 (commit `3c0cd44`) where it says 1.1, and from release 1.0 (commit `77355bd`) where it says 1.0, which holds the last figures of the top's kit-update ECO. Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset) are `make checks` and `make checks-eco`. In release 1.2 `make checks` was started by hand on the signed-off design, because the run's make ended at the top's kit-update ECO, and `make checks-eco` ran after the ECO was run again.
+Figures come from release 1.3 (commit `49fd104`) unless the row names release 1.2 (commit `2955007`), 1.1 (`3c0cd44`) or 1.0 (`77355bd`). Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset, floorplan) are `make checks` and `make checks-eco`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +42.8 ps, `scu` +35.0 ps, flat +35.0 ps (func SS) (1.2) | release 1.2 and its flat check |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +1.6 ps at FF, `scu` +4.2 ps at FF, flat +2.2 ps at FF (1.2); `scu` -21.4 ps at FF in 1.1 | release 1.2 and its flat check, release 1.1 |
-| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.2 |
-| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.2 |
-| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +42.8 ps, `scu` +35.0 ps (1.2) | release 1.2 |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +37.7 ps, `scu` +3.4 ps, flat +3.4 ps (func SS) | release 1.3 and its flat check |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +4.0 ps at FF, `scu` +9.5 ps at FF, flat +4.0 ps at FF | release 1.3 and its flat check |
+| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.3 |
+| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.3 |
+| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +37.7 ps, `scu` +3.4 ps (missed; +35.0 ps in 1.2) | release 1.3, release 1.2 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | 101.6 ps at SS (over by 1.6 ps) and 75.1 ps at FF over 64,827 flip-flops (1.2); 77.0 ps at SS and 64.6 ps at FF (1.2 ECO); 80.7 ps at SS and 72.5 ps at FF on release 1.3's top sign-off outputs (script run by hand); 88.2 ps at SS and 64.6 ps at FF (1.1); 105.0 ps at SS (1.0, over) | release 1.2 and release 1.1 `make check-clock-skew`, release 1.0 `make checks` |
-| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 47.4 ps apart at SS (1.2, over; 32.6 ps in 1.1); with the trunk on M6, halves 13.2 ps apart and widest pair 15.1 ps on release 1.3's top sign-off SPEF (over) | `make check-trunk-mirror` on releases 1.2 and 1.1, its script on release 1.3's top sign-off outputs, record 'Top trunk mirror branches' |
-| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.8 ps, `scu` 43.4 ps (1.2); `scu_bank` 63.2 ps on 10 pins in 1.0 | release 1.2, release 1.0 |
-| Data slew | 320 ps | met at both levels (1.2); `scu` one pin over in 1.1 (329.4 ps at SS) | release 1.2, release 1.1 |
-| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (17 of 21,278 cells) (1.2) | release 1.2 `make check-slvt` |
-| Starting utilization of a partition | 53% | 52.4% in the fixed outline, 56.6% routed | release 1.2 |
+| Core clock skew | at most 100 ps over the flat design | 80.7 ps at SS and 72.5 ps at FF over 64,827 flip-flops; 101.6 ps at SS in 1.2 (over) | release 1.3 and 1.2 `make check-clock-skew` |
+| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 13.2 ps apart at SS, widest pair 15.1 ps (over); 47.4 ps in 1.2; 1.0 ps on a trial route with the trunk levels apart, before the ECO | the check's script on release 1.3's top sign-off outputs, `make check-trunk-mirror` in 1.2, record 'Top trunk mirror branches' |
+| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 54.3 ps, `scu` 47.7 ps | release 1.3 |
+| Data slew | 320 ps | met at both levels (`scu` 272.1 ps at `clkbuf_bank_west/A`) | release 1.3 |
+| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (23 of 21,263 cells) | release 1.3 `make check-slvt` |
+| Starting utilization of a partition | 53% | 52.4% in the fixed outline | release 1.3 `make check-floorplan` |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 1.47% (1.2); `scu` 2.012% on VSS at a stacked clock buffer in 1.1 | release 1.2, release 1.1 |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 1.48% on VDD and 1.82% on VSS | release 1.3 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,279 of the top's own, 213,816 at all levels (1.2, sign-off's count) | release 1.2 |
-| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,207 in `scu` (7,792 and 5,205 xp33 cells, 71 and 2 SLVT flip-flops, no SLVT latch or clock gate) | release 1.2 `make check-slvt` |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -31.2 ps at SS before repair, +9.9 ps after; hold +7.5 ps at FF; clock-pin slew 51.7 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) (1.2) | release 1.2 |
-| Kit-update ECO, top | every target met, no banned cell | 5,207 replaced (5,016 swapped, 191 split), none left; setup -0.4 ps at SS before repair, +25.5 ps after; hold +9.3 ps; clock-pin slew 40.1 ps; data slew 281.9 ps; IR 1.58%; flat setup +9.9 ps, hold +7.5 ps, skew 77.0 ps; SIGNOFF OPEN on frozen logic and levels (fault of the tool) (1.2 ECO). In release 1.2's own run it stopped on a router crash | 1.2 ECO, `make checks-eco` |
+| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,207 in `scu` (7,792 and 5,204 xp33 cells, 71 and 3 SLVT flip-flops, no SLVT latch or clock gate) | release 1.3 `make check-slvt` |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -30.5 ps at SS before repair, +10.5 ps after; hold +5.9 ps at FF; clock-pin slew 48.5 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.3 |
+| Kit-update ECO, top | every target met, no banned cell | 5,207 replaced (5,016 swapped, 191 split), none left; setup -65.1 ps at SS before repair, +24.6 ps after; hold +10.1 ps; clock-pin slew 49.9 ps; data slew 289.5 ps; IR 1.87%; flat setup +10.5 ps, hold +6.8 ps, skew 78.8 ps; SIGNOFF OPEN on frozen logic and levels (fault of the tool) | release 1.3, `make checks-eco` |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
 Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
