@@ -176,7 +176,7 @@ The drop holds only for a chip that feeds the block through bumps at least as de
 Views
 -----
 
-``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. All four folders were last written from release 1.2's databases: the signed-off design from that run, and the ECO from the top's kit-update ECO run again on the same databases (record 'Release 1.2 run').
+``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. All four folders were last written from release 1.3's databases, in that run's checkout after its ``make signoff`` (record 'Release 1.3 run').
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ After the first sign-off the kit was updated. The update bans every xp33 cell an
 Open items
 ----------
 
-Release 1.2 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave SIGNOFF OPEN at both levels on the items that the sign-off tool cannot judge on this ECO (record 'Release 1.2 run'). The views described here are those databases'. The targets and figures are listed in the README (section Targets and results). The items below concern the chip.
+Release 1.3 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave SIGNOFF OPEN at both levels on the items that the sign-off tool cannot judge on this ECO (record 'Release 1.3 run'). The views described here are those databases'. The targets and figures are listed in the README (section Targets and results). The items below concern the chip.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +246,9 @@ Release 1.2 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave S
 
    * - Item
      - State
-   * - Flat clock skew of the signed-off design
-     - 101.6 ps at SS, 1.6 ps over the 100 ps limit, on eight registers of ``g_merge[6]`` inside the top. Paths to and from the ports are not affected, and the sign-off's port skew passes. The ECO's views read 77.0 ps.
+   * - Setup reserve of the top
+     - The signed-off top has +3.4 ps of setup at SS, under the 25 ps that the plan keeps for the kit update, on paths from ``u_intake.skid_count[0]_reg`` into ``u_decoder``. The ECO's views read +24.6 ps. Paths to and from the ports are not affected.
    * - Clock tree arcs of the top's model
-     - Below the arrival of the top's registers, and inverted at FF. Not yet explained.
+     - In release 1.2's views, below the arrival of the top's registers and inverted at FF. Not yet explained, and not read in release 1.3's views.
    * - Kit-update ECO
      - Every check passes at both levels except frozen logic, which the sign-off tool cannot judge on this ECO (a fault of the tool), and at the top the levels item, which follows from the partition's. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.

@@ -162,6 +162,11 @@ The partition's ECO gave SIGNOFF OPEN with frozen logic alone, the item listed a
 
 The ECO's worst setup path is the signed-off top's (``u_intake.skid_count[0]_reg`` to ``u_decoder.dst_op[4]_reg``), with 21.2 ps more than in the signed-off top. The arrivals on that path were not read.
 
+Hand-off
+--------
+
+After the verdict, ``make HANDOFF=<folder> handoff handoff-eco`` ran in the same checkout from 18:17 to 18:30. The top's final report stage extracted the top (``final.spef``) first, and then each level's views were written in one session a corner, SS, FF and TT, and the SDC of each mode (``handoff scu FF: written``, ``handoff scu_eco shift: SDC written at SS, TT, FF``). All four folders are written, and they are not kept in the repository.
+
 Picture
 -------
 
