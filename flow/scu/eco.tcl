@@ -105,7 +105,7 @@ if {$hold_pass} {
   }
 
   repair_design -slew_margin 20
-  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin [hold_pass_setup_margin $::env(SCU_ECO_HOLD_PASS) $setup_margin]
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
@@ -193,7 +193,8 @@ while {1} {
   trim_reread
 }
 
-# and a copy of the first one behind it while they end a step early: with
+# and a copy of the first one behind it while they end more than half a
+# step early, so that what is left lies within half a step either way: with
 # the trunk's levels in rows of their own (d71118a), release 1.3's global
 # route came out of detailed routing with the partitions' registers ending
 # 58.6 ps before the top's at SS (581.9 against 640.5 ps)
@@ -203,7 +204,7 @@ while {!$removed_delays && $added_delays < 4} {
   set bank_late [expr {[tcl::mathfunc::max {*}[dict values [clock_pin_arrivals]]] + $greatest}]
   set own_late [tcl::mathfunc::max {*}[concat {*}[dict values [leaf_arrivals SS]]]]
   set driver [[$trunk_input getNet] getFirstOutput]
-  if {$bank_late + $trim_step > $own_late || $driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
+  if {$bank_late + $trim_step / 2.0 > $own_late || $driver eq "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]]} {
     break
   }
   trim_behind $driver delay_eco_$added_delays $trim_buffer

@@ -71,6 +71,13 @@ proc hold_pass_misses {} {
 # kit-update ECO's second pass.
 set hold_pass_last 3
 
+# Hold repair keeps the setup margin in every pass but the last, where hold,
+# a sign-off limit, goes before the reserve, which is only the plan's.
+proc hold_pass_setup_margin {pass margin} {
+  global hold_pass_last
+  return [expr {$pass < $hold_pass_last ? $margin : 0}]
+}
+
 proc hold_pass_trims {pass todo} {
   global hold_pass_last
   return [expr {$pass < $hold_pass_last && [string first "clock window" $todo] >= 0}]

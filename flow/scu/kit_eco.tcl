@@ -136,7 +136,7 @@ if {$hold_pass} {
   }
 
   repair_design -slew_margin 20
-  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_pass_margin -setup_margin [hold_pass_setup_margin $::env(SCU_KIT_ECO_HOLD_PASS) $eco_setup_margin]
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
