@@ -1,7 +1,7 @@
 Quiberon-SCU design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``. Rows C8 to C17 come from a review of the top's clock trim once its buffers were moved behind their drivers (the plan's Clock structure, with the top's ECO scripts at ``d6ed294``).
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``. Rows C8 to C17 come from a review of the top's clock trim once its buffers were moved behind their drivers (the plan's Clock structure, with the top's ECO scripts at ``d6ed294``). Rows C18 to C21 come from a review of the trunk rows, the delay copy ahead of the trunk and hold repair with a setup margin (the plan's Clock structure, with the top's route and ECO scripts at ``b026151``).
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,24 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Low
      - None yet. Sign-off's IR check judges it.
      - Sign-off ``ir`` of the top's ECOs
+   * - C18
+     - The delay copy ahead of the trunk stopped once the partitions' registers ended less than a step (25 ps) before the top's. A copy moves them about 25.75 ps, so a route that leaves them 50.0 ps early gets one copy and keeps them 24.25 ps early. The partitions alone span 70.9 ps, so the window is about 95 ps at SS, over the 87.5 ps that calls a hold session. No session can move all eight pins when they lie within 2.5 ps, and the leaf trims only delay the top's leaves, so the window stays and the flat skew comes out near 111 ps.
+     - High
+     - The copy goes on while the partitions end more than half a step early (``62fad6a``), so what is left lies within half a step either way, and the leaf trims absorb a late remainder. The trial's figures (58.6 ps early, then 32.9 and 7.1 ps) give the same two copies under either rule.
+     - Clock window line of the post-route ECO's first session and ``make check-clock-skew``: the trial with the trunk rows read 78.5 ps of window after two copies (record 'Top setup reserve'); not yet run with ``62fad6a``
+   * - C19
+     - Hold sessions repair no setup, and with the setup margin their hold repair refuses a buffer that takes an endpoint below it. Release 1.3's kit-update ECO had its worst hold at FF fall from +10.1 to +3.4 ps in the routing of its second session, and a hold buffer gives about 39% of its SS delay at FF. An endpoint with less than about 16.7 ps of setup would then stay at +3.4 ps after the last session, and flat timing, which reads hold 4 to 6 ps worse, would fail.
+     - High
+     - The last hold session repairs hold with no setup margin (``62fad6a``), because hold is a sign-off limit and the reserve is only the plan's target. The setup that it spends shows in its ``hold pass repaired`` line.
+     - Hold session logs and sign-off ``slack`` of both top ECOs; not yet run with ``62fad6a``
+   * - C20
+     - The copy acts only when a delay buffer drives the trunk root. If the tree stage found the top's registers early and delayed them instead, the root hangs on the port net, the copy finds no buffer to copy, and the partitions stay as early as the route leaves them.
+     - Low
+     - None yet. Release 1.3's tree stage put its delay buffers ahead of the trunk. The ECO's ``trunk`` line prints the copies, and its window line and the flat skew check judge the result.
+     - ``eco trim: trunk`` and clock window lines of the post-route ECO
+   * - C21
+     - The records and the plan left out what the trial measured and how the copy is bounded: the copy's result was the trim step's reading before repair and routing, the plan gave neither the limit of four copies nor that no copy follows a removal in the same session.
+     - Low
+     - The records 'Top trunk mirror branches' and 'Top setup reserve' say which reading each figure is, and the plan gives both bounds.
+     - None, a document
+

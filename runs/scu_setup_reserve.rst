@@ -1,0 +1,80 @@
+Top setup reserve
+=================
+
+The plan keeps 25 ps of setup at SS at both levels for the kit update. Release 1.3's signed-off top has +3.4 ps, and flat timing reads the same path.
+
+Worst path
+----------
+
+Only four endpoints of ``clk`` lie below 40 ps at SS on release 1.3's top sign-off netlist and SPEF (``sta`` with the partition views, the flat check's loading), all from ``u_intake.skid_count[0]_reg`` into ``u_decoder.dst_op``::
+
+    3.4  u_intake.skid_count[0]_reg/QN   u_decoder.dst_op[4]_reg/D    hold6018
+    5.3  u_intake.skid_count[0]_reg/QN   u_decoder.dst_op[15]_reg/D   hold6009
+    5.7  u_intake.skid_count[0]_reg/QN   u_decoder.dst_op[14]_reg/D   hold6039
+    6.0  u_intake.skid_count[0]_reg/QN   u_decoder.dst_op[6]_reg/D    hold6024
+
+Each of them ends in a hold buffer. On the path to ``dst_op[4]``, the launch clock arrives at 638.7 ps behind four trim buffers of the tree stage, the capture clock at 548.5 ps, and the data path takes 832.8 ps, of which 89.6 ps are ``hold6018`` (``HB4xp67``) ahead of the D pin. ``hold6018`` is not in the routed database ahead of the post-route ECO (``route.odb``), so the ECO's hold repair put it there. At FF, the shortest path into ``dst_op[4]`` (from ``u_intake.g_skid[0].entry_flit[4]_reg``) has +42.8 ps of hold, of which ``hold6018`` gives 34.9 ps. Without it, that path would have had about 7.9 ps, under the ECO's hold margin of 10 ps. The repair bought about 2 ps of hold at FF with 89.6 ps of setup at SS, because ``repair_timing -hold`` was given no setup margin and only kept setup above zero.
+
+Untrim alone
+------------
+
+Commit ``029a047`` lets the post-route ECO take a trim buffer out ahead of a leaf that launches a path below the setup margin. The ECO of ``64e88bd`` (with that change, and without the hold fix below) was run in a clone on a copy of release 1.3's build from its route, with the stamps of the tree stage kept, and signed off there. It took out one tree trim, not on the ``skid_count`` leaf, and the reason that leaf was passed over was not traced. The ECO put ``hold6018`` in the same place again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS
+     - Release 1.3
+     - Untrim alone
+   * - ECO, after its repairs, on estimates
+     - +7.9 ps
+     - +7.9 ps
+   * - ECO, first session routed and extracted
+     - +4.1 ps
+     - +6.7 ps
+   * - ECO, last session
+     - +3.4 ps
+     - +6.2 ps
+   * - Sign-off, worst path
+     - +3.4 ps (``dst_op[4]``)
+     - +6.2 ps (``dst_op[4]``)
+
+Fix
+---
+
+Hold repair in every session of both top ECOs now keeps the session's setup margin, 25 ps in the post-route ECO and 10 ps in the kit-update ECO (``17ea922``). The trial below ran with it.
+
+Trial with the trunk rows
+-------------------------
+
+A second clone, at ``b026151``, was run on a copy of release 1.3's build from the top's route stage on, with the trunk levels in rows of their own (``d71118a``, record 'Top trunk mirror branches'), the delay copy ahead of the trunk (``b026151``), the untrim and hold repair with the setup margin. Its ECO was stopped once after its trims at ``17ea922``, which had no delay copy yet, and started again at ``b026151`` on the same route. The figures below are the ECO's own readings: the trim step's on the route's extraction before repair, the repair's on estimates, and the later ones on the extraction of each session's route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Post-route ECO of the top
+     - Release 1.3
+     - Trunk rows and hold margin
+   * - Partitions' registers after the trunk step, at SS
+     - 561.7 to 643.5 ps (one delay buffer taken out)
+     - 562.5 to 633.4 ps (two copied, from 511.1 to 581.9 ps)
+   * - Setup at SS, after repair (estimates)
+     - +7.9 ps
+     - +39.6 ps
+   * - Setup at SS, first session routed
+     - +4.1 ps
+     - +47.9 ps
+   * - Hold at FF, first session routed
+     - +7.3 ps
+     - +5.8 ps
+   * - Clock window, first session routed
+     - 80.9 ps
+     - 78.5 ps
+   * - Hold sessions
+     - one, 53 cells
+     - one, 57 cells
+   * - Setup at SS and hold at FF, last session
+     - +3.4 ps, +9.5 ps
+     - +46.9 ps, +9.4 ps
+
+On the trial's sign-off netlist and SPEF no ``clk`` endpoint lies below 40 ps at SS, and the paths from ``u_intake.skid_count[0]_reg`` into ``u_decoder.dst_op`` have 92.7 ps or more, with no hold buffer. The sign-off of the trial is in section Trial sign-off.
