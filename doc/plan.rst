@@ -1282,8 +1282,10 @@ Open items
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk
-     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches').
+     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. It has not yet been through a release run.
+   * - Setup reserve of the top
+     - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). It has not yet been through a release run.
    * - Static drop of the top
      - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
    * - Release run
-     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) was started with the trim and route fixes and reached the top's post-route ECO in its first day, with the partition at SIGNOFF PASS (record 'Release 1.3 run'). The whole run needs about nine hours, longer than one session.
+     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours.

@@ -426,3 +426,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 5,207 banned instances replaced, IR 1.87%, flat skew 78.8 ps at SS
+   * - `scu_setup_reserve <scu_setup_reserve.rst>`_
+     - ``scu``, untrim alone
+     - ``64e88bd``
+     - post-route ECO and sign-off on a copy of release 1.3's route (levels failed, partition report copied late)
+     - +6.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - the worst path keeps its 89 ps hold buffer
+   * - `scu_setup_reserve <scu_setup_reserve.rst>`_, `scu_trunk_mirror <scu_trunk_mirror.rst>`_
+     - ``scu``, trunk rows, delay copy, hold margin
+     - ``b026151``
+     - route, post-route ECO and sign-off on a copy of release 1.3's global route (27 passed, levels failed as the partition report was copied late, then passed alone), own checks (all pass), trunk mirror check (pass)
+     - +46.9
+     - 0
+     - +9.4
+     - 0
+     - 0 (sign-off), 498 router markers kept in the ECO's first session
+     - IR 1.89% (run again with the partitions' power), flat skew 76.4 ps at SS, flat setup +39.6 ps, trunk pairs within 2.4 ps

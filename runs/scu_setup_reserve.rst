@@ -78,3 +78,42 @@ A second clone, at ``b026151``, was run on a copy of release 1.3's build from th
      - +46.9 ps, +9.4 ps
 
 On the trial's sign-off netlist and SPEF no ``clk`` endpoint lies below 40 ps at SS, and the paths from ``u_intake.skid_count[0]_reg`` into ``u_decoder.dst_op`` have 92.7 ps or more, with no hold buffer. The sign-off of the trial is in section Trial sign-off.
+
+Trial sign-off
+--------------
+
+The clone's top was signed off with its configuration, and ``make -k checks`` and ``make check-trunk-mirror`` followed. The whole sign-off passed 27 items and failed levels, because the partition's sign-off folder of release 1.3 (the same partition database) was copied into the clone only after the run had started. It also counted the partitions without their power. Levels then passed in a run of its own (``signoff run signoff/scu.toml --only levels``), and power and IR were run again the same way with the partitions' 29.82 mW each. Neither is a SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Trial
+   * - Setup at SS (sign-off)
+     - +3.4 ps
+     - +46.9 ps (``u_format.out_valid_reg`` to ``u_format.u_out_gate.u_icg/ENA``)
+   * - Hold at FF (sign-off)
+     - +9.5 ps
+     - +9.4 ps
+   * - Clock-pin slew at TT
+     - 47.7 ps
+     - 48.8 ps
+   * - Data slew, worst pin at SS
+     - 272.1 ps (``clkbuf_bank_west/A``)
+     - 291.8 ps (``place2188/A``)
+   * - Static drop, VDD and VSS
+     - 1.48%, 1.82%
+     - 1.34%, 1.89%
+   * - Flat setup at SS, hold at FF
+     - +3.4 ps, +4.0 ps
+     - +39.6 ps, +4.0 ps
+   * - Flat skew at SS and FF
+     - 80.7 ps, 72.5 ps
+     - 76.4 ps, 74.1 ps
+   * - Trunk mirror, widest pair
+     - 15.1 ps
+     - 2.4 ps
+
+Every own check of ``make checks`` passed (flat timing in six sessions, skew, SLVT, scan shift, reset, floorplan). The top's setup is now above the 25 ps reserve, and the flat setup of +39.6 ps is a path inside a partition. The partition's own reserve is release 1.3's (+37.7 ps).
+

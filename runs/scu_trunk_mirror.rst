@@ -163,3 +163,15 @@ The check's script, run on a netlist written from that ``route.odb`` and the pos
      - 327.3 to 329.8 ps (2.5)
 
 Without the coupling the trunk reaches the pin buffers 58 to 88 ps earlier, while the tree stage balanced the top's registers against the slower trunk of its estimates. The post-route ECO of that time only took delay buffers out ahead of the trunk, and the partitions' registers ended 58.6 ps before the top's (581.9 against 640.5 ps at SS). It now also copies the first delay buffer while they end a step early (``b026151``), which put two ``BUFx4`` behind it in this trial and brought the partitions' registers to 562.5 to 633.4 ps, beside the top's 565.5 to 640.5 ps.
+
+The trunk step's figures above are its own reading on the route's extraction, before repair and routing. The ECO then ran its repair, one routed session and one hold session, and the clone's top was signed off (record 'Top setup reserve', section Trial sign-off). ``make check-trunk-mirror`` on that sign-off's netlist and SPEF passes at both corners::
+
+  SS half  clkbuf_bank_west/A    289.7  clkbuf_bank_east/A    292.1  difference   +2.4 ps
+  SS pair  clkbuf_bank_pair4/Y   379.7  clkbuf_bank_pair6/Y   379.7  difference   -0.0 ps
+  SS pin   clkbuf_bank_pin6/A    385.2  clkbuf_bank_pin7/A    385.0  difference   -0.2 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 2.4 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 2.4 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS check-trunk-mirror
+
+The eight pin buffer inputs lie within 3.4 ps at SS (381.8 to 385.2 ps), and the highest data slew of the top is no longer on the trunk (289.5 ps at ``clkbuf_bank_west/A`` in release 1.3's kit-update ECO, 291.8 ps at a data pin in the trial). The halves' 2.4 ps comes in with the ECO (0.7 ps on the route's extraction), and its cause was not read. The trial is not a release: its partition, floorplan, placement and tree are release 1.3's, and the tree stage's stamp was kept across a change of the clock script that the tree stage does not call.
+
