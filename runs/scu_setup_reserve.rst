@@ -117,3 +117,17 @@ The clone's top was signed off with its configuration, and ``make -k checks`` an
 
 Every own check of ``make checks`` passed (flat timing in six sessions, skew, SLVT, scan shift, reset, floorplan). The top's setup is now above the 25 ps reserve, and the flat setup of +39.6 ps is a path inside a partition. The partition's own reserve is release 1.3's (+37.7 ps).
 
+Trial kit-update ECO
+--------------------
+
+The top's kit-update ECO of ``b026151`` then ran in the clone on the trial's top, with release 1.3's partition ECO and its views, and replaced all 5,207 banned instances (5,016 swapped, 191 split). It started at -0.9 ps of setup at SS, against -65.1 ps in release 1.3, trimmed 109 leaves, routed with no marker, and needed one hold session for eleven slew misses::
+
+  eco start: SS setup WNS -0.9 ps TNS -1.7 ps, hold WNS 15.8 ps TNS 0.0 ps
+  eco after: SS setup WNS 12.0 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+  eco after: FF setup WNS 267.0 ps TNS 0.0 ps, hold WNS 6.5 ps TNS 0.0 ps
+  eco hold pass after: SS setup WNS 11.1 ps TNS 0.0 ps, hold WNS 21.7 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 298.7 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+  eco: clock window 79.0 ps at SS on the extracted wires
+
+Its sign-off read +11.1 ps of setup at SS and +10.1 ps of hold at FF in its timing reports. ``make -k checks-eco`` on that sign-off's outputs passed every check: flat setup +10.5 ps (the partition ECO's), flat hold +6.8 ps, flat skew 76.8 ps at SS and 62.1 ps at FF, no banned cell, partitions and SRAMs in place, and the ECO logic check (21,256 instances kept by name, 191 split, 274 buffers added). Before its repair the kit update took 47.8 ps of setup from the trial's top (+46.9 to -0.9 ps), and 68.5 ps from release 1.3's (+3.4 to -65.1 ps), both more than the 25 ps that the plan keeps, and the ECO's repair then met its own 10 ps margin.
+
