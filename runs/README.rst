@@ -446,3 +446,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0 (sign-off), 498 router markers kept in the ECO's first session
      - IR 1.89% (run again with the partitions' power), flat skew 76.4 ps at SS, flat setup +39.6 ps, trunk pairs within 2.4 ps
+   * - `scu_setup_reserve <scu_setup_reserve.rst>`_
+     - ``scu`` kit-update ECO, on the trial
+     - ``b026151``
+     - kit-update ECO and whole sign-off (OPEN: frozen and levels, tool), own checks of the ECO (all pass)
+     - +11.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - setup -0.9 ps before repair, IR 1.87%, flat skew 76.8 ps at SS

@@ -129,5 +129,5 @@ The top's kit-update ECO of ``b026151`` then ran in the clone on the trial's top
   eco hold pass after: FF setup WNS 298.7 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
   eco: clock window 79.0 ps at SS on the extracted wires
 
-Its sign-off read +11.1 ps of setup at SS and +10.1 ps of hold at FF in its timing reports. ``make -k checks-eco`` on that sign-off's outputs passed every check: flat setup +10.5 ps (the partition ECO's), flat hold +6.8 ps, flat skew 76.8 ps at SS and 62.1 ps at FF, no banned cell, partitions and SRAMs in place, and the ECO logic check (21,256 instances kept by name, 191 split, 274 buffers added). Before its repair the kit update took 47.8 ps of setup from the trial's top (+46.9 to -0.9 ps), and 68.5 ps from release 1.3's (+3.4 to -65.1 ps), both more than the 25 ps that the plan keeps, and the ECO's repair then met its own 10 ps margin.
+Its whole sign-off, with release 1.3's partition ECO sign-off folder copied in before it started, gave SIGNOFF OPEN with frozen logic (the same 10,759 changes as in release 1.3) and levels alone, 27 passed: setup +11.1 ps at SS, hold +10.1 ps at FF, clock-pin slew 50.6 ps at TT, data slew 271.2 ps at most, 1.39% of static drop on VDD and 1.87% on VSS. ``make -k checks-eco`` on that sign-off's outputs passed every check: flat setup +10.5 ps (the partition ECO's), flat hold +6.8 ps, flat skew 76.8 ps at SS and 62.1 ps at FF, no banned cell, partitions and SRAMs in place, and the ECO logic check (21,256 instances kept by name, 191 split, 274 buffers added). Before its repair the kit update took 47.8 ps of setup from the trial's top (+46.9 to -0.9 ps), and 68.5 ps from release 1.3's (+3.4 to -65.1 ps), both more than the 25 ps that the plan keeps, and the ECO's repair then met its own 10 ps margin.
 
