@@ -13,7 +13,7 @@ SCU_BANK_LIBS := $(SCU_BANK_VIEWS)/scu_bank_SS.lib $(SCU_BANK_VIEWS)/scu_bank_FF
 export SCU_BANK_VIEWS
 
 .PHONY: FORCE scu-synth scu-floorplan scu-pdn scu-global scu-stitch scu-repair scu-place scu-eco scu-report scu-check \
-  scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources scu-clock-rc scu-clock-rc-compare
+  scu-cts scu-global-route scu-route scu-final scu-final-report scu-sources scu-clock-rc scu-clock-rc-compare scu-clock-bands
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp holds their sha256 sums and is rewritten only when they
@@ -175,6 +175,12 @@ scu-clock-rc: $(SCU)/final.def build/signoff/scu/parasitics/SS.spef
 scu-clock-rc-compare: $(SCU)/route.odb $(SCU)/eco.odb
 	CLOCK_RC_DB=$(SCU)/route.odb CLOCK_RC_SPEF=$(SCU)/eco_input.spef CLOCK_RC_FIT=flow/scu/clock_rc.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/clock_rc_compare.tcl | grep "^clock_rc"
+
+# the bands that each branch of the top's register and gate trees serves, on the
+# final database: leaves hung below a clock cell in the other band (a report, no limit)
+scu-clock-bands: $(SCU)/final.odb
+	@CLOCK_BANDS_DB=$(SCU)/final.odb $(OPENROAD) -no_splash -exit scripts/clock_bands.tcl > $(SCU)/clock_bands.log 2>&1; \
+	  status=$$?; grep "clock_bands" $(SCU)/clock_bands.log; exit $$status
 
 scu-check: $(SCU)/place.odb
 	$(OPENROAD) -no_splash -exit scripts/check_top_floorplan.tcl
