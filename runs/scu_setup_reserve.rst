@@ -18,7 +18,7 @@ Each of them ends in a hold buffer. On the path to ``dst_op[4]``, the launch clo
 Untrim alone
 ------------
 
-Commit ``029a047`` lets the post-route ECO take a trim buffer out ahead of a leaf that launches a path below the setup margin. The ECO of ``64e88bd`` (with that change, and without the hold fix below) was run in a clone on a copy of release 1.3's build from its route, with the stamps of the tree stage kept, and signed off there. It took out one tree trim, not on the ``skid_count`` leaf, and the reason that leaf was passed over was not traced. The ECO put ``hold6018`` in the same place again:
+Commit ``029a047`` lets the post-route ECO take a trim buffer out ahead of a leaf that launches a path below the setup margin. The ECO of ``64e88bd`` (with that change, and without the hold fix below) was run in a clone on a copy of release 1.3's build from its route, with the stamps of the tree stage kept, and signed off there. It took out one tree trim, not on the ``skid_count`` leaf (section Why the untrim passed over the leaf). The ECO put ``hold6018`` in the same place again:
 
 .. list-table::
    :header-rows: 1
@@ -130,4 +130,11 @@ The top's kit-update ECO of ``b026151`` then ran in the clone on the trial's top
   eco: clock window 79.0 ps at SS on the extracted wires
 
 Its whole sign-off, with release 1.3's partition ECO sign-off folder copied in before it started, gave SIGNOFF OPEN with frozen logic (the same 10,759 changes as in release 1.3) and levels alone, 27 passed: setup +11.1 ps at SS, hold +10.1 ps at FF, clock-pin slew 50.6 ps at TT, data slew 271.2 ps at most, 1.39% of static drop on VDD and 1.87% on VSS. ``make -k checks-eco`` on that sign-off's outputs passed every check: flat setup +10.5 ps (the partition ECO's), flat hold +6.8 ps, flat skew 76.8 ps at SS and 62.1 ps at FF, no banned cell, partitions and SRAMs in place, and the ECO logic check (21,256 instances kept by name, 191 split, 274 buffers added). Before its repair the kit update took 47.8 ps of setup from the trial's top (+46.9 to -0.9 ps), and 68.5 ps from release 1.3's (+3.4 to -65.1 ps), both more than the 25 ps that the plan keeps, and the ECO's repair then met its own 10 ps margin.
+
+Why the untrim passed over the leaf
+-----------------------------------
+
+Read on the trial's databases. The trial's final database still has the four trim buffers of the tree stage ahead of the ``skid_count`` leaf (``clkbuf_trim_323``, ``603``, ``751`` and ``843``, the last driving 17 registers), as release 1.3's has, and there the paths from ``u_intake.skid_count[0]_reg`` into ``u_decoder.dst_op`` have 92.7 ps or more at sign-off. The untrim runs in the trim step, before any hold repair, and takes out a trim only ahead of a leaf that launches a path below the setup margin (25 ps). With the same four trims and no hold buffer on it the path reads 92.7 ps at the trial's sign-off, so it lay far above the margin when the untrim ran (its slack at that step is not printed), and the untrim had no cause to take a trim out there. The path's +3.4 ps in release 1.3 came from ``hold6018`` alone, which the hold repair put on it after the trim step; the trims were not its cause. The untrim of ``029a047`` therefore did not act on that path, and the hold repair's setup margin (``17ea922``) did.
+
+The same order explains ``RSZ-0098`` (no setup violations) in the ECO's repair at a reading of +7.9 ps in release 1.3 and +8.0 ps in the trial. The ECO runs ``repair_design`` first, then ``repair_timing -setup`` with the 25 ps margin, then hold repair, and prints slack only after the trims and after the hold repair. In the trial's log the reading after the trims is +8.0 ps with 64 slew misses, ``repair_design`` then repairs 129 slew misses with 188 buffers and 34 resized cells, ``repair_timing -setup`` reports no violation, and the reading after hold repair is +39.6 ps. Hold repair with a setup margin only adds delay, so setup after ``repair_design`` was at least about 39.6 ps: the +8.0 ps path ran through a net that missed its slew limit, and ``repair_design`` mended it before setup repair started. In release 1.3 the reading of +7.9 ps came after hold repair without a margin, which put ``hold6018`` on the path after setup repair had seen none below 25 ps. Setup after ``repair_design`` is not printed, so this is read from the order of the steps and the trial's readings, not measured in release 1.3.
 

@@ -173,5 +173,30 @@ The trunk step's figures above are its own reading on the route's extraction, be
   PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 2.4 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
   PASS check-trunk-mirror
 
-The eight pin buffer inputs lie within 3.4 ps at SS (381.8 to 385.2 ps), and the highest data slew of the top is no longer on the trunk (289.5 ps at ``clkbuf_bank_west/A`` in release 1.3's kit-update ECO, 291.8 ps at a data pin in the trial). The halves' 2.4 ps comes in with the ECO (0.7 ps on the route's extraction), and its cause was not read. The trial is not a release: its partition, floorplan, placement and tree are release 1.3's, and the tree stage's stamp was kept across a change of the clock script that the tree stage does not call.
+The eight pin buffer inputs lie within 3.4 ps at SS (381.8 to 385.2 ps), and the highest data slew of the top is no longer on the trunk (289.5 ps at ``clkbuf_bank_west/A`` in release 1.3's kit-update ECO, 291.8 ps at a data pin in the trial). The halves' 2.4 ps comes in with the ECO (0.7 ps on the route's extraction); its cause is in section Halves after the ECO. The trial is not a release: its partition, floorplan, placement and tree are release 1.3's, and the tree stage's stamp was kept across a change of the clock script that the tree stage does not call.
+
+Halves after the ECO
+--------------------
+
+Read on the trial's databases. The check's script on the trial's final netlist with the ECO's own extraction of its result (``eco.spef``, the flow's extraction) gives the same figures as on sign-off's SPEF, to 0.1 ps (west 289.7 ps, east 292.1 ps at SS), so the 1.7 ps that the halves gained between the route's extraction and sign-off's come from the ECO's routing, not from the two extractions.
+
+The root's net ``clknet_bank_root`` keeps its wire through the ECO: the same nodes and resistances in ``eco_input.spef`` and in sign-off's ``SS.spef``, a junction (node 18) and two runs of about 2.6 kohm on M6, node 20 towards ``clkbuf_bank_west`` and node 41 towards ``clkbuf_bank_east``. Its capacitance rose from 42.4 to 46.0 fF:
+
+.. list-table:: ``clknet_bank_root`` at SS, capacitance at the large nodes
+   :header-rows: 1
+
+   * - Node
+     - Route's extraction
+     - Sign-off
+   * - 18 (junction)
+     - 21.05 fF
+     - 22.84 fF
+   * - 20 (west run)
+     - 10.46 fF
+     - 10.95 fF
+   * - 41 (east run)
+     - 10.67 fF
+     - 11.97 fF
+
+The east run took 0.8 fF more than the west run, at the end of 2.65 kohm, about 2.1 ps, which is the 1.7 ps that the halves moved apart. On sign-off's SPEF the east run's coupling entries name nets that the route's extraction did not have beside it, ``u_dispatch.out_dst_op[20]`` and ``u_dispatch.out_src_op[13]``, spine nets of the north band that the ECO routed again. The trunk's nets have a gcell row of M6 to themselves in the guides, but no non-default rule, so a net that the ECO routes again may take a track beside them. Not done: a spacing rule or a blockage beside the trunk runs; at 2.4 ps against the 10 ps target no change was made.
 
