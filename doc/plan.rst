@@ -787,7 +787,7 @@ The three leaves left late were the reset pipe registers and the east spine's ou
 
 The builder places the roots of both register trees, their first levels and its delay buffers at one spot of the centre channel, and with its buffers at most 80 um apart it also stacks a first level with delay buffers in the channel between ``u_bank4`` and ``u_bank5``, where release 1.1 read 2.012% of drop on VSS. Every group of at least four clock buffers within 12 um of one of them is therefore spread, as the root's group below. In the third pass 23 clock buffers lay within 8 x 4 um there and, with their few neighbours, drew 0.26 mW, and sign-off read the top's worst drop at that spot (2.21% on VSS, where no other place read over 1.13%; same record). The tree stage therefore sets every clock buffer within 12 um of the root apart along the channel, one every six rows in each of the cluster's two columns, centred where they were. On the same placement the project's drop estimate at the tree stage (``scripts/ir_estimate.tcl``: default activity, the grid fed over its top straps, so only relative figures count) fell from 11.7 mV to 7.2 mV on VSS at that spot, with the flat skew estimate at 69.4 ps at SS against 68.5 ps before (runs/, record 'Top clock root spread').
 
-The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more buffer behind their pin buffers, for the k that leaves the least spread, in at most four rounds, and no pin is moved past half a step above the latest pin of the first round. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's, and the first of them is copied, up to four times and never in a session that took one out, while they end more than half a step before. The tree stage balances the trunk on placement estimates of its wire, and once its runs were routed apart the partitions' registers ended 58.6 ps before the top's. Last, a leaf of registers alone with a register below the window gets a buffer behind its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Then a leaf that launches a path below the setup margin loses the trim buffer that drives it, one in each of at most three rounds, when that buffer has a feed net of its own and the leaf's earliest register stays inside the window. The tree stage's trims are balanced on placement estimates, and in release 1.3's routed top four of them put the leaf of ``u_intake.skid_count`` at 638.4 ps at SS, where its path into ``u_decoder.dst_op[4]`` had 4.1 ps of setup. On a copy of that ECO's result, taking one of them out gave +36.3 ps of setup and -3.9 ps of hold at FF before hold repair. Each trim buffer stands beside the driver that it delays, takes over the driver's loads and has the driver's master when that is a buffer (``BUFx12f`` behind a clock gate), so that the net feeding the driver keeps its routed wire and only the leaf behind it is routed again. Until release 1.2 the buffers stood ahead of the driver: a feed net then lost its wire for the new pin and came back longer (clknet_feed_4: 3.1 kohm to the trim buffer's input against 2.0 kohm to the driver before, 175 ps of slew there), and the eight ``g_merge[6]`` registers of that leaf came out 51.9 ps after every other register of the top, which set release 1.2's flat skew of 101.6 ps. Without the ceiling on the pins, release 1.2's kit-update ECO moved all eight pins 38 ps later, which raised the window's top and sent 554 leaves to a trim. The buffers' own nets are estimated during the trim. Later sessions, at most three after the first, run on the extraction of the last one while its hold slack at any corner lies below 6 ps, a pin misses its slew or capacitance limit, or the clock window is wider than the trim's window by more than half a step (87.5 ps). The relation above is not exact: the first session of release 1.2's kit-update ECO read a window of 87.3 ps on its extraction, and flat timing of that result read 77.1 ps of skew at SS. The second and third sessions trim the pins and the leaves again on that extraction when the window was missed. No session repairs setup, because repair_timing -setup stopped with RSZ-0074 in a hold session. The last session does not trim, because the routing of a trim moves hold (release 1.2's trimming session went from +0.9 ps to -22.7 ps at FF) and a session after it must repair that. The floor is above zero because flat timing reads hold 4 to 6 ps worse than the top does on the partition's views. Hold repair in every session but the last keeps the session's setup margin, because without it release 1.3's ECO delayed the input of ``u_decoder.dst_op[4]_reg`` by 89 ps at SS for a few ps of hold at FF and left that path +3.4 ps of setup. The last session repairs hold without it, since hold is a sign-off limit and the reserve is not. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
+The tree is balanced on placement estimates, which placed the top's registers within 86 ps of the partitions' registers while the routed design spread them over 153 ps. On one routed top the estimates put the top's registers 88 ps later than the extraction on average, with 14.6 ps of scatter from register to register. A clock wire fitted to the extraction moved the mean by 14 ps and left the scatter, because the capacitance of a long clock net varies by a factor of two with its neighbours (record 'Top clock buffer distance'). The post-route ECO stage therefore balances again on the extracted arrivals at SS. The latest register of either kind sets the top of a 75 ps window. Flat timing reads the spread of late arrivals as about 1.05 times the window plus 11.5 ps, because the partitions' latest registers lie later in the flat design than the insertion of their view, and a window of 90 ps gave 106.0 ps at SS. First, the partition clock pins are brought together: in each round the k earliest pins get one more buffer behind their pin buffers, for the k that leaves the least spread, in at most four rounds, and no pin is moved past half a step above the latest pin of the first round. Delay buffers that the tree stage put ahead of the trunk are then taken out while the partitions' registers end more than a step after the top's, and the first of them is copied, up to four times and never in a session that took one out, while they end more than half a step before. The tree stage balances the trunk on placement estimates of its wire, and once its runs were routed apart the partitions' registers ended 58.6 ps before the top's. Last, a leaf of registers alone with a register below the window gets a buffer behind its driver, one more in each round, in at most six rounds. A leaf whose latest register would then pass the top of the window is left, since the window would rise with it. Then a leaf that launches a path below the setup margin loses the trim buffer that drives it, one in each of at most three rounds, when that buffer has a feed net of its own and the leaf's earliest register stays inside the window. The tree stage's trims are balanced on placement estimates, and in release 1.3's routed top four of them put the leaf of ``u_intake.skid_count`` at 638.4 ps at SS, where its path into ``u_decoder.dst_op[4]`` had 4.1 ps of setup. On a copy of that ECO's result, taking one of them out gave +36.3 ps of setup and -3.9 ps of hold at FF before hold repair. That path fell below the margin only through the hold buffer that the ECO's hold repair put on it after the trim step, so the untrim never saw it there, and the hold repair's setup margin below is what kept it (record 'Top setup reserve', section Why the untrim passed over the leaf). Each trim buffer stands beside the driver that it delays, takes over the driver's loads and has the driver's master when that is a buffer (``BUFx12f`` behind a clock gate), so that the net feeding the driver keeps its routed wire and only the leaf behind it is routed again. Until release 1.2 the buffers stood ahead of the driver: a feed net then lost its wire for the new pin and came back longer (clknet_feed_4: 3.1 kohm to the trim buffer's input against 2.0 kohm to the driver before, 175 ps of slew there), and the eight ``g_merge[6]`` registers of that leaf came out 51.9 ps after every other register of the top, which set release 1.2's flat skew of 101.6 ps. Without the ceiling on the pins, release 1.2's kit-update ECO moved all eight pins 38 ps later, which raised the window's top and sent 554 leaves to a trim. The buffers' own nets are estimated during the trim. Later sessions, at most three after the first, run on the extraction of the last one while its hold slack at any corner lies below 6 ps, a pin misses its slew or capacitance limit, or the clock window is wider than the trim's window by more than half a step (87.5 ps). The relation above is not exact: the first session of release 1.2's kit-update ECO read a window of 87.3 ps on its extraction, and flat timing of that result read 77.1 ps of skew at SS. The second and third sessions trim the pins and the leaves again on that extraction when the window was missed. No session repairs setup, because repair_timing -setup stopped with RSZ-0074 in a hold session. The last session does not trim, because the routing of a trim moves hold (release 1.2's trimming session went from +0.9 ps to -22.7 ps at FF) and a session after it must repair that. The floor is above zero because flat timing reads hold 4 to 6 ps worse than the top does on the partition's views. Hold repair in every session but the last keeps the session's setup margin, because without it release 1.3's ECO delayed the input of ``u_decoder.dst_op[4]_reg`` by 89 ps at SS for a few ps of hold at FF and left that path +3.4 ps of setup. The last session repairs hold without it, since hold is a sign-off limit and the reserve is not. The kit-update ECO repeats both trims on the updated wires once it has sized the clock drivers, since both move the arrivals that the first trim balanced.
 
 The partition's tree is built by the tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wires estimated on M5. The builder balances the branches behind clock gates only coarsely, so a leaf whose registers arrive more than 12 ps ahead of the median of all registers then gets a copy of its driver after it, one in each round. A ``BUFx4`` there left 72 ps of clock-pin slew at TT on a leaf of 30 registers. Late leaves are left alone. The insertion delay that the top allows for is read from the clock tree arcs of the partition's Liberty view, which is written from the routed database.
 
