@@ -456,3 +456,33 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - setup -0.9 ps before repair, IR 1.87%, flat skew 76.8 ps at SS
+   * - `release_1_4 <release_1_4.rst>`_
+     - ``scu_bank``
+     - ``a34106e``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded
+     - +49.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - clock-pin slew 53.3 ps, IR 0.51%
+   * - `release_1_4 <release_1_4.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``a34106e``
+     - kit-update ECO routed; sign-off not finished in the session
+     - +9.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 7,863 banned instances replaced; -35.1 ps before repair (ECO's own reading on the extraction)
+   * - `release_1_4 <release_1_4.rst>`_
+     - ``scu``
+     - ``a34106e``
+     - GDS from a clean checkout; sign-off not finished in the session
+     - +32.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (route), 340 router markers kept in the ECO's route
+     - ECO's own reading on the extraction; trunk halves 10.2 ps apart at SS there (over), window 85.2 ps

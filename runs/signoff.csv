@@ -16,18 +16,18 @@ scu,synth_cells,16011
 scu,timed_endpoints,24384
 scu,wire_length_um,294198
 scu_bank,bench_cycles,5674
-scu_bank,cell_area_um2,4685.57
+scu_bank,cell_area_um2,4685.43
 scu_bank,core_area_um2,13316.8
 scu_bank,die_area_um2,13371.1
 scu_bank,excepted_endpoints,0
 scu_bank,exceptions,2
-scu_bank,hold_slack_ns,0.004021
+scu_bank,hold_slack_ns,0.004377
 scu_bank,period_ns,0.909
-scu_bank,power_mw,29.817
-scu_bank,setup_slack_ns,0.037739
+scu_bank,power_mw,29.8076
+scu_bank,setup_slack_ns,0.049146
 scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
-scu_bank,wire_length_um,171777
+scu_bank,wire_length_um,171701
 scu_bank_eco,bench_cycles,5674
 scu_bank_eco,cell_area_um2,4881.94
 scu_bank_eco,core_area_um2,13316.8

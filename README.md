@@ -6,7 +6,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 The release runs are `make signoff` from a clean checkout. Release 1.3 (record 'Release 1.3 run') stands for commit `49fd104`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +37.7 ps at SS, hold +4.0 ps at FF and 0.51% of static drop in the partition, and setup +3.4 ps, hold +9.5 ps, clock-pin slew 47.7 ps at TT and 1.82% of static drop at the top. Every own check of the signed-off design passes (`make checks`), flat skew included (80.7 ps at SS, 72.5 ps at FF, limit 100 ps). Its kit-update ECOs replaced all 7,863 banned instances of the partition and all 5,207 of the top, and both gave SIGNOFF OPEN on the items listed in `signoff/pending` as faults of the tool alone (frozen logic, and at the top the levels item that follows from it): setup +10.5 ps and +24.6 ps at SS, hold +5.9 ps and +10.1 ps at FF. Every own check of the ECO passes (`make checks-eco`), with flat skew 78.8 ps at SS. The run's `make signoff` reached the top ECO's sign-off in one working session, and its last two steps were run in the same checkout in the next. Release 1.2 (commit `2955007`, record 'Release 1.2 run') is signed off at both levels too, with flat skew 1.6 ps over its limit.
 
-Two targets of the plan are missed in release 1.3. The top's setup (+3.4 ps) is under the 25 ps reserve for the kit update, which sign-off does not judge. Its worst path was given an 89 ps hold buffer by the post-route ECO for a few ps of hold at FF, and hold repair in the top's ECOs now keeps the setup margin (`17ea922`). The trunk's mirror halves lie 13.2 ps apart on the sign-off SPEF, against 10 ps, because all trunk runs shared one row of M6 tracks and the inner branch of each level ran beside its parent. The route stage now gives each trunk level a row of its own (`d71118a`), which brought every mirror pair within 1.0 ps on a trial route of release 1.3's global route (record 'Top trunk mirror branches'). The faster trunk needs delay ahead of it, which the post-route ECO now adds (`b026151`). A trial of release 1.3's top from its global route with the three changes read +46.9 ps of setup and +9.4 ps of hold at sign-off, flat skew 76.4 ps at SS, and every trunk pair within 2.4 ps on its sign-off SPEF (`make check-trunk-mirror` PASS), and every own check passed (record 'Top setup reserve'). Its kit-update ECO went from -0.9 to +11.1 ps of setup with every own check passing. The trial's sign-off is no SIGNOFF PASS, because the partition's report was copied into the trial after the run started and levels failed, and the changes, with the review fixes of `62fad6a`, have not yet been through a release run. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+Two targets of the plan are missed in release 1.3. The top's setup (+3.4 ps) is under the 25 ps reserve for the kit update, which sign-off does not judge. Its worst path was given an 89 ps hold buffer by the post-route ECO for a few ps of hold at FF, and hold repair in the top's ECOs now keeps the setup margin (`17ea922`). The trunk's mirror halves lie 13.2 ps apart on the sign-off SPEF, against 10 ps, because all trunk runs shared one row of M6 tracks and the inner branch of each level ran beside its parent. The route stage now gives each trunk level a row of its own (`d71118a`), which brought every mirror pair within 1.0 ps on a trial route of release 1.3's global route (record 'Top trunk mirror branches'). The faster trunk needs delay ahead of it, which the post-route ECO now adds (`b026151`). A trial of release 1.3's top from its global route with the three changes read +46.9 ps of setup and +9.4 ps of hold at sign-off, flat skew 76.4 ps at SS, and every trunk pair within 2.4 ps on its sign-off SPEF (`make check-trunk-mirror` PASS), and every own check passed (record 'Top setup reserve'). Its kit-update ECO went from -0.9 to +11.1 ps of setup with every own check passing. The trial's sign-off is no SIGNOFF PASS, because the partition's report was copied into the trial after the run started and levels failed, and the changes, with the review fixes of `62fad6a`, have not yet been through a release run. Release 1.4 (commit `a34106e`, record 'Release 1.4 run') carries those changes and is under way. Its partition gave SIGNOFF PASS with setup +49.1 ps at SS, hold +4.4 ps at FF and clock-pin slew 53.3 ps. Its top's post-route ECO read +32.4 ps of setup at SS and +7.5 ps of hold at FF on the extracted wires, but on the same extraction the trunk's halves lie 10.2 ps apart at SS, because the ECO routed a spine net (`u_dispatch.out_dst_op[4]`) again beside the east run of the trunk root, and nothing yet keeps signal nets out of the trunk's rows. The top's sign-off had not finished when this was written. `runs/signoff.csv` holds release 1.4's partition rows and release 1.3's other rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
