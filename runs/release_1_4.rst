@@ -115,5 +115,5 @@ Clock tree by band
 State at this writing
 ---------------------
 
-At 03:15 the top's sign-off, the top's kit-update ECO and the partition ECO's sign-off were running in the clone. The working session ended before they finished, and a stop ends every run, so they are run again in the same checkout by the remaining steps of ``make signoff``. Every finished stage is stamped by the content of its inputs and is not built again. The partition's routed results differ from release 1.3's although no partition input changed (+49.1 against +37.7 ps of setup, 171,701 against 171,777 um of wire), because the detailed routes do not repeat across sessions.
+At 03:05 the top's sign-off, the top's kit-update ECO and the partition ECO's sign-off were running in the clone. The working session ended before they finished, and a stop ends every run, so they are run again in the same checkout by the remaining steps of ``make signoff``. Every finished stage is stamped by the content of its inputs and is not built again. The partition's routed results differ from release 1.3's although no partition input changed (+49.1 against +37.7 ps of setup, 171,701 against 171,777 um of wire), because the detailed routes do not repeat across sessions.
 
