@@ -51,7 +51,7 @@ $(TOP_ECO)/kit_eco.sha: build/scu/final.odb $(KIT_UPDATE)/swap.txt $(TOP_ECO_VIE
 	@$(call scu_stamp,build/scu/final.odb $(KIT_UPDATE)/swap.txt $(KIT_UPDATE_VIEWS) \
 	  $(addprefix $(TOP_ECO_VIEWS)/,scu_bank.lef scu_bank_SS.lib scu_bank_TT.lib scu_bank_FF.lib) \
 	  flow/scu/kit_eco.tcl flow/scu/clock.tcl flow/common/kit_eco.tcl flow/common/kit_update.tcl flow/common/eco.tcl \
-	  flow/scu/eco_common.tcl \
+	  flow/scu/eco_common.tcl flow/scu/trunk_guard.tcl \
 	  $(SCU_SDC) $(SCU_COMMON))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/kit_eco.sha
 	rm -f $(TOP_ECO)/kit_eco_hold.todo

@@ -107,7 +107,7 @@ $(SCU)/global_route.odb: $(SCU)/global_route.sha
 scu-global-route: $(SCU)/global_route.odb
 
 $(SCU)/route.sha: $(SCU)/global_route.odb FORCE
-	@$(call scu_stamp,$< flow/scu/route.tcl $(SCU_COMMON))
+	@$(call scu_stamp,$< flow/scu/route.tcl flow/scu/trunk_guard.tcl $(SCU_COMMON))
 $(SCU)/route.odb: $(SCU)/route.sha
 	$(call scu_openroad,flow/scu/route.tcl,$(SCU)/route.log)
 	@grep -E "^route:" $(SCU)/route.log
@@ -117,7 +117,7 @@ scu-route: $(SCU)/route.odb
 # TT view too
 $(SCU)/eco.sha: $(SCU)/route.odb FORCE
 	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_VIEWS)/scu_bank_TT.lib flow/scu/eco.tcl flow/scu/clock.tcl \
-	  flow/common/eco.tcl flow/scu/eco_common.tcl $(SCU_SDC) $(SCU_COMMON))
+	  flow/common/eco.tcl flow/scu/eco_common.tcl flow/scu/trunk_guard.tcl $(SCU_SDC) $(SCU_COMMON))
 $(SCU)/eco.odb: $(SCU)/eco.sha
 	rm -f $(SCU)/eco_hold.todo
 	$(call scu_openroad,flow/scu/eco.tcl,$(SCU)/eco.log)

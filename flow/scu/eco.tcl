@@ -4,6 +4,7 @@ source flow/common/eco.tcl
 source flow/scu/eco_common.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
+source flow/scu/trunk_guard.tcl
 set_thread_count $threads
 
 # sign-off times hold at all three corners
@@ -110,6 +111,7 @@ if {$hold_pass} {
   eco_place
   check_placement -verbose
   set dirty [eco_release_wires_keep_clocks]
+  incr dirty [trunk_guard_begin]
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
   eco_cover_guides
   global_connect
@@ -119,6 +121,7 @@ if {$hold_pass} {
   if {$dirty} {
     eco_route $build_dir/eco_hold_drc.rpt
   }
+  trunk_guard_remove
   puts "eco hold pass: detailed route [expr {[clock seconds] - $start}] s"
   write_db $build_dir/eco.odb
   define_process_corner -ext_model_index 0 X
@@ -232,6 +235,8 @@ eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
 set dirty [eco_release_wires_keep_clocks]
+# signal nets stay off the tracks beside the trunk's runs
+incr dirty [trunk_guard_begin]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 eco_cover_guides
 global_connect
@@ -245,6 +250,7 @@ if {$dirty} {
 } else {
   puts "eco: nothing to route"
 }
+trunk_guard_remove
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 write_db $build_dir/eco.odb
 

@@ -6,6 +6,7 @@ source flow/scu/eco_common.tcl
 source flow/common/kit_eco.tcl
 source flow/scu/config.tcl
 source flow/scu/clock.tcl
+source flow/scu/trunk_guard.tcl
 set_thread_count $threads
 
 # the port budgets' RVT buffer, as updated
@@ -141,6 +142,7 @@ if {$hold_pass} {
   eco_place
   check_placement -verbose
   set dirty [eco_release_wires_keep_clocks]
+  incr dirty [trunk_guard_begin]
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
   eco_cover_guides
   global_connect
@@ -150,6 +152,7 @@ if {$hold_pass} {
   if {$dirty} {
     eco_route $build_dir/eco_hold_drc.rpt
   }
+  trunk_guard_remove
   puts "eco hold pass: detailed route [expr {[clock seconds] - $start}] s"
   set_thread_count $threads
   puts "eco hold pass: [kit_banned_count $kit_banned] banned instances left"
@@ -191,6 +194,9 @@ eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
 set dirty [eco_release_wires_keep_clocks]
+# signal nets stay off the tracks beside the trunk's runs, as in the
+# post-route ECO
+incr dirty [trunk_guard_begin]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 eco_cover_guides
 global_connect
@@ -200,6 +206,7 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 set_thread_count 8
 eco_route $build_dir/eco_drc.rpt
+trunk_guard_remove
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 set_thread_count $threads
 puts "eco: [kit_banned_count $kit_banned] banned instances left"

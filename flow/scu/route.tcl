@@ -1,4 +1,5 @@
 source flow/scu/config.tcl
+source flow/scu/trunk_guard.tcl
 # routing alone runs on eight threads, pinned so that it repeats
 set_thread_count 8
 read_db $build_dir/global_route.odb
@@ -104,7 +105,16 @@ if {$trunk_nets != 7} {
 }
 puts "route: $trunk_nets trunk nets guided on M6"
 
+# The trunk is routed first, and the rest beside the guard of the trunk
+# guard script: in release 1.4 the rows were reserved by the trunk's guides
+# alone, and other nets still took M6 tracks beside the runs.
+set routed [trunk_guard_route_trunk $build_dir/route_trunk_drc.rpt]
+if {$routed != 7} {
+  error "route: $routed trunk nets have an M6 run after the trunk's route, expected 7"
+}
+trunk_guard_begin
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 4 -save_guide_updates -verbose 1
+trunk_guard_remove
 
 set markers [regexp -all {violation type} [read [open $build_dir/route_drc.rpt]]]
 puts "route: $markers violations"
