@@ -112,8 +112,75 @@ Clock tree by band
 
 ``make scu-clock-bands`` on the final database: no leaf drives registers of both bands, and 4 leaves of the north band with 50 registers (behind ``u_spine_west.u_src_gate``) hang below ``wire4518``, a buffer of the gate tree in the south band. The tree builder gives the clock gates, the 71 sinks of its tree for ``clk``, one tree over both bands, and the branch to that gate runs from the centre channel through the south band and up the channel at x = 121 um. The trial of ``b026151`` on release 1.3's placement shows the same 4 leaves. No local tree per tap is built.
 
-State at this writing
----------------------
+Top sign-off
+------------
 
-At 03:05 the top's sign-off, the top's kit-update ECO and the partition ECO's sign-off were running in the clone. The working session ended before they finished, and a stop ends every run, so they are run again in the same checkout by the remaining steps of ``make signoff``. Every finished stage is stamped by the content of its inputs and is not built again. The partition's routed results differ from release 1.3's although no partition input changed (+49.1 against +37.7 ps of setup, 171,701 against 171,777 um of wire), because the detailed routes do not repeat across sessions.
+The working session of 2026-12-27 ended at 03:05 with the top's sign-off, the top's kit-update ECO and the partition ECO's sign-off running, and a stop ends every run. On 2026-12-28 the remaining steps of ``make signoff`` were started again in the same checkout at 03:34 (``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, then ``make signoff-scu_eco`` and ``make signoff-verdict``). Every finished stage is stamped by the content of its inputs and was not built again; the three interrupted steps ran from their start.
 
+The top's sign-off gave SIGNOFF PASS (28 passed, recorded) at 05:53::
+
+  SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup at SS
+     - +3.4 ps
+     - +32.4 ps (``u_crossing.g_entry[3].entry_flit[62]_reg`` to ``u_export.offer_reg``)
+   * - Hold at FF
+     - +9.5 ps
+     - +7.5 ps (``g_merge[2].u_stage.out_data[14]_reg`` to ``entry_record[6]_reg`` of the same stage)
+   * - Clock-pin slew at TT
+     - 47.7 ps
+     - 55.3 ps
+   * - Data slew, worst pin at SS
+     - 272.1 ps
+     - 315.5 ps (``place2368/A``)
+   * - Static drop, VDD and VSS
+     - 1.48%, 1.82%
+     - 1.39%, 1.55%
+   * - Power at TT
+     - 244.4 mW
+     - 244.3 mW
+   * - Placed cells, top
+     - not recorded
+     - 21,141
+
+The top meets the plan's 25 ps setup reserve for the first time in a release run, and its static drop with the partition's (1.55% and 0.51%) stays within the 3% of the requirements.
+
+``make -k checks``, which ``make signoff`` starts as soon as the top's sign-off ends, passed every check::
+
+  PASS clock_skew SS: 86.4 ps over 64827 clk flip-flops (latest 687.6 ps at u_bank4/g_subbank[2].u_subbank.u_coalesce.g_entry[4].u_entry.pred[1]_reg/CLK, earliest 517.7 ps at g_merge[1].u_stage.g_entry[0].entry_record[28]_reg/CLK)
+  PASS clock_skew FF: 68.8 ps over 64827 clk flip-flops (latest 431.9 ps at u_spine_middle.dst_valid_out[0]_reg/CLK, earliest 314.1 ps at g_merge[5].u_stage.g_entry[1].entry_record[55]_reg/CLK)
+  PASS check-flat-timing: setup WNS 32.4 ps (func SS), hold WNS 5.0 ps (func FF), 6 of 6 sessions timed
+  PASS slvt_share scu_bank: 1.5% SLVT (436 of 28295 standard cells, 5 other instances left out); kit-update work list: 7792 xp33 cells, 71 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS slvt_share scu: 0.1% SLVT (18 of 21140 standard cells, 9 other instances left out); kit-update work list: 5209 xp33 cells, 3 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS check-scan-shift
+  PASS check-floorplan
+
+``make check-trunk-mirror``, run by hand in the clone after the top's sign-off, reads sign-off's SPEF and gives the figures of the ECO's extraction above to 0.1 ps: the halves 10.2 ps apart at SS and 9.9 ps at FF, every other pair within 0.6 ps::
+
+  SS half  clkbuf_bank_west/A    290.7  clkbuf_bank_east/A    300.9  difference  +10.2 ps
+  FAIL trunk_mirror SS: 1 of 9 mirror pairs over 10 ps, widest 10.2 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 9.9 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+Kit-update ECOs
+---------------
+
+The partition ECO's sign-off gave SIGNOFF OPEN with frozen logic alone, the item listed as the tool's fault (27 passed, recorded), and the same 15,187 changes as in releases 1.1 to 1.3: setup +9.1 ps at SS (``g_subbank[3].u_subbank.u_rmw.stage5[0]_reg`` to a clock gate's enable), hold +4.3 ps at FF, clock-pin slew 52.3 ps at TT, data slew 309.9 ps at most, 0.51% of static drop on each rail and 30.1 mW.
+
+The top's kit-update ECO started at +10.9 ps of setup at SS on the updated views and wires (21.5 ps below the signed-off +32.4 ps, within the plan's 25 ps reserve), trimmed its partition pins and early leaves with 699 buffers, replaced every banned instance and repaired to +11.6 ps on estimates with its 10 ps setup margin. Once routed (0 violations, 3,344 s) and extracted, setup read -2.8 ps, and one hold session for hold at FF (4.5 ps against its 6 ps floor) and one slew miss ended at -1.5 ps::
+
+  eco start: SS setup WNS 10.9 ps TNS 0.0 ps, hold WNS 12.7 ps TNS 0.0 ps
+  eco repaired: SS setup WNS 11.6 ps TNS 0.0 ps, hold WNS 30.0 ps TNS 0.0 ps
+  eco after: SS setup WNS -2.8 ps TNS -2.8 ps, hold WNS 22.1 ps TNS 0.0 ps
+  eco after: FF setup WNS 293.4 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps
+  eco: clock window 74.2 ps at SS on the extracted wires
+  eco hold pass after: SS setup WNS -1.5 ps TNS -1.5 ps, hold WNS 29.2 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 287.4 ps TNS 0.0 ps, hold WNS 9.7 ps TNS 0.0 ps
+  eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
+
+In release 1.3 the same stage repaired to +11.2 ps and read +25.3 ps once routed; here the route took 14.4 ps from the repaired figure.

@@ -2,19 +2,19 @@ name,figure,value
 scu,bench_throughput_pct,100
 scu,bench_traffic_end_ns,3096.5
 scu,bench_traffic_start_ns,278.6
-scu,cell_area_um2,3733.47
+scu,cell_area_um2,3708.55
 scu,core_area_um2,161365
 scu,die_area_um2,162649
 scu,excepted_endpoints,650
 scu,exceptions,22
-scu,hold_slack_ns,0.009512
+scu,hold_slack_ns,0.007475
 scu,max_delays_ns,0.909
 scu,period_ns,0.909
-scu,power_mw,244.395
-scu,setup_slack_ns,0.003429
+scu,power_mw,244.299
+scu,setup_slack_ns,0.032378
 scu,synth_cells,16011
 scu,timed_endpoints,24384
-scu,wire_length_um,294198
+scu,wire_length_um,292801
 scu_bank,bench_cycles,5674
 scu_bank,cell_area_um2,4685.43
 scu_bank,core_area_um2,13316.8
@@ -29,18 +29,18 @@ scu_bank,synth_cells,24851
 scu_bank,timed_endpoints,30754
 scu_bank,wire_length_um,171701
 scu_bank_eco,bench_cycles,5674
-scu_bank_eco,cell_area_um2,4881.94
+scu_bank_eco,cell_area_um2,4882.77
 scu_bank_eco,core_area_um2,13316.8
 scu_bank_eco,die_area_um2,13371.1
 scu_bank_eco,excepted_endpoints,0
 scu_bank_eco,exceptions,2
-scu_bank_eco,hold_slack_ns,0.005941
+scu_bank_eco,hold_slack_ns,0.004267
 scu_bank_eco,period_ns,0.909
-scu_bank_eco,power_mw,30.085
-scu_bank_eco,setup_slack_ns,0.010512
+scu_bank_eco,power_mw,30.0803
+scu_bank_eco,setup_slack_ns,0.009121
 scu_bank_eco,synth_cells,25274
 scu_bank_eco,timed_endpoints,30754
-scu_bank_eco,wire_length_um,172220
+scu_bank_eco,wire_length_um,172283
 scu_eco,bench_throughput_pct,100
 scu_eco,bench_traffic_end_ns,3096.5
 scu_eco,bench_traffic_start_ns,278.6
