@@ -20,7 +20,16 @@ proc read_driver_liberty {corners} {
 
 set start_odb $::env(KIT_ECO_START)
 set eco_corners {SS TT FF}
-set eco_setup_margin 10
+
+# Setup is repaired to the post-route ECO's margin. With 10 ps, release
+# 1.4's top ECO repaired to +11.6 ps on estimates, above that margin, and
+# once routed and extracted its worst path, from u_dispatch.dst_count[0]_reg
+# to the enable of u_intake.g_skid[0]'s clock gate through a split of a
+# banned gate (_22199__kit_0), read -1.5 ps at sign-off. The routed results
+# of the top's ECOs moved by 14 ps either way against the repaired figures
+# (release 1.3's kit update +11.2 to +25.3 ps, release 1.4's kit update
+# +11.6 to -2.8 ps and its post-route ECO +46.4 to +32.4 ps).
+set eco_setup_margin $setup_margin
 
 # fill as in the final stage, then the final files on the updated rules
 proc kit_eco_finish {label} {
