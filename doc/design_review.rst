@@ -121,7 +121,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Every hold session may trim, and a trim's routing moves hold (release 1.2's trimming session went from +0.9 to -22.7 ps at FF). A third session that trims leaves hold unrepaired, as release 1.1's single session did (-21.4 ps at FF).
      - High
      - The last of the three sessions does not trim (``3fbb187``).
-     - Top post-route ECO and kit-update ECO hold sessions: not yet run with the fix
+     - Top post-route ECO and kit-update ECO hold sessions. Releases 1.3 and 1.4 ran with the fix, and a third session ran only in release 1.3's kit-update ECO (its log was not read again for this row)
    * - C9
      - The ceiling on the partition pin trims can leave the window missed by the partitions alone. With the pins 19.8 ps apart and a 25 ps step, a pin can move only if it lies 5.7 ps below its neighbour, and the partitions' view spreads their registers over 68.6 ps.
      - High
@@ -171,12 +171,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The delay copy ahead of the trunk stopped once the partitions' registers ended less than a step (25 ps) before the top's. A copy moves them about 25.75 ps, so a route that leaves them 50.0 ps early gets one copy and keeps them 24.25 ps early. The partitions alone span 70.9 ps, so the window is about 95 ps at SS, over the 87.5 ps that calls a hold session. No session can move all eight pins when they lie within 2.5 ps, and the leaf trims only delay the top's leaves, so the window stays and the flat skew comes out near 111 ps.
      - High
      - The copy goes on while the partitions end more than half a step early (``62fad6a``), so what is left lies within half a step either way, and the leaf trims absorb a late remainder. The trial's figures (58.6 ps early, then 32.9 and 7.1 ps) give the same two copies under either rule.
-     - Clock window line of the post-route ECO's first session and ``make check-clock-skew``: the trial with the trunk rows read 78.5 ps of window after two copies (record 'Top setup reserve'); not yet run with ``62fad6a``
+     - Clock window line of the post-route ECO's first session and ``make check-clock-skew``: the trial with the trunk rows read 78.5 ps of window after two copies (record 'Top setup reserve'). Release 1.4, the first release run with ``62fad6a``, made two copies, which moved the partitions' registers from 516.1 to 588.5 ps up to 567.6 to 640.0 ps at SS beside the top's 512.2 to 629.6 ps. Its window read 85.2 ps after the ECO and its flat skew 86.4 ps at SS (record 'Release 1.4 run')
    * - C19
      - Hold sessions repair no setup, and with the setup margin their hold repair refuses a buffer that takes an endpoint below it. Release 1.3's kit-update ECO had its worst hold at FF fall from +10.1 to +3.4 ps in the routing of its second session, and a hold buffer gives about 39% of its SS delay at FF. An endpoint with less than about 16.7 ps of setup would then stay at +3.4 ps after the last session, and flat timing, which reads hold 4 to 6 ps worse, would fail.
      - High
      - The last hold session repairs hold with no setup margin (``62fad6a``), because hold is a sign-off limit and the reserve is only the plan's target. The setup that it spends shows in its ``hold pass repaired`` line.
-     - Hold session logs and sign-off ``slack`` of both top ECOs; not yet run with ``62fad6a``
+     - Hold session logs and sign-off ``slack`` of both top ECOs. Release 1.4 ran with ``62fad6a``, but its post-route ECO needed no hold session and its kit-update ECO one, so no last session has run yet
    * - C20
      - The copy acts only when a delay buffer drives the trunk root. If the tree stage found the top's registers early and delayed them instead, the root hangs on the port net, the copy finds no buffer to copy, and the partitions stay as early as the route leaves them.
      - Low

@@ -469,20 +469,20 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
    * - `release_1_4 <release_1_4.rst>`_
      - ``scu_bank`` kit-update ECO
      - ``a34106e``
-     - kit-update ECO routed; sign-off not finished in the session
+     - kit-update ECO and whole sign-off (OPEN: frozen, tool), recorded
      - +9.1
      - 0
      - +4.3
      - 0
      - 0
-     - 7,863 banned instances replaced; -35.1 ps before repair (ECO's own reading on the extraction)
+     - 7,863 banned instances replaced; -35.1 ps before repair; clock-pin slew 52.3 ps, IR 0.51%
    * - `release_1_4 <release_1_4.rst>`_
      - ``scu``
      - ``a34106e``
-     - GDS from a clean checkout; sign-off not finished in the session
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded; own checks (all pass)
      - +32.4
      - 0
      - +7.5
      - 0
      - 0 (route), 340 router markers kept in the ECO's route
-     - ECO's own reading on the extraction; trunk halves 10.2 ps apart at SS there (over), window 85.2 ps
+     - clock-pin slew 55.3 ps, IR 1.39%/1.55%, flat skew 86.4 ps at SS; trunk halves 10.2 ps apart at SS on sign-off's SPEF (over)
