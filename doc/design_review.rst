@@ -1,7 +1,7 @@
 Quiberon-SCU design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``. Rows C8 to C17 come from a review of the top's clock trim once its buffers were moved behind their drivers (the plan's Clock structure, with the top's ECO scripts at ``d6ed294``). Rows C18 to C21 come from a review of the trunk rows, the delay copy ahead of the trunk and hold repair with a setup margin (the plan's Clock structure, with the top's route and ECO scripts at ``b026151``).
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design. Each row below is a fault shown by its failing case. All are fixed in the plan. The last column names the runs that cover each fix and whether they have run. A run named ``+test=`` belongs to the top testbench unless it is marked as a partition run, and every bench run named there passes. Rows R1 to R11 come from the review of the plan. Rows S1 to S3 are further cases in the crossing reset, the clear of all counters and the IR analysis of the top. Rows C1 to C7 come from a review of the changed clock structure (the plan's Clock structure, read with its Floorplan, Timing budgets, Power grid and Kit update sections), made on the plan at ``5e8db00``. Rows C8 to C17 come from a review of the top's clock trim once its buffers were moved behind their drivers (the plan's Clock structure, with the top's ECO scripts at ``d6ed294``). Rows C18 to C21 come from a review of the trunk rows, the delay copy ahead of the trunk and hold repair with a setup margin (the plan's Clock structure, with the top's route and ECO scripts at ``b026151``). Rows C22 to C29 come from a review of the guard beside the trunk's runs (the flow scripts at ``d79acbb``), worked through on release 1.4's route and on a four-cell test design.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,43 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The records 'Top trunk mirror branches' and 'Top setup reserve' say which reading each figure is, and the plan gives both bounds.
      - None, a document
 
+   * - C22
+     - The route stage created the guard's obstructions after the trunk's own route, in the same session. The router reads obstructions only in the first route of a session, so the full route did not see them. A four-cell test design routed a second net on the +2 track of a run with no violation, and release 1.4's ECO log reads the design once for two routes.
+     - High
+     - The trunk is routed in a stage of its own that writes ``route_trunk.odb``, and the full route reads it in a new session with the guard standing. After every guarded route an audit stops the stage if any other net has M6 within the layer's spacing of a strip. The audit stopped on release 1.4's route, which has ``u_spine_middle.dst_op_out[13]`` on the +1 track of ``clknet_bank_pair4``.
+     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5 was started before this fix and runs the guard without effect in its route stage (its ECOs see it)
+   * - C23
+     - A trunk net released while the guard stands is routed again off its track. The ECO's marker loop and its retry for a pin without access point release any net they name, and the test design moved a released run five tracks.
+     - Medium
+     - An ECO route never releases a trunk net (``eco_kept_nets``). A pin of a trunk net without access point stops the route with an error. The audit names any run that moved.
+     - ``trunk guard: warning`` lines of the top ECOs
+   * - C24
+     - A trunk net whose own cell changes in an ECO lost its wire before the guard read the runs, and the guard went on with six runs and no error.
+     - Medium
+     - The guard reads the runs before any wire is released and stops unless all seven nets have a run.
+     - ``trunk guard:`` run lines of the top ECOs
+   * - C25
+     - Clock nets on a strip lose their wires too, against the rule that an unchanged leaf keeps its wire.
+     - Low
+     - None. Such nets are named in a warning line. Release 1.4's route has none.
+     - ``trunk guard: warning, ... clock nets`` lines
+   * - C26
+     - The wire decoder skips RECT patches and the extension of a POINT_EXT, and takes via pads as 64 nm along the track against the kit's 46 and 54 nm.
+     - Low
+     - None. The via pads err on the safe side, and the only RECT patch near a strip in release 1.4's route belongs to a trunk run.
+     - None
+   * - C27
+     - Guides set aside for the trunk's route came back in reverse order.
+     - Low
+     - They are restored from the end of the saved list.
+     - None, read in the script
+   * - C28
+     - A strip piece of two pitches or less is dropped at a cut, and the strips beside a run lie partly in the next gcell row, which the route stage's pad check does not cover. A design with every strip cut would stop on an empty list.
+     - Low
+     - A guard with no strip left stops with an error. The cut count is printed, and release 1.4's layout has none.
+     - ``trunk guard: ... cuts`` line
+   * - C29
+     - The trunk's own route report was never read, and the make rule showed only the route's own lines.
+     - Low
+     - A marker in the trunk's route stops the stage, and the make rules show the guard's lines.
+     - ``make scu-route`` output

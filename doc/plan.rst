@@ -779,7 +779,7 @@ The top's analysis fails if a partition has no power. Each partition is loaded w
 Clock structure
 ---------------
 
-``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. The route stage guides the trunk's nets on M6, each level in a gcell row of its own, so that mirror branches get the same wire and no run lies beside another. It routes the trunk first, and keeps signal nets off the two M6 tracks on either side of each run while the rest is routed and in every ECO route (flow script ``flow/scu/trunk_guard.tcl``), so that mirror branches also get the same neighbours. In release 1.3 the seven runs shared one row, and the inner branch of each level ran beside its parent's run on the next track, which put the halves 13.2 ps apart at SS (record 'Top trunk mirror branches'). Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
+``clk`` enters at the north centre. A balanced trunk in the north band feeds the eight partition clock pins and the sinks of the top in both bands, reaching the south band through the channels. In the flow, the tree builder makes one tree over the top's registers and clock gates while the partition clock pins are taken off the net, early leaves are padded toward the 90th percentile with a copy of the leaf's driver, and a trunk of buffers in the north band runs from the clock port to a buffer between each half's four partitions, one between each pair and one above each clock pin. The route stage guides the trunk's nets on M6, each level in a gcell row of its own, so that mirror branches get the same wire and no run lies beside another. The trunk is routed first, in a stage of its own, and signal nets are kept off the two M6 tracks on either side of each run while the rest is routed and in every ECO route (flow script ``flow/scu/trunk_guard.tcl``), so that mirror branches also get the same neighbours. After each such route the stage stops if another net lies on those tracks. In release 1.3 the seven runs shared one row, and the inner branch of each level ran beside its parent's run on the next track, which put the halves 13.2 ps apart at SS (record 'Top trunk mirror branches'). Delay buffers at the port then delay whichever of the two windows, the top's registers or the partitions' registers (pin arrival plus the insertion from the view), arrives early. The trunk allows for the insertion delay of the partition, from its clock pin to its registers, so that the skew over every register of the flat design stays within 100 ps. ``mgmt_clk`` has a small tree at the south centre for the read side of the crossing and the ``ex_`` stage. The clock trees use LVT cells.
 
 The builder gives the registers behind one clock gate a single leaf buffer when they are no more than a cluster, however far apart they lie. In the bands such leaves spanned up to 254 um and reached 199.8 ps of clock-pin slew at TT. A leaf whose loads span more than the 60 um cluster diameter is therefore cut into equal lengths along its longer side, and each piece gets a copy of the leaf's driver at the middle of its loads. The copies hang on the net that feeds the leaf's driver, and a copy far from that net's driver lengthens it: in the top's third pass a copy 248 um away had 327.2 ps of input slew at SS, on a net that a ``BUFx8`` drove over 352 um (runs/, record 'Top, third pass'). When a piece lies more than 100 um from that driver, every piece of the leaf therefore hangs on one feed buffer (``BUFx16f``) half way between that driver and the pieces' centre, so that the pieces keep the same depth. In the tree stage on the third pass's placement this added 8 feed buffers to the 20 copies. The redrive of late leaves onto a clock gate's input net then undid it in the release run: the pieces behind a feed arrive later, and three of them were moved onto a gate's input net driven 249 um away (357.8 ps of input slew at SS, record 'Release 1.0'). Only leaves with no clock gate between them and the port are moved, onto a gate's input net, which is ungated as well. A late leaf is therefore moved only onto the input net of a gate whose own driver lies within 100 um of the leaf's driver, and is left late otherwise; on the release run's placement the tree stage then left 3 of 15 late leaves in place, and the worst clock buffer input at the tree stage fell from 322.2 ps to 243.4 ps at SS on placement estimates.
 
@@ -1284,7 +1284,7 @@ Open items
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk
-     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the route stage routes the trunk first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route; a net already there is routed again. Release 1.5 is the first run with it.
+     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the trunk is routed first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route. A net already there is routed again. The router reads obstructions only in the first route of a session, so the trunk's route became a stage of its own afterwards (review row C22). Release 1.5 started before that change, so only its ECO routes see the guard.
    * - Setup reserve of the top
      - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4's post-route ECO read +32.4 ps on the extraction of its result, and its partition +49.1 ps at sign-off; the top's sign-off of release 1.4 had not finished when this was written.
    * - Static drop of the top

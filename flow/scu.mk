@@ -106,11 +106,16 @@ $(SCU)/global_route.odb: $(SCU)/global_route.sha
 	@grep -E "overflow|setup WNS" $(SCU)/global_route.log | tail -8
 scu-global-route: $(SCU)/global_route.odb
 
-$(SCU)/route.sha: $(SCU)/global_route.odb FORCE
+$(SCU)/route_trunk.sha: $(SCU)/global_route.odb FORCE
+	@$(call scu_stamp,$< flow/scu/route_trunk.tcl flow/scu/trunk_guard.tcl $(SCU_COMMON))
+$(SCU)/route_trunk.odb: $(SCU)/route_trunk.sha
+	$(call scu_openroad,flow/scu/route_trunk.tcl,$(SCU)/route_trunk.log)
+	@grep -E "^(route|trunk guard):" $(SCU)/route_trunk.log
+$(SCU)/route.sha: $(SCU)/route_trunk.odb FORCE
 	@$(call scu_stamp,$< flow/scu/route.tcl flow/scu/trunk_guard.tcl $(SCU_COMMON))
 $(SCU)/route.odb: $(SCU)/route.sha
 	$(call scu_openroad,flow/scu/route.tcl,$(SCU)/route.log)
-	@grep -E "^route:" $(SCU)/route.log
+	@grep -E "^(route|trunk guard):" $(SCU)/route.log
 scu-route: $(SCU)/route.odb
 
 # post-route ECO on extracted parasitics, as at the partition; it reads the

@@ -150,8 +150,8 @@ if {$hold_pass} {
   eco_report_timing "hold pass repaired" $eco_corners
   eco_place
   check_placement -verbose
-  set dirty [eco_release_wires_keep_clocks]
-  incr dirty [trunk_guard_begin]
+  set guarded [trunk_guard_begin]
+  set dirty [expr {[eco_release_wires_keep_clocks] + $guarded}]
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco_hold.rpt
   eco_cover_guides
   global_connect
@@ -161,6 +161,7 @@ if {$hold_pass} {
   if {$dirty} {
     eco_route $build_dir/eco_hold_drc.rpt
   }
+  trunk_guard_audit "hold pass route"
   trunk_guard_remove
   puts "eco hold pass: detailed route [expr {[clock seconds] - $start}] s"
   set_thread_count $threads
@@ -202,10 +203,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 eco_report_timing repaired $eco_corners
 eco_place
 check_placement -verbose
-set dirty [eco_release_wires_keep_clocks]
 # signal nets stay off the tracks beside the trunk's runs, as in the
 # post-route ECO
-incr dirty [trunk_guard_begin]
+set guarded [trunk_guard_begin]
+set dirty [expr {[eco_release_wires_keep_clocks] + $guarded}]
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 eco_cover_guides
 global_connect
@@ -215,6 +216,7 @@ puts "eco: repair and placement [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 set_thread_count 8
 eco_route $build_dir/eco_drc.rpt
+trunk_guard_audit route
 trunk_guard_remove
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 set_thread_count $threads

@@ -16,8 +16,16 @@
 # of the layer's spacing table.
 
 set trunk_guard_pattern {^clknet_bank_(root|west|east|pair\d)$}
+set trunk_guard_nets 7
 set trunk_guard_tracks {-2 -1 1 2}
 set trunk_guard_obstructions {}
+set trunk_guard_runs_begin {}
+set trunk_guard_strips_begin {}
+
+# An ECO route never takes a trunk net's wire away: routed again while the
+# guard stands, the net would leave its track for another, beside strips
+# that then guard nothing.
+set eco_kept_nets $trunk_guard_pattern
 
 # The M6 segments of a net's wire, and the points where its vias meet M6,
 # as boxes {x_low y_low x_high y_high} in database units. A segment is
@@ -175,17 +183,20 @@ proc trunk_guard_strips {runs} {
   return $strips
 }
 
-# Signal nets with an M6 shape on a strip, or nearer to it than the
-# layer's spacing, lose their wires. Returns their count.
-proc trunk_guard_release {strips} {
+# nets other than the trunk with an M6 shape on a strip, or nearer to it
+# than the layer's spacing
+proc trunk_guard_on_strips {strips} {
   global trunk_guard_pattern
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer M6]
   set half [expr {[$layer getWidth] / 2}]
   set spacing [$layer getSpacing]
+  if {![llength $strips]} {
+    return {}
+  }
   set low_y [tcl::mathfunc::min {*}[lmap strip $strips {lindex $strip 1}]]
   set high_y [tcl::mathfunc::max {*}[lmap strip $strips {lindex $strip 3}]]
-  set released {}
+  set found {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[regexp $trunk_guard_pattern [$net getName]] || [$net getWire] eq "NULL"} continue
@@ -201,12 +212,29 @@ proc trunk_guard_release {strips} {
       if {$hit} break
     }
     if {$hit} {
-      lappend released [$net getName]
-      odb::dbWire_destroy [$net getWire]
+      lappend found $net
     }
   }
-  puts "trunk guard: [llength $released] nets beside the trunk lose their wires: [lrange $released 0 19]"
-  return [llength $released]
+  return $found
+}
+
+# Nets on the strips lose their wires. A clock net among them is named
+# apart, since a leaf routed again moves its registers' hold.
+proc trunk_guard_release {strips} {
+  set names {}
+  set clocks {}
+  foreach net [trunk_guard_on_strips $strips] {
+    lappend names [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks [$net getName]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "trunk guard: [llength $names] nets beside the trunk lose their wires: [lrange $names 0 19]"
+  if {[llength $clocks]} {
+    puts "trunk guard: warning, [llength $clocks] clock nets among them: [lrange $clocks 0 19]"
+  }
+  return [llength $names]
 }
 
 proc trunk_guard_place {strips} {
@@ -232,9 +260,11 @@ proc trunk_guard_remove {} {
 # nets on them released, the obstructions placed. Returns the count of
 # released nets. An error when the trunk has no M6 run.
 proc trunk_guard_begin {} {
+  global trunk_guard_nets trunk_guard_runs_begin trunk_guard_strips_begin
   set runs [trunk_guard_runs]
-  if {![llength $runs]} {
-    error "trunk guard: no M6 run of the trunk"
+  set nets [llength [lsort -unique [lmap run $runs {lindex $run 0}]]]
+  if {$nets != $trunk_guard_nets} {
+    error "trunk guard: $nets trunk nets have an M6 run, expected $trunk_guard_nets"
   }
   foreach run $runs {
     lassign $run name y x_low x_high
@@ -242,9 +272,41 @@ proc trunk_guard_begin {} {
       [ord::dbu_to_microns $y] [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $x_high]]
   }
   set strips [trunk_guard_strips $runs]
+  if {![llength $strips]} {
+    error "trunk guard: every strip was cut away"
+  }
   set released [trunk_guard_release $strips]
   trunk_guard_place $strips
+  set trunk_guard_runs_begin $runs
+  set trunk_guard_strips_begin $strips
   return $released
+}
+
+# After a guarded route: no other net may lie on a strip, which would mean
+# that the router did not see the obstructions, and a trunk run that moved
+# is named.
+proc trunk_guard_audit {label} {
+  global trunk_guard_runs_begin trunk_guard_strips_begin
+  set found [lmap net [trunk_guard_on_strips $trunk_guard_strips_begin] {$net getName}]
+  set runs [trunk_guard_runs]
+  set moved 0
+  foreach run $runs {
+    if {$run ni $trunk_guard_runs_begin} {
+      lassign $run name y x_low x_high
+      puts [format "trunk guard: warning, after the %s %s lies on M6 at y %.3f um from %.3f to %.3f um" $label $name \
+        [ord::dbu_to_microns $y] [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $x_high]]
+      incr moved
+    }
+  }
+  foreach run $trunk_guard_runs_begin {
+    if {$run ni $runs} {
+      incr moved
+    }
+  }
+  puts "trunk guard: after the $label, [llength $found] other nets on the strips, $moved runs changed"
+  if {[llength $found]} {
+    error "trunk guard: after the $label, nets on the strips beside the trunk: [lrange $found 0 19]"
+  }
 }
 
 # In the route stage the runs do not exist yet. The trunk is routed first
@@ -271,11 +333,22 @@ proc trunk_guard_route_trunk {drc_report} {
     }
   }
   puts "trunk guard: $count guides of [expr {[llength $aside] / 2}] nets put aside"
+  file delete -force $drc_report
   detailed_route -output_drc $drc_report -verbose 1
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {$markers} {
+      error "trunk guard: the trunk's route left $markers violations ($drc_report)"
+    }
+  }
   set runs [trunk_guard_runs]
   set nets [lsort -unique [lmap run $runs {lindex $run 0}]]
+  # a new guide goes to the head of the net's list, so the saved list is
+  # restored from its end
   foreach {net guides} $aside {
-    foreach guide $guides {
+    foreach guide [lreverse $guides] {
       lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
       set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
       $restored setIsJumper $jumper
