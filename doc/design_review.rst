@@ -192,11 +192,11 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The route stage created the guard's obstructions after the trunk's own route, in the same session. The router reads obstructions only in the first route of a session, so the full route did not see them. A four-cell test design routed a second net on the +2 track of a run with no violation, and release 1.4's ECO log reads the design once for two routes.
      - High
      - The trunk is routed in a stage of its own that writes ``route_trunk.odb``, and the full route reads it in a new session with the guard standing. After every guarded route an audit stops the stage if any other net has M6 within the layer's spacing of a strip. The audit stopped on release 1.4's route, which has ``u_spine_middle.dst_op_out[13]`` on the +1 track of ``clknet_bank_pair4``.
-     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5 was started before this fix and runs the guard without effect in its route stage (its ECOs see it)
+     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5's top route was started again with this fix
    * - C23
      - A trunk net released while the guard stands is routed again off its track. The ECO's marker loop and its retry for a pin without access point release any net they name, and the test design moved a released run five tracks.
      - Medium
-     - An ECO route never releases a trunk net (``eco_kept_nets``). A pin of a trunk net without access point stops the route with an error. The audit names any run that moved.
+     - None yet. The fix, an ECO route that never releases a trunk net, changes a script that the partition's stages read, and is held back while release 1.5 runs. The audit after each guarded route names any run that moved.
      - ``trunk guard: warning`` lines of the top ECOs
    * - C24
      - A trunk net whose own cell changes in an ECO lost its wire before the guard read the runs, and the guard went on with six runs and no error.

@@ -247,11 +247,7 @@ proc eco_clear_rules {} {
 # "vector<bool>::_M_fill_insert". The route then runs once more, ending
 # before the iteration that stopped, and the markers that it leaves go to a
 # new route below like any others.
-# nets whose wires a route never takes away, as a pattern of names
-set eco_kept_nets {}
-
 proc eco_route {drc_report {pass 0} {previous ""}} {
-  global eco_kept_nets
   set block [ord::get_db_block]
   set end_iter 24
   set stopped 0
@@ -291,9 +287,6 @@ proc eco_route {drc_report {pass 0} {previous ""}} {
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco: no routed net at $pin after: $message"
-    }
-    if {$eco_kept_nets ne "" && [regexp $eco_kept_nets [$net getName]]} {
-      error "eco: $pin has no access point, and its net [$net getName] keeps its wire: $message"
     }
     puts "eco: $pin has no access point, [$net getName] is routed again"
     odb::dbWire_destroy [$net getWire]
@@ -337,7 +330,6 @@ proc eco_route {drc_report {pass 0} {previous ""}} {
       if {![string match net:* $source]} continue
       set net [$block findNet [string range $source 4 end]]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      if {$eco_kept_nets ne "" && [regexp $eco_kept_nets [$net getName]]} continue
       odb::dbWire_destroy [$net getWire]
       incr released
     }

@@ -22,10 +22,6 @@ set trunk_guard_obstructions {}
 set trunk_guard_runs_begin {}
 set trunk_guard_strips_begin {}
 
-# An ECO route never takes a trunk net's wire away: routed again while the
-# guard stands, the net would leave its track for another, beside strips
-# that then guard nothing.
-set eco_kept_nets $trunk_guard_pattern
 
 # The M6 segments of a net's wire, and the points where its vias meet M6,
 # as boxes {x_low y_low x_high y_high} in database units. A segment is
