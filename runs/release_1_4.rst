@@ -184,3 +184,8 @@ The top's kit-update ECO started at +10.9 ps of setup at SS on the updated views
   eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
 
 In release 1.3 the same stage repaired to +11.2 ps and read +25.3 ps once routed; here the route took 14.4 ps from the repaired figure.
+
+Pictures
+--------
+
+``runs/release_1_4.png`` (the top) and ``runs/release_1_4_scu_bank.png`` (the partition) were drawn in the clone after the sign-offs by ``make scu-final-report`` and ``make scu_bank-picture``, which run ``flow/common/image.py`` on each level's ``final.def``. The top's picture shows the eight partitions with their SRAMs, the cells of the two bands and the channels, and the partition trunk in red. No partition clock pin took a trim buffer in this release, so every drop of the trunk is drawn.
