@@ -200,3 +200,27 @@ The root's net ``clknet_bank_root`` keeps its wire through the ECO: the same nod
 
 The east run took 0.8 fF more than the west run, at the end of 2.65 kohm, about 2.1 ps, which is the 1.7 ps that the halves moved apart. On sign-off's SPEF the east run's coupling entries name nets that the route's extraction did not have beside it, ``u_dispatch.out_dst_op[20]`` and ``u_dispatch.out_src_op[13]``, spine nets of the north band that the ECO routed again. The trunk's nets have a gcell row of M6 to themselves in the guides, but no non-default rule, so a net that the ECO routes again may take a track beside them. Not done: a spacing rule or a blockage beside the trunk runs; at 2.4 ps against the 10 ps target no change was made.
 
+
+Guard beside the runs
+---------------------
+
+The trunk's gcell rows kept the runs apart from each other, but not from signal nets. ``flow/scu/trunk_guard.tcl`` now routes the trunk first, in the stage ``route_trunk`` with every other net's guides set aside, and places obstructions of M6's width on the two tracks either side of each run before the full route and before every ECO route. A net already on those tracks is routed again, and the obstructions are taken off before the database is written. The router reads obstructions only in the first route of a session, so the first version (``d79acbb``), which placed them between the trunk's route and the full route in one session, had no effect on the full route (review row C22). The trunk's route is therefore a stage of its own since ``8b69167``. After each guarded route an audit stops the stage if another net has M6 within the layer's spacing of a strip. On release 1.4's route, made without the guard, the audit stops on ``u_spine_middle.dst_op_out[13]``, which lies on the +1 track of ``clknet_bank_pair4``::
+
+  trunk guard: after the route of release 1.4, 1 other nets on the strips, 0 runs changed
+  audit stopped: trunk guard: after the route of release 1.4, nets on the strips beside the trunk: {u_spine_middle.dst_op_out\[13\]}
+
+Release 1.5 (commit ``91e2bd9``) routed its top with the guard to 0 violations::
+
+  trunk guard: clknet_bank_root on M6 at y 169.296 um from 230.828 to 674.476 um
+  trunk guard: 7 runs, 28 strips on M6, 0 cuts
+  trunk guard: after the route, 0 other nets on the strips, 0 runs changed
+  route: 0 violations
+
+The check's script on a netlist written from that ``route.odb`` and the post-route ECO's extraction of it (``eco_input.spef``) puts every mirror pair within 0.4 ps at SS and FF, against 2.4 ps on release 1.4's route, and the eight pin buffer inputs within 1.3 ps at SS::
+
+  SS half  clkbuf_bank_west/A    236.4  clkbuf_bank_east/A    236.0  difference   -0.3 ps
+  SS pair  clkbuf_bank_pair4/Y   322.4  clkbuf_bank_pair6/Y   322.0  difference   -0.4 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 0.4 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 0.4 ps at clkbuf_bank_pair0/Y and clkbuf_bank_pair2/Y
+
+The figure that the target judges is the one on sign-off's SPEF, after the post-route ECO, whose route had moved release 1.4's halves from 2.4 to 10.2 ps. Release 1.5's ECO had not finished when this was written.
