@@ -193,7 +193,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +7.1
      - 0
      - +4.5
-     - 
+     -
      - 0
      - 520 cells added, 7,871 resized
    * - `release_1_0 <release_1_0.rst>`_
@@ -234,7 +234,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - -0.8
      - 0
-     - 
+     -
      - 5,211 banned instances replaced
    * - `release_1_0 <release_1_0.rst>`_ (partition fix)
      - ``scu_bank``
@@ -254,7 +254,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - +0.7
      - 0
-     - 
+     -
      - flat skew 106.0 ps at SS
    * - `scu_clock_distance <scu_clock_distance.rst>`_
      - ``scu``
@@ -263,8 +263,8 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +36.7 (tree stage)
      - 0
      - +6.9 (tree stage)
-     - 
-     - 
+     -
+     -
      - flat skew estimate 69.3 ps at SS
    * - `release_1_1 <release_1_1.rst>`_
      - ``scu_bank``
@@ -294,17 +294,17 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - +3.6
      - 0
-     - 
+     -
      - 7,863 banned instances replaced
    * - `scu_trunk_mirror <scu_trunk_mirror.rst>`_
      - ``scu``
      - ``3c0cd44`` (release 1.1 sign-off outputs)
      - trunk arrivals on the sign-off SPEF
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - mirror halves 32.6 ps apart at SS (limit 10)
    * - `scu_hold_pass <scu_hold_pass.rst>`_
      - ``scu``
@@ -313,17 +313,17 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +29.2
      - 0
      - +0.1
-     - 
+     -
      - 72 router markers kept
      - scan hold -21.4 to +10.1 ps, slew pin mended, one counter bit 12.4 to 0.1 ps from a rerouted leaf
    * - `scu_trunk_mirror <scu_trunk_mirror.rst>`_
      - ``scu``
      - ``2955007`` with the trunk guides, on release 1.2's global route
      - detailed route (0 violations), extracted, trunk arrivals at SS
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
      - mirror halves 4.2 ps apart (51.8 without), pin buffers within 23.1 ps (91.4)
    * - `release_1_2 <release_1_2.rst>`_
@@ -354,16 +354,16 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - +7.5
      - 0
-     - 
+     -
      - 7,863 banned instances replaced
    * - `release_1_2 <release_1_2.rst>`_
      - ``scu`` kit-update ECO
      - ``2955007``
      - stopped in detailed routing by a router crash
      - +22.2 (estimate)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 5 markers at the crash
      - 5,207 banned instances replaced, not routed
    * - `release_1_2 <release_1_2.rst>`_, run again
@@ -395,7 +395,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +4.0
      - 0
      - 0
-     - 
+     -
    * - `release_1_3 <release_1_3.rst>`_
      - ``scu``
      - ``49fd104``
@@ -486,3 +486,23 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0 (route), 340 router markers kept in the ECO's route
      - clock-pin slew 55.3 ps, IR 1.39%/1.55%, flat skew 86.4 ps at SS; trunk halves 10.2 ps apart at SS on sign-off's SPEF (over)
+   * - `release_1_4 <release_1_4.rst>`_
+     - ``scu`` kit-update ECO
+     - ``a34106e``
+     - kit-update ECO and whole sign-off (FAIL: slack; OPEN: frozen and levels, tool), recorded
+     - -1.5
+     - -1.5
+     - +9.7
+     - 0
+     - 0
+     - 5,212 banned instances replaced; +10.9 ps before repair, repaired to +11.6 ps with a 10 ps margin; IR 1.64%
+   * - `scu_trunk_mirror <scu_trunk_mirror.rst>`_
+     - ``scu`` route of release 1.5
+     - ``91e2bd9``
+     - trunk routed alone, then the guarded full route
+     -
+     -
+     -
+     -
+     - 0
+     - audit: no other net beside the runs; every mirror pair within 0.4 ps on the route's extraction (2.4 ps in 1.4)

@@ -185,6 +185,13 @@ The top's kit-update ECO started at +10.9 ps of setup at SS on the updated views
 
 In release 1.3 the same stage repaired to +11.2 ps and read +25.3 ps once routed; here the route took 14.4 ps from the repaired figure.
 
+The top ECO's sign-off gave SIGNOFF FAIL on slack, with frozen logic (10,712 changes, listed as the tool's fault) and levels (which follows from the partition ECO's OPEN) open, 26 passed, recorded::
+
+  fail setup/func/SS: -0.00147 ns (at least 0), u_dispatch.dst_count[0]_reg/QN to u_intake.g_skid[0].u_gate.u_icg/ENA; 1 of 12105 endpoints miss, by 0.00147 ns in all
+  SIGNOFF FAIL scu_eco (not signed off): 26 passed; failed: slack; open: frozen, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+The path launches from a 30-register leaf at 674 ps and ends at the enable of a clock gate whose clock arrives at 432 ps, through ``_22199__kit_0``, one of the ECO's splits of a banned gate, behind a buffer of 28 loads. Hold is +9.7 ps at FF, clock-pin slew 43.2 ps at TT, data slew 298.0 ps at most, static drop 1.44% on VDD and 1.64% on VSS, and power 247.0 mW. The kit-update ECO now repairs setup to the post-route ECO's 25 ps margin (``6431adc``), which release 1.5 carries.
+
 Pictures
 --------
 

@@ -33,7 +33,7 @@ Figures come from release 1.4 (commit `a34106e`) unless the row names release 1.
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,141 of the top's own, 213,816 at all levels (sign-off's count) | release 1.4 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,212 in `scu` (7,792 and 5,209 xp33 cells, 71 and 3 SLVT flip-flops, no SLVT latch or clock gate) | release 1.4 `make check-slvt` |
 | Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -35.1 ps at SS before repair, +9.1 ps after; hold +4.3 ps at FF; clock-pin slew 52.3 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.4 |
-| Kit-update ECO, top | every target met, no banned cell | 5,207 replaced (5,016 swapped, 191 split), none left; setup -65.1 ps at SS before repair, +24.6 ps after; hold +10.1 ps; clock-pin slew 49.9 ps; data slew 289.5 ps; IR 1.87%; flat setup +10.5 ps, hold +6.8 ps, skew 78.8 ps; SIGNOFF OPEN on frozen logic and levels (fault of the tool) | release 1.3, `make checks-eco` |
+| Kit-update ECO, top | every target met, no banned cell | 5,212 replaced (5,021 swapped, 191 split), none left; setup +10.9 ps at SS before repair, -1.5 ps after (missed, one endpoint); hold +9.7 ps; clock-pin slew 43.2 ps; data slew 298.0 ps; IR 1.64%; SIGNOFF FAIL on slack, open on frozen logic and levels (fault of the tool); +24.6 ps and SIGNOFF OPEN on the tool's items alone in 1.3 | release 1.4, release 1.3 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
 Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d, last in release 1.4's sign-off of the partition ECO, and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
