@@ -44,16 +44,16 @@ scu_bank_eco,wire_length_um,172283
 scu_eco,bench_throughput_pct,100
 scu_eco,bench_traffic_end_ns,3096.5
 scu_eco,bench_traffic_start_ns,278.6
-scu_eco,cell_area_um2,3995.62
+scu_eco,cell_area_um2,4036.27
 scu_eco,core_area_um2,161365
 scu_eco,die_area_um2,162649
 scu_eco,excepted_endpoints,650
 scu_eco,exceptions,22
-scu_eco,hold_slack_ns,0.010126
+scu_eco,hold_slack_ns,0.009669
 scu_eco,max_delays_ns,0.909
 scu_eco,period_ns,0.909
-scu_eco,power_mw,246.97
-scu_eco,setup_slack_ns,0.024575
+scu_eco,power_mw,246.952
+scu_eco,setup_slack_ns,-0.00147
 scu_eco,synth_cells,16202
 scu_eco,timed_endpoints,24384
-scu_eco,wire_length_um,295423
+scu_eco,wire_length_um,294485
