@@ -1276,7 +1276,7 @@ Open items
    * - Data slew at the top and its ECO
      - Closed for the signed-off top: no pin over 320 ps in release 1.2 (one data pin at 329.4 ps in release 1.1, repaired by the further hold sessions). The top's kit-update ECO, run again on release 1.2's databases, has no pin over it (281.9 ps worst).
    * - Flat clock skew
-     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``). The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF, and release 1.3's signed-off top, whose trims stand behind their drivers, 80.7 ps at SS and 72.5 ps at FF (``make checks``, record 'Release 1.3 run'), which closes the item for the signed-off design.
+     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``). The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF, and release 1.3's signed-off top, whose trims stand behind their drivers, 80.7 ps at SS and 72.5 ps at FF (``make checks``, record 'Release 1.3 run'), which closes the item for the signed-off design. Release 1.4 reads 86.4 ps at SS and 68.8 ps at FF.
    * - Hold of the top after its post-route ECO
      - Closed in release 1.2. Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that. Sign-off of release 1.2: hold +4.2 ps at FF, SIGNOFF PASS, and flat hold +2.2 ps.
    * - Hold of the top's ECO
@@ -1286,8 +1286,8 @@ Open items
    * - Mirror branches of the top's trunk
      - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the trunk is routed first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route. A net already there is routed again. The router reads obstructions only in the first route of a session, so the trunk's route became a stage of its own afterwards (review row C22). Release 1.5's top route was started again with that change.
    * - Setup reserve of the top
-     - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4's post-route ECO read +32.4 ps on the extraction of its result, and its partition +49.1 ps at sign-off; the top's sign-off of release 1.4 had not finished when this was written.
+     - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4 closes the item: +32.4 ps at SS at the top's sign-off and in flat timing, +49.1 ps in the partition (record 'Release 1.4 run'). Its top kit-update ECO cost 21.5 ps of that, within the reserve, but repaired only to its own 10 ps margin and read -1.5 ps at sign-off once routed, so the kit-update ECO now repairs to 25 ps (``6431adc``).
    * - Static drop of the top
      - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
    * - Release run
-     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours.
+     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours. Release 1.4 (``a34106e``) gave SIGNOFF PASS at both levels with every own check passing, SIGNOFF OPEN on the tool's item alone for the partition ECO, and SIGNOFF FAIL on setup (-1.5 ps) for the top ECO. Release 1.5 (``91e2bd9``, the partition stages run at ``d79acbb``, whose partition inputs are the same) carries the trunk guard and the kit-update ECO's 25 ps margin.
