@@ -506,3 +506,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      - 0
      - audit: no other net beside the runs; every mirror pair within 0.4 ps on the route's extraction (2.4 ps in 1.4)
+   * - `release_1_5 <release_1_5.rst>`_
+     - ``scu_bank``
+     - ``91e2bd9``
+     - GDS from a clean checkout, whole sign-off (FAIL: gatesim, three runs stopped by the 20-minute limit on an oversubscribed machine), recorded
+     - +40.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - clock-pin slew 53.5 ps, IR 0.51%; sign-off to be run again

@@ -1,0 +1,40 @@
+Release 1.5 run
+===============
+
+The sixth release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, on this machine with the flows' pinned thread counts. It carries the guard beside the trunk's runs (record 'Top trunk mirror branches', section Guard beside the runs) and the kit-update ECO's 25 ps setup margin at the top (``6431adc``).
+
+The clone was made at ``d79acbb`` and ``make signoff`` started at 03:47 on 2026-12-28. It was fast-forwarded to ``6431adc`` at 06:04, before any top stage that the commit changes had run. At 06:31 the top's route, which had run for 17 minutes with the first version of the guard, was stopped, the clone was fast-forwarded to ``91e2bd9``, and the top was started again from its route (the new stage ``route_trunk``). The commits after ``d79acbb`` change top-level scripts, make rules and documents only, none of the partition's stage inputs, so the run stands for ``make signoff`` at ``91e2bd9``.
+
+Partition
+---------
+
+The partition routed with no violation, and its post-route ECO read +40.1 ps of setup at SS and +3.5 ps of hold at FF on its extraction. Its sign-off gave SIGNOFF FAIL on one item, gatesim, 26 passed::
+
+  FAIL  gatesim      21 of 22 items passed, 2520 s
+          fail final/test=saturate: fails from seed1, seed3, ones: no verdict after 20 minutes
+
+The three runs were stopped by sign-off's 20-minute limit, not by a wrong result. The fourth run of the same test (seed 2) passed in 1,168 s of wall time for 535 s of CPU, against 639 s of wall time for the same CPU time in release 1.4. For about two hours the machine ran this sign-off beside the top's route, the partition's kit-update ECO, release 1.4's top ECO sign-off and a trial ECO, with a load of up to 33 on 15 cores. Every other item passed: setup +40.1 ps at SS, hold +3.5 ps at FF, clock-pin slew 53.5 ps at TT, 0.51% of static drop and 29.8 mW. The partition's sign-off must be run again on a machine that is not oversubscribed.
+
+The partition's kit-update ECO went from -37.3 to +11.3 ps of setup at SS, with hold +4.6 ps at FF, and left no banned instance.
+
+Top
+---
+
+The trunk was routed alone in ``route_trunk`` with no marker, and the full route, with the guard, to 0 violations, with no other net beside the runs::
+
+  trunk guard: 7 runs, 28 strips on M6, 0 cuts
+  trunk guard: after the route, 0 other nets on the strips, 0 runs changed
+  route: 0 violations
+
+On the route's extraction every mirror pair of the trunk lies within 0.4 ps at SS and FF (section Guard beside the runs of the trunk record). The post-route ECO found setup at +73.0 ps at SS before any repair (-30.7 ps in release 1.4), added one delay copy ahead of the trunk and 4 leaf trims, and repaired hold::
+
+  eco before: SS setup WNS 73.0 ps TNS 0.0 ps, hold WNS -7.3 ps TNS -15.3 ps
+  eco before: FF setup WNS 270.9 ps TNS 0.0 ps, hold WNS -33.9 ps TNS -254.7 ps
+  eco trim: trunk, 0 delay buffers taken out, 1 added, top registers 530.0 to 618.7 ps, partition pins 361.7 to 363.5 ps, their registers 539.8 to 608.7 ps
+  eco repaired: SS setup WNS 73.0 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  eco repaired: FF setup WNS 270.9 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+
+State at this writing
+---------------------
+
+At 08:05 the top's post-route ECO was in its detailed route. A stop ends every run, so the remaining steps run again in the same checkout in the next working session: ``make scu-final``, then ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.
