@@ -196,3 +196,20 @@ Pictures
 --------
 
 ``runs/release_1_4.png`` (the top) and ``runs/release_1_4_scu_bank.png`` (the partition) were drawn in the clone after the sign-offs by ``make scu-final-report`` and ``make scu_bank-picture``, which run ``flow/common/image.py`` on each level's ``final.def``. The top's picture shows the eight partitions with their SRAMs, the cells of the two bands and the channels, and the partition trunk in red. No partition clock pin took a trim buffer in this release, so every drop of the trunk is drawn.
+
+Verdict
+-------
+
+``make signoff-verdict`` ended at 08:13 with an error, on the top kit-update ECO alone. ``make checks`` passed every check of the signed-off design. ``make checks-eco`` failed on flat setup, the same path as the top ECO's sign-off, and passed the rest, with flat skew 66.7 ps at SS and 56.6 ps at FF and no banned cell left::
+
+  FAIL flat_timing func SS: setup WNS -1.5 ps TNS -1.5 ps (1 failing), hold WNS 23.0 ps TNS 0.0 ps (0 failing)
+  FAIL check-flat-timing: setup WNS -1.5 ps (func SS), hold WNS 5.2 ps (func FF), 6 of 6 sessions timed
+  PASS check-clock-skew
+  PASS check-banned
+  PASS check-eco-logic
+  scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  scu: SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  scu_bank_eco: SIGNOFF OPEN scu_bank_eco (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+  scu_eco: SIGNOFF FAIL scu_eco (not signed off): 26 passed; failed: slack; open: frozen, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Release 1.4 is signed off at both levels, with every own check passing, and meets the plan's setup reserve at the top. Two targets are missed: the trunk's mirror halves (10.2 ps against 10 ps) and the top kit-update ECO's setup (-1.5 ps).
