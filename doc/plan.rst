@@ -1284,7 +1284,7 @@ Open items
    * - Routing markers of the top's post-route ECO
      - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route.
    * - Mirror branches of the top's trunk
-     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the trunk is routed first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route. A net already there is routed again. The router reads obstructions only in the first route of a session, so the trunk's route became a stage of its own afterwards (review row C22). Release 1.5's top route was started again with that change. It routed with no other net beside the runs, and put every mirror pair within 0.4 ps on the route's extraction (record 'Top trunk mirror branches', section Guard beside the runs). Its ECO and sign-off had not run when this was written.
+     - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the trunk is routed first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route. A net already there is routed again. The router reads obstructions only in the first route of a session, so the trunk's route became a stage of its own afterwards (review row C22). Release 1.5's top route was started again with that change. It routed with no other net beside the runs, and put every mirror pair within 0.4 ps on the route's extraction and within 0.9 ps on the extraction after the post-route ECO's first session (record 'Top trunk mirror branches', section Guard beside the runs). Its sign-off had not run when this was written.
    * - Setup reserve of the top
      - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4 closes the item: +32.4 ps at SS at the top's sign-off and in flat timing, +49.1 ps in the partition (record 'Release 1.4 run'). Its top kit-update ECO cost 21.5 ps of that, within the reserve, but repaired only to its own 10 ps margin and read -1.5 ps at sign-off once routed, so the kit-update ECO now repairs to 25 ps (``6431adc``).
    * - Static drop of the top

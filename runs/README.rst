@@ -505,7 +505,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      - 0
-     - audit: no other net beside the runs; every mirror pair within 0.4 ps on the route's extraction (2.4 ps in 1.4)
+     - audit: no other net beside the runs; every mirror pair within 0.4 ps on the route's extraction (2.4 ps in 1.4), 0.9 ps after the post-route ECO's first session (10.2 ps in 1.4)
    * - `release_1_5 <release_1_5.rst>`_
      - ``scu_bank``
      - ``91e2bd9``

@@ -34,7 +34,14 @@ On the route's extraction every mirror pair of the trunk lies within 0.4 ps at S
   eco repaired: SS setup WNS 73.0 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
   eco repaired: FF setup WNS 270.9 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
 
+Its first session routed with no violation in 1,833 s, with no other net beside the trunk's runs, and on its extraction setup read +71.2 ps at SS, hold +6.8 ps at FF, the clock window 81.5 ps, and every mirror pair of the trunk lay within 0.9 ps. Two slew misses called a hold session::
+
+  eco after: SS setup WNS 71.2 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  eco after: FF setup WNS 265.2 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+  eco after: 2 slew, 0 capacitance violations
+  eco: clock window 81.5 ps at SS on the extracted wires
+
 State at this writing
 ---------------------
 
-At 08:05 the top's post-route ECO was in its detailed route. A stop ends every run, so the remaining steps run again in the same checkout in the next working session: ``make scu-final``, then ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.
+At 08:35 the top's post-route ECO was in its hold session. A stop ends every run, so the remaining steps run again in the same checkout in the next working session: ``make scu-final``, then ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.

@@ -223,4 +223,15 @@ The check's script on a netlist written from that ``route.odb`` and the post-rou
   PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 0.4 ps at clkbuf_bank_pair4/Y and clkbuf_bank_pair6/Y
   PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 0.4 ps at clkbuf_bank_pair0/Y and clkbuf_bank_pair2/Y
 
-The figure that the target judges is the one on sign-off's SPEF, after the post-route ECO, whose route had moved release 1.4's halves from 2.4 to 10.2 ps. Release 1.5's ECO had not finished when this was written.
+The post-route ECO's first session then routed its changed nets with the guard, to 0 violations and again with no other net beside the runs::
+
+  trunk guard: after the route, 0 other nets on the strips, 0 runs changed
+  eco after: SS setup WNS 71.2 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+
+On a netlist written from that session's ``eco.odb`` and its extraction (``eco.spef``, which gave sign-off's figures to 0.1 ps in earlier runs), every mirror pair lies within 0.9 ps at SS and 0.8 ps at FF, against 10.2 and 9.9 ps after release 1.4's ECO::
+
+  SS half  clkbuf_bank_west/A    262.6  clkbuf_bank_east/A    263.4  difference   +0.9 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 0.9 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 0.8 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+The target is judged on sign-off's SPEF of the final top. A hold session, which is guarded too, followed for two slew misses, and release 1.5's sign-off had not run when this was written.

@@ -6,7 +6,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 The release runs are `make signoff` from a clean checkout. Release 1.4 (record 'Release 1.4 run') stands for commit `a34106e`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +49.1 ps at SS, hold +4.4 ps at FF, clock-pin slew 53.3 ps at TT and 0.51% of static drop in the partition, and setup +32.4 ps, hold +7.5 ps, clock-pin slew 55.3 ps and 1.55% of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +32.4 ps and hold +5.0 ps, flat skew 86.4 ps at SS and 68.8 ps at FF (limit 100 ps). The top now holds the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, an item listed in `signoff/pending` as a fault of the tool (setup +9.1 ps, hold +4.3 ps). The top's kit-update ECO replaced all 5,212 banned instances of the top and gave SIGNOFF FAIL on setup alone, -1.5 ps at SS on one endpoint at sign-off and in flat timing, because it repaired setup only to a 10 ps margin and its route took 14.4 ps from the repaired figure. Since `6431adc` it repairs to 25 ps. The run spanned two working sessions, and its unfinished steps were run again in the same checkout. Release 1.3 (commit `49fd104`) is signed off at both levels too, with +3.4 ps of setup at the top.
 
-One target of the plan is missed in release 1.4. The trunk's mirror halves lie 10.2 ps apart at SS on the sign-off SPEF, against 10 ps (13.2 ps in release 1.3), because the post-route ECO routed a spine net (`u_dispatch.out_dst_op[4]`) beside the east run of the trunk root, with 4.26 fF of coupling, while each level's own M6 row kept the runs apart from each other. The trunk is now routed in a stage of its own, and obstructions on the two M6 tracks either side of each run keep signal nets away in the route and in every ECO route, with an audit after each (`d79acbb`, `8b69167`, record 'Top trunk mirror branches'). Release 1.5 (commit `91e2bd9`) carries the guard and the kit-update ECO's margin and is under way. `runs/signoff.csv` holds release 1.4's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+One target of the plan is missed in release 1.4. The trunk's mirror halves lie 10.2 ps apart at SS on the sign-off SPEF, against 10 ps (13.2 ps in release 1.3), because the post-route ECO routed a spine net (`u_dispatch.out_dst_op[4]`) beside the east run of the trunk root, with 4.26 fF of coupling, while each level's own M6 row kept the runs apart from each other. The trunk is now routed in a stage of its own, and obstructions on the two M6 tracks either side of each run keep signal nets away in the route and in every ECO route, with an audit after each (`d79acbb`, `8b69167`, record 'Top trunk mirror branches'). Release 1.5 (commit `91e2bd9`, record 'Release 1.5 run') carries the guard and the kit-update ECO's margin and is under way. Its top routed with no other net beside the runs, and after its post-route ECO's first session every mirror pair lies within 0.9 ps on the flow's extraction, with +71.2 ps of setup at SS. Its partition's sign-off failed only on gate-level simulation runs that reached the tool's 20-minute limit while the machine was oversubscribed, and is to be run again. `runs/signoff.csv` holds release 1.4's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
