@@ -41,7 +41,15 @@ Its first session routed with no violation in 1,833 s, with no other net beside 
   eco after: 2 slew, 0 capacitance violations
   eco: clock window 81.5 ps at SS on the extracted wires
 
+The hold session repaired the two slew misses and routed 554 nets, again with no other net beside the runs, and the top's final stage wrote the GDS at 09:00::
+
+  trunk guard: after the hold pass route, 0 other nets on the strips, 0 runs changed
+  eco hold pass after: SS setup WNS 69.4 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 265.2 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+  eco hold pass after: 0 slew, 0 capacitance violations
+  eco: clock window 81.8 ps at SS on the extracted wires
+
 State at this writing
 ---------------------
 
-At 08:35 the top's post-route ECO was in its hold session. A stop ends every run, so the remaining steps run again in the same checkout in the next working session: ``make scu-final``, then ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.
+At 09:00 the top's GDS was written and its sign-off had not started. A stop ends every run, so the remaining steps run in the same checkout in the next working session: ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.
