@@ -196,7 +196,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - C23
      - A trunk net released while the guard stands is routed again off its track. The ECO's marker loop and its retry for a pin without access point release any net they name, and the test design moved a released run five tracks.
      - Medium
-     - None yet. The fix, an ECO route that never releases a trunk net, changes a script that the partition's stages read, and is held back while release 1.5 runs. The audit after each guarded route names any run that moved.
+     - Every ECO route keeps the wires of the nets that ``eco_kept_nets`` names, which the top sets to the trunk's seven nets: the marker loop and the spacing mend pass them over, and a pin of theirs without an access point stops the stage with an error instead of releasing the net. The audit after each guarded route still names any run that moved.
      - ``trunk guard: warning`` lines of the top ECOs
    * - C24
      - A trunk net whose own cell changes in an ECO lost its wire before the guard read the runs, and the guard went on with six runs and no error.

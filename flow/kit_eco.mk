@@ -47,14 +47,17 @@ scu_bank-kit-views: $(BANK_ECO)/views/scu_bank.lef
 TOP_ECO_VIEWS := $(BANK_ECO)/views
 TOP_ECO_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(BANK_ECO)/final.gds
+# kit_eco.done marks the end of the recipe, hold sessions included, as at
+# the top's post-route ECO
 $(TOP_ECO)/kit_eco.sha: build/scu/final.odb $(KIT_UPDATE)/swap.txt $(TOP_ECO_VIEWS)/scu_bank.lef FORCE
+	@test -f $(TOP_ECO)/kit_eco.done || rm -f $@
 	@$(call scu_stamp,build/scu/final.odb $(KIT_UPDATE)/swap.txt $(KIT_UPDATE_VIEWS) \
 	  $(addprefix $(TOP_ECO_VIEWS)/,scu_bank.lef scu_bank_SS.lib scu_bank_TT.lib scu_bank_FF.lib) \
 	  flow/scu/kit_eco.tcl flow/scu/clock.tcl flow/common/kit_eco.tcl flow/common/kit_update.tcl flow/common/eco.tcl \
 	  flow/scu/eco_common.tcl flow/scu/trunk_guard.tcl \
 	  $(SCU_SDC) $(SCU_COMMON))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP_ECO)/kit_eco.sha
-	rm -f $(TOP_ECO)/kit_eco_hold.todo
+	rm -f $(TOP_ECO)/kit_eco_hold.todo $(TOP_ECO)/kit_eco.done
 	SCU_BUILD_DIR=$(TOP_ECO) SCU_BANK_VIEWS=$(TOP_ECO_VIEWS) KIT_ECO_START=build/scu/final.odb $(KIT_ECO_ENV) \
 	  $(call scu_openroad,flow/scu/kit_eco.tcl,$(TOP_ECO)/kit_eco.log)
 	@grep -E "^(eco|kit_swap: [0-9]+ banned)" $(TOP_ECO)/kit_eco.log
@@ -69,6 +72,7 @@ $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.sp
 	@if [ -f $(TOP_ECO)/kit_eco_hold.todo ]; then \
 	  echo "eco: after three hold passes still open (sign-off judges):"; cat $(TOP_ECO)/kit_eco_hold.todo; \
 	fi
+	@touch $(TOP_ECO)/kit_eco.done
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(BANK_ECO)/final.gds
 	$(KLAYOUT) -b -r flow/common/stream.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd def_file=$< -rd lefs="$$(cat $(TOP_ECO)/final.lefs)" -rd gds_files="$(TOP_ECO_GDS)" \

@@ -119,12 +119,16 @@ $(SCU)/route.odb: $(SCU)/route.sha
 scu-route: $(SCU)/route.odb
 
 # post-route ECO on extracted parasitics, as at the partition; it reads the
-# TT view too
+# TT view too. The first session writes eco.odb and the hold sessions
+# rewrite it in the same recipe, so eco.done marks the recipe's end: a
+# stage stopped in a hold session has no such mark, and its stamp is
+# written again so that the whole stage runs again.
 $(SCU)/eco.sha: $(SCU)/route.odb FORCE
+	@test -f $(SCU)/eco.done || rm -f $@
 	@$(call scu_stamp,$< $(SCU_BANK_LIBS) $(SCU_BANK_VIEWS)/scu_bank_TT.lib flow/scu/eco.tcl flow/scu/clock.tcl \
 	  flow/common/eco.tcl flow/scu/eco_common.tcl flow/scu/trunk_guard.tcl $(SCU_SDC) $(SCU_COMMON))
 $(SCU)/eco.odb: $(SCU)/eco.sha
-	rm -f $(SCU)/eco_hold.todo
+	rm -f $(SCU)/eco_hold.todo $(SCU)/eco.done
 	$(call scu_openroad,flow/scu/eco.tcl,$(SCU)/eco.log)
 	@grep -E "^eco" $(SCU)/eco.log
 	@for pass in 1 2 3; do \
@@ -137,6 +141,7 @@ $(SCU)/eco.odb: $(SCU)/eco.sha
 	@if [ -f $(SCU)/eco_hold.todo ]; then \
 	  echo "eco: after three hold passes still open (sign-off judges):"; cat $(SCU)/eco_hold.todo; \
 	fi
+	@touch $(SCU)/eco.done
 scu-eco: $(SCU)/eco.odb
 
 # fill, the hand-off files, and the stream with the cells' and the

@@ -17,6 +17,20 @@ proc eco_extract {odb rules spef} {
   }
 }
 
+# Nets whose names match this regular expression keep their wires through
+# every ECO route: the marker loop and the spacing mend pass them over, and
+# a pin of theirs without an access point stops the stage instead of
+# releasing them. Empty at the partition; the top sets it to its trunk's
+# nets, whose runs would otherwise be routed again off their tracks while
+# the guard stands (design review, row C23).
+if {![info exists eco_kept_nets]} {
+  set eco_kept_nets ""
+}
+proc eco_kept {name} {
+  global eco_kept_nets
+  expr {$eco_kept_nets ne "" && [regexp -- $eco_kept_nets $name]}
+}
+
 # one extraction serves every corner, as in sign-off
 proc eco_read_spef {corners spef} {
   foreach corner $corners {
@@ -288,6 +302,9 @@ proc eco_route {drc_report {pass 0} {previous ""}} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco: no routed net at $pin after: $message"
     }
+    if {[eco_kept [$net getName]]} {
+      error "eco: $pin has no access point and its net [$net getName] keeps its wire, after: $message"
+    }
     puts "eco: $pin has no access point, [$net getName] is routed again"
     odb::dbWire_destroy [$net getWire]
   }
@@ -324,18 +341,23 @@ proc eco_route {drc_report {pass 0} {previous ""}} {
   }
   set channel [open $drc_report]
   set released 0
+  set kept 0
   foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} continue
       set net [$block findNet [string range $source 4 end]]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      if {[eco_kept [$net getName]]} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr released
     }
   }
   close $channel
-  puts "eco: $released nets at the markers are routed again"
+  puts "eco: $released nets at the markers are routed again, $kept kept nets keep their wires"
   if {$released} {
     eco_route $drc_report [expr {$pass + 1}] $last
   }
@@ -397,7 +419,7 @@ proc eco_mend {report_dir drc_report {rounds 2}} {
     }
     foreach name $names {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![eco_kept $name]} {
         odb::dbWire_destroy [$net getWire]
       }
     }

@@ -16,6 +16,8 @@
 # of the layer's spacing table.
 
 set trunk_guard_pattern {^clknet_bank_(root|west|east|pair\d)$}
+# every ECO route keeps the trunk's wires (flow/common/eco.tcl, eco_kept)
+set eco_kept_nets $trunk_guard_pattern
 set trunk_guard_nets 7
 set trunk_guard_tracks {-2 -1 1 2}
 set trunk_guard_obstructions {}
