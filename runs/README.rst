@@ -515,4 +515,4 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - +3.5
      - 0
      - 0
-     - clock-pin slew 53.5 ps, IR 0.51%; sign-off to be run again
+     - clock-pin slew 53.5 ps, IR 0.51%; not run again: the build folder was lost with the machine, and release 1.6 replaces the run

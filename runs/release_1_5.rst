@@ -53,3 +53,8 @@ State at this writing
 ---------------------
 
 At 09:00 the top's GDS was written and its sign-off had not started. A stop ends every run, so the remaining steps run in the same checkout in the next working session: ``make signoff-scu_bank`` again for the gatesim time-outs, then ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank_eco``, ``make signoff-scu_eco`` and ``make signoff-verdict``. Finished stages are stamped by the content of their inputs and are not built again.
+
+End of the run
+--------------
+
+The remaining steps were never run. Before the next working session the machine was replaced, and the clone with its ``build/`` folder was gone: the top's final database and GDS, the partition's kit-update ECO and views, and the partition sign-off's recorded row (it was not copied into the repository). Release 1.5 therefore ends here, with no sign-off of its top, its ECOs or the trunk mirror on sign-off's SPEF. Release 1.6 (record 'Release 1.6 run') runs the whole ``make signoff`` again from a clean checkout.
