@@ -4,3 +4,80 @@ Release 1.6 run
 The seventh release run is ``make signoff`` in a fresh clone of the repository, with ``build/`` a link to an empty folder, on this machine with the flows' pinned four threads (eight in detailed routing) and four threads a sign-off. It carries what release 1.5 carried (the guard beside the trunk's runs and the kit-update ECO's 25 ps setup margin at the top), and two changes made after it: every ECO route keeps the trunk's wires (design review, row C23), and the top's two ECO stages mark the end of their recipe, so that a stop in a hold session runs the stage again (``29f51a1``).
 
 The machine had been replaced since release 1.5, whose clone and build folder were gone (record 'Release 1.5 run'). The clone was made at ``86a4ecb`` and ``make signoff`` started at 09:33 on 2026-12-28. It was fast-forwarded to ``29f51a1`` at 09:37, while the partition's synthesis ran and before any stage that the commit changes. For the first half hour the machine also ran the CI script on a clean clone.
+
+Partition
+---------
+
+The partition's synthesis gave 24,851 cells at 52.4% utilization of its core. After the tree, timing read +25.5 ps of setup and +9.1 ps of hold; at global route +4.3 ps and +0.3 ps. The route ended with no violation at 10:37. The post-route ECO mended two spacing faults found in its tiles and sized one clock driver for its 55 ps slew target at TT, and had no hold or slew to repair::
+
+  eco before: SS setup WNS 44.7 ps TNS 0.0 ps, hold WNS 19.5 ps TNS 0.0 ps
+  eco before: FF setup WNS 209.6 ps TNS 0.0 ps, hold WNS 2.5 ps TNS 0.0 ps
+  eco clock slew: 1 clock drivers sized up for 55 ps at TT
+  eco after: SS setup WNS 44.7 ps TNS 0.0 ps, hold WNS 19.5 ps TNS 0.0 ps
+  eco after: TT setup WNS 168.5 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+  eco after: FF setup WNS 209.8 ps TNS 0.0 ps, hold WNS 2.7 ps TNS 0.0 ps
+  eco after: 0 slew, 0 capacitance violations
+
+The same stage read +49.1 ps of setup before repair in release 1.4 and +40.1 ps in release 1.5, from the same committed inputs: the detailed routes of the three releases differ, on three machines or sessions at the same thread counts. The final database and GDS were written at 11:01, and the views one corner a session.
+
+The partition's kit-update ECO started at -36.2 ps of setup at SS on the updated views and wires, replaced all 7,863 banned instances (7,440 swapped, 423 split), sized one clock driver, and routed its 26,074 changed nets with no violation in 1,886 s::
+
+  eco start: SS setup WNS -36.2 ps TNS -114.6 ps, hold WNS 20.3 ps TNS 0.0 ps
+  eco repaired: SS setup WNS 10.2 ps TNS 0.0 ps, hold WNS 27.4 ps TNS 0.0 ps
+  eco after: SS setup WNS 13.1 ps TNS 0.0 ps, hold WNS 26.6 ps TNS 0.0 ps
+  eco after: FF setup WNS 203.6 ps TNS 0.0 ps, hold WNS 5.4 ps TNS 0.0 ps
+  eco after: 0 slew, 0 capacitance violations
+  eco: 0 banned instances left
+
+Top
+---
+
+The top's tree was built at 11:14. On its placement estimates the flat skew read 68.4 ps at SS and 49.9 ps at FF, setup +42.7 ps at SS and hold +5.7 ps at FF::
+
+  clk SS: top registers 649.2 to 684.4 ps, partition registers 637.6 to 706.0 ps, flat skew 68.4 ps
+  clk FF: top registers 389.4 to 429.7 ps, partition registers 399.9 to 439.3 ps, flat skew 49.9 ps
+
+The trunk was routed alone in ``route_trunk`` (11:19) and the full route ended at 12:28 with no violation and no other net beside the trunk's runs::
+
+  trunk guard: 7 runs, 28 strips on M6, 0 cuts
+  trunk guard: after the route, 0 other nets on the strips, 0 runs changed
+  route: 0 violations
+
+The post-route ECO read +66.1 ps of setup at SS and -10.9 ps of hold at FF on its extraction, added one delay copy ahead of the trunk and 5 leaf trims, and repaired hold and 119 slew misses. It routed 4,945 nets, of which 1,668 clock nets kept their wires (design review, row C23). The route met one scan input without access point (``u_crossing.g_entry[15].entry_flit[54]_reg/SI``), whose net was routed again, and kept 352 markers over its last ten iterations (3,931 s). One slew miss on the extraction called a hold session::
+
+  eco before: SS setup WNS 66.1 ps TNS 0.0 ps, hold WNS 7.8 ps TNS 0.0 ps
+  eco before: FF setup WNS 287.9 ps TNS 0.0 ps, hold WNS -10.9 ps TNS -121.7 ps
+  eco trim: trunk, 0 delay buffers taken out, 1 added, top registers 527.9 to 609.4 ps, partition pins 362.7 to 364.6 ps, their registers 540.0 to 608.5 ps
+  eco repaired: SS setup WNS 90.6 ps TNS 0.0 ps, hold WNS 14.5 ps TNS 0.0 ps
+  eco repaired: FF setup WNS 287.9 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+  eco: 352 routing violations
+  eco after: SS setup WNS 85.7 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  eco after: FF setup WNS 286.6 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+  eco after: 1 slew, 0 capacitance violations
+  eco: clock window 72.6 ps at SS on the extracted wires
+
+The 352 markers were 185 rechecks, 68 end-of-line keep-outs, 34 metal spacings, 30 cut spacings, 24 shorts and 11 end-of-line spacings, in the spine's channel and the bands near it. The hold session added 62 cells, routed 787 nets, and its route ended with no violation (1,268 s), so the final layout carries none of the 352 markers::
+
+  eco hold pass after: SS setup WNS 87.7 ps TNS 0.0 ps, hold WNS 14.9 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 287.4 ps TNS 0.0 ps, hold WNS 7.9 ps TNS 0.0 ps
+  eco hold pass after: 0 slew, 0 capacitance violations
+  eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
+
+Without the slew miss no second route would have run, and the top would have gone to sign-off with the 352 markers; the stage starts no new route after a count that stood still for ten iterations (in release 1.1 sign-off's routing and DRC checks passed on such a layout). The final database and GDS were written at 14:01.
+
+The trunk mirror check's script, run by hand on the final netlist and the hold session's extraction (``eco.spef``), passes at both corners, every mirror pair within 1.8 ps::
+
+  SS half  clkbuf_bank_west/A    266.2  clkbuf_bank_east/A    264.5  difference   -1.8 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 1.8 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 1.7 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+The C23 fix holds: the ECO's two routes left the trunk's wires as routed, where release 1.4's ECO had moved the halves 7.8 ps apart.
+
+Stop and resumption
+-------------------
+
+The working session ended at about 14:04 with the top's kit-update ECO, the top's sign-off and the partition ECO's sign-off running, and a stop ends every run. The partition's sign-off had passed at about 11:10 (recorded; 27 passed, setup +44.7 ps at SS, hold +2.7 ps at FF, 29.81 mW)::
+
+  scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+On 2026-12-28 at 14:28 ``make signoff`` was started again in the same checkout. It began the partition's sign-off anew, since a sign-off target is always run, and that emptied the folder with the first pass's reports. It was stopped after two minutes, and the remaining targets were started by hand at 14:29 in two groups instead of three, to save an hour of the partition's sign-off alone: ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank``, then ``make -j2 signoff-scu_bank_eco signoff-scu_eco`` and ``make signoff-verdict``. The targets are those of ``make signoff``; every finished stage is stamped by the content of its inputs and was not built again, and the top's kit-update ECO ran from its start, since it had left no completion marker.
