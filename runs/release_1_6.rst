@@ -76,7 +76,7 @@ The C23 fix holds: the ECO's two routes left the trunk's wires as routed, where 
 Stop and resumption
 -------------------
 
-The working session ended at about 14:04 with the top's kit-update ECO, the top's sign-off and the partition ECO's sign-off running, and a stop ends every run. The partition's sign-off had passed at about 11:10 (recorded; 27 passed, setup +44.7 ps at SS, hold +2.7 ps at FF, 29.81 mW)::
+The working session ended at about 14:04 with the top's kit-update ECO, the top's sign-off and the partition ECO's sign-off running, and a stop ends every run. The partition's sign-off had passed before 11:45 (recorded; 27 passed, setup +44.7 ps at SS, hold +2.7 ps at FF, 29.81 mW)::
 
   scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
