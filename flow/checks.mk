@@ -40,11 +40,11 @@ endif
 .PHONY: checks check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x \
   checks-bad check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad \
   check-placed-netlists check-floorplan cell-breakdown checks-eco checks-eco-bad check-macros-eco check-macros-eco-bad \
-  check-trunk-mirror
+  check-trunk-mirror check-trunk-mirror-bad
 
-checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan
+checks: check-flat-timing check-clock-skew check-slvt check-scan-shift check-reset-x check-floorplan check-trunk-mirror
 
-checks-bad: check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad
+checks-bad: check-flat-timing-bad check-clock-skew-bad check-slvt-bad check-scan-shift-bad check-reset-x-bad check-trunk-mirror-bad
 
 check_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && echo '$(2)' >> $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -98,15 +98,18 @@ check-clock-skew: $(CHECKS)/flat/func_SS.txt $(CHECKS)/flat/func_FF.txt
 
 # partition clock trunk, mirror branches side by side at SS and FF
 # The inputs are read where they stand, so that no check starts a stage.
+# A session that ends without a verdict line fails.
+trunk_session = TRUNK_CORNER=$(1) TRUNK_NETLIST=$(2) TRUNK_SPEF=$(call CHECK_TOP_SPEF,$(1)) \
+  timeout 900 $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/trunk_mirror.tcl > $(3) 2>&1; \
+  grep -qE "^(PASS|FAIL) trunk_mirror" $(3) || { tail -5 $(3); echo "FAIL trunk_mirror $(1): the session did not finish, see $(3)"; }
+
 check-trunk-mirror:
 	@mkdir -p $(CHECKS)/trunk_mirror
 	@status=0; \
 	for corner in SS FF; do \
 	  log=$(CHECKS)/trunk_mirror/$$corner.log; \
-	  TRUNK_CORNER=$$corner TRUNK_NETLIST=$(CHECK_TOP_NETLIST) TRUNK_SPEF=$(call CHECK_TOP_SPEF,$$corner) \
-	    timeout 900 $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/trunk_mirror.tcl > $$log 2>&1 || status=1; \
+	  $(call trunk_session,$$corner,$(CHECK_TOP_NETLIST),$$log); \
 	  grep -E "^(PASS|FAIL|  )" $$log; \
-	  grep -qE "^(PASS|FAIL) trunk_mirror" $$log || { tail -5 $$log; echo "FAIL trunk_mirror $$corner: the session did not finish, see $$log"; }; \
 	  grep -q "^PASS trunk_mirror $$corner:" $$log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-trunk-mirror"; exit 1; fi
@@ -183,6 +186,18 @@ check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/
 	  grep -q "^FAIL clock_skew SS: [0-9.]* ps" $(CHECKS)/bad/skew/func_SS.txt && awk -v c="$$clean" -v b="$$bad" 'BEGIN { exit !(b > c + 20) }' || \
 	    { echo "FAIL check-clock-skew-bad: the late partition clock was not caught ($$bad ps, clean $$clean ps)"; exit 1; }; \
 	  echo "PASS check-clock-skew-bad: a BUFx2 at u_bank3's clock pin raises the skew to $$bad ps (clean $$clean ps)"
+
+# The east half's buffer weakened to BUFx2 delays that half of the trunk
+# as a whole: the check must fail at SS on the images across the root.
+check-trunk-mirror-bad: $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)/bad/trunk
+	sed -E 's/^ BUFx16f_ASAP7_75t_L clkbuf_bank_east / BUFx2_ASAP7_75t_L clkbuf_bank_east /' $< > $(CHECKS)/bad/trunk/scu.v
+	@! cmp -s $< $(CHECKS)/bad/trunk/scu.v
+	@$(call trunk_session,SS,$(CHECKS)/bad/trunk/scu.v,$(CHECKS)/bad/trunk/SS.log)
+	@grep -E "^(PASS|FAIL) trunk_mirror|half" $(CHECKS)/bad/trunk/SS.log || true
+	@grep -q "^FAIL trunk_mirror SS: [1-9][0-9]* of [0-9]* mirror pairs over 10 ps, widest [0-9.]* ps at clkbuf_bank_" $(CHECKS)/bad/trunk/SS.log || \
+	  { echo "FAIL check-trunk-mirror-bad: the weakened east half was not caught"; exit 1; }
+	@echo "PASS check-trunk-mirror-bad: a BUFx2 as the east half's buffer fails the mirror check"
 
 check-slvt-bad: $(CHECK_BANK_NETLIST)
 	@mkdir -p $(CHECKS)/bad

@@ -180,14 +180,14 @@ proc compare {level first second direction} {
   set note ""
   if {$direction eq "input" && [trims $first] + [trims $second] > 0} {
     set note ", [trims $first] and [trims $second] trims above"
-    if {$level eq "pin"} {
+    if {$level in {pin image}} {
       append note " by design"
     }
   }
   puts [format "  %s %-5s %-20s %6.1f  %-20s %6.1f  difference %+6.1f ps%s" $corner $level \
     $first_pin $first_time $second_pin $second_time $difference $note]
   set entry [list [expr {abs($difference)}] "$first_pin and $second_pin"]
-  if {$level eq "pin" && $note ne ""} {
+  if {$level in {pin image} && $note ne ""} {
     lappend trimmed $entry
   } else {
     lappend judged $entry
@@ -206,6 +206,19 @@ foreach half $halves {
 }
 foreach pair $pairs {
   compare pin {*}[branches $pair] input
+}
+# Each buffer of the west half against its image in the east half, the
+# outermost pair first, so that a half that is late as a whole is judged
+# too, not only siblings below one parent.
+set west_pairs [branches [lindex $halves 0]]
+set east_pairs [lreverse [branches [lindex $halves 1]]]
+foreach west $west_pairs east $east_pairs {
+  compare image $west $east input
+}
+set west_pins [concat {*}[lmap pair $west_pairs {branches $pair}]]
+set east_pins [concat {*}[lmap pair $east_pairs {lreverse [branches $pair]}]]
+foreach west $west_pins east $east_pins {
+  compare image $west $east input
 }
 
 # verdict over halves and pairs

@@ -70,10 +70,10 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make scu-report` | the top through detailed placement, on the partition's views |
 | `make scu_bank-check`, `make scu-check` | the floorplan and scan checks of each level |
 | `make signoff` | both levels from a clean checkout to GDS, then the kit-update ECO of both, the whole sign-off of all four configurations with `--record` (each as soon as its design is built, partition before top) and the project's own checks on both, those of the signed-off design as soon as the top's sign-off ends; release 1.2 reached the end of the top's sign-off in six and a half hours, and the whole run needs about nine. It runs outside CI |
-| `make checks` | the own checks on the sign-off outputs: flat timing and clock skew of the whole hierarchy in `sta`, SLVT share, scan shift through every chain, the four-state reset simulation and the floorplan checks |
+| `make checks` | the own checks on the sign-off outputs: flat timing and clock skew of the whole hierarchy in `sta`, SLVT share, scan shift through every chain, the four-state reset simulation, the floorplan checks and the trunk mirror check |
 | `make checks-bad` | each own check on a deliberately broken input, where it must fail |
 | `make cell-breakdown` | placed cells of each level by kind |
-| `make check-trunk-mirror` | clock arrival at each buffer of the top's partition trunk, on the top's netlist with the partition views, at SS and FF; mirror branches of the halves and pairs must lie within 10 ps, and pin buffers below trim buffers are reported apart (not part of `make checks`) |
+| `make check-trunk-mirror` | clock arrival at each buffer of the top's partition trunk, on the top's netlist with the partition views, at SS and FF; mirror branches must lie within 10 ps: siblings below each buffer, and each buffer of the west half against its image in the east half; pin buffers below trim buffers are reported apart. Part of `make checks` since release 1.6, with `make check-trunk-mirror-bad` in `make checks-bad` |
 | `make handoff`, `make handoff-eco` | the hand-off views of each level into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without driving cells), netlist, SPEF per corner and SDC per mode, of the signed-off and of the ECO databases; run on the release build |
 | `make kit-update`, `make kit-update-check`, `make check-banned` | the updated kit views, their per-layer check against the kit, and the banned-cell check (each with a `-bad` target) |
 | `make scu_bank-eco`, `make scu-eco` | the post-route ECO stage, in each level's chain |
