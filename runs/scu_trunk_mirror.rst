@@ -235,3 +235,26 @@ On a netlist written from that session's ``eco.odb`` and its extraction (``eco.s
   PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 0.8 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
 
 The target is judged on sign-off's SPEF of the final top. A hold session, which is guarded too, followed for two slew misses, and release 1.5's sign-off had not run when this was written.
+
+Release 1.6 on sign-off's SPEF
+------------------------------
+
+Release 1.5's top was never signed off (record 'Release 1.5 run'). Release 1.6 carries the guard and keeps the trunk's wires in every ECO route (design review, row C23). ``make check-trunk-mirror``, run in its clone on the top sign-off's netlist and SPEF while that sign-off ran its later items, passes at both corners with every mirror pair within 1.8 ps; the ECO's own extraction (``eco.spef``) gives the same figures to 0.1 ps::
+
+  SS half  clkbuf_bank_west/A    266.2  clkbuf_bank_east/A    264.5  difference   -1.8 ps
+  PASS trunk_mirror SS: 0 of 9 mirror pairs over 10 ps, widest 1.8 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+  PASS trunk_mirror FF: 0 of 9 mirror pairs over 10 ps, widest 1.7 ps at clkbuf_bank_west/A and clkbuf_bank_east/A
+
+This is the first release whose sign-off SPEF meets the target (10.2 ps in release 1.4, 13.2 ps in 1.3, 47.4 ps in 1.2).
+
+Images across the root
+----------------------
+
+A broken input was written for the check when it joined ``make checks``: the top sign-off's netlist of release 1.6 with ``clkbuf_bank_east`` as a BUFx2 in place of its BUFx16f. The check as it stood passed that netlist (widest 5.5 ps, at the halves' inputs), because it compared only siblings below one buffer, and a half that is late as a whole delays both of its children alike. The check now also compares each buffer of the west half with its image in the east half (``pair0`` with ``pair6``, ``pair2`` with ``pair4``, ``pin0`` with ``pin7`` and so on), 15 pairs in all. On the broken netlist it fails, 6 of 15 pairs over 10 ps, the widest 67.4 ps at ``clkbuf_bank_pin3/A`` and ``clkbuf_bank_pin4/A`` (``make check-trunk-mirror-bad``). On release 1.6's sign-off SPEF it passes, with the images within 2.3 ps at SS and 2.2 ps at FF::
+
+  SS image clkbuf_bank_pair0/A   322.5  clkbuf_bank_pair6/A   320.4  difference   -2.1 ps
+  SS image clkbuf_bank_pin0/A    358.8  clkbuf_bank_pin7/A    356.4  difference   -2.3 ps
+  PASS trunk_mirror SS: 0 of 15 mirror pairs over 10 ps, widest 2.3 ps at clkbuf_bank_pin0/A and clkbuf_bank_pin7/A
+  PASS trunk_mirror FF: 0 of 15 mirror pairs over 10 ps, widest 2.2 ps at clkbuf_bank_pin0/A and clkbuf_bank_pin7/A
+
+The figures of releases 1.2 to 1.5 above were read with the sibling pairs alone.
