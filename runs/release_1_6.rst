@@ -81,3 +81,35 @@ The working session ended at about 14:04 with the top's kit-update ECO, the top'
   scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 On 2026-12-28 at 14:28 ``make signoff`` was started again in the same checkout. It began the partition's sign-off anew, since a sign-off target is always run, and that emptied the folder with the first pass's reports. It was stopped after two minutes, and the remaining targets were started by hand at 14:29 in two groups instead of three, to save an hour of the partition's sign-off alone: ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank``, then ``make -j2 signoff-scu_bank_eco signoff-scu_eco`` and ``make signoff-verdict``. The targets are those of ``make signoff``; every finished stage is stamped by the content of its inputs and was not built again, and the top's kit-update ECO ran from its start, since it had left no completion marker.
+
+Partition sign-off
+------------------
+
+The partition's sign-off, started again at 14:29, gave SIGNOFF PASS a second time on the same layout with the same figures (27 passed, recorded; gatesim 22 of 22 in 1,541 s, mutants in 1,412 s)::
+
+  SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.6
+   * - Setup at SS
+     - +49.1 ps
+     - +44.7 ps (``g_subbank[1].u_subbank.u_rmw.stage5[32]_reg`` to a clock gate's enable in ``u_records``)
+   * - Hold at FF
+     - +4.4 ps
+     - +2.7 ps (``g_subbank[2]``'s ``u_coalesce.g_entry[2].u_entry.valid_reg`` to a scan input in ``g_subbank[0]``'s scheduler)
+   * - Clock-pin slew at TT
+     - 53.3 ps
+     - 53.1 ps (0 of 7,421 pins over 60 ps)
+   * - Data slew, worst pin at SS
+     - 258.3 ps
+     - 268.2 ps (a clock gate's enable in ``g_subbank[2]``'s ``u_rmw``)
+   * - Static drop, VDD and VSS
+     - 0.507%, 0.506%
+     - 0.507%, 0.506%
+   * - Power at TT
+     - 29.81 mW
+     - 29.81 mW
