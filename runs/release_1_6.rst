@@ -113,3 +113,38 @@ The partition's sign-off, started again at 14:29, gave SIGNOFF PASS a second tim
    * - Power at TT
      - 29.81 mW
      - 29.81 mW
+
+Kit-update ECOs
+---------------
+
+The partition ECO's sign-off (started by hand at 15:21, beside the top's sign-off) gave SIGNOFF OPEN with frozen logic alone, the item listed as the tool's fault, with the same 15,187 changes as in releases 1.1 to 1.4 (27 passed, recorded)::
+
+  OPEN  frozen       4 of 5 items passed, 103 s
+          fail logic: 15187 changes: _21730_ (removed), _21731_ (removed), _21732_ (removed), _21733_ (removed), _21735_ (removed) and 15182 more
+  SIGNOFF OPEN scu_bank_eco (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup is +13.1 ps at SS (``g_subbank[1].u_subbank.reply_counts[0]_reg`` to ``u_rmw.u_encode.data[29]_reg``), hold +5.4 ps at FF (in a port queue), clock-pin slew 56.0 ps at TT (0 of 7,421 pins over 60 ps), data slew 289.4 ps at most, 0.51% of static drop on each rail, and 30.08 mW.
+
+The top's kit-update ECO ran again from its start at 14:29. It started at +44.9 ps of setup at SS on the updated views and wires, 42.8 ps below the top's +87.7 ps after its post-route ECO (release 1.4: +10.9 ps, 21.5 ps below +32.4 ps). It sized 5 clock drivers for slew, trimmed one early leaf, replaced all 5,211 banned instances (5,020 swapped, 191 split), and routed 18,876 nets with no violation and no other net beside the trunk's runs in 1,802 s::
+
+  eco start: SS setup WNS 44.9 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
+  eco start: FF setup WNS 283.2 ps TNS 0.0 ps, hold WNS 4.2 ps TNS 0.0 ps
+  eco start: 54 slew, 0 capacitance violations
+  eco repaired: SS setup WNS 44.9 ps TNS 0.0 ps, hold WNS 30.3 ps TNS 0.0 ps
+  eco repaired: FF setup WNS 283.9 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+  trunk guard: after the route, 0 other nets on the strips, 0 runs changed
+  eco after: SS setup WNS 44.8 ps TNS 0.0 ps, hold WNS 30.1 ps TNS 0.0 ps
+  eco after: FF setup WNS 286.1 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+  eco after: 3 slew, 0 capacitance violations
+
+Three slew misses called a hold session. On the same database and SPEF, read again in that new session, hold stood lower than the first session had printed (SS +8.7 against +30.1 ps, TT +0.7 against +18.1 ps, FF -4.5 against +10.0 ps), with setup unchanged::
+
+  eco hold pass before: SS setup WNS 44.8 ps TNS 0.0 ps, hold WNS 8.7 ps TNS 0.0 ps
+  eco hold pass before: FF setup WNS 302.9 ps TNS 0.0 ps, hold WNS -4.5 ps TNS -4.5 ps
+  eco hold pass before: 3 slew, 0 capacitance violations
+  eco hold pass after: SS setup WNS 44.8 ps TNS 0.0 ps, hold WNS 29.1 ps TNS 0.0 ps
+  eco hold pass after: FF setup WNS 302.9 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+  eco hold pass after: 0 slew, 0 capacitance violations
+  eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
+
+The session repaired the slew misses and two hold endpoints with 22 buffers and routed 433 nets with no violation. The cause of the lower reading was not found; the top's post-route ECO of this release read the same figures in both sessions (+6.8 ps at FF). Had there been no slew miss, no hold session would have run. The final database and GDS of the top ECO were written at 15:32. Its sign-off was started by hand at 15:54, as soon as the ECO ended, beside the top's sign-off.
