@@ -148,3 +148,24 @@ Three slew misses called a hold session. On the same database and SPEF, read aga
   eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
 
 The session repaired the slew misses and two hold endpoints with 22 buffers and routed 433 nets with no violation. The cause of the lower reading was not found; the top's post-route ECO of this release read the same figures in both sessions (+6.8 ps at FF). Had there been no slew miss, no hold session would have run. The final database and GDS of the top ECO were written at 15:32. Its sign-off was started by hand at 15:54, as soon as the ECO ended, beside the top's sign-off.
+
+Own checks
+----------
+
+``make -k checks``, which ``signoff-scu-checks`` starts as soon as the top's first sign-off ended (16:05), passed every check of the clone's commit::
+
+  PASS clock_skew SS: 66.8 ps over 64827 clk flip-flops (latest 657.4 ps at g_merge[2].u_stage.out_data[46]_reg/CLK, earliest 508.3 ps at u_spine_west.src_op_out[40]_reg/CLK)
+  PASS clock_skew FF: 49.5 ps over 64827 clk flip-flops (latest 410.0 ps at g_merge[2].u_stage.out_data[77]_reg/CLK, earliest 311.1 ps at u_crossing.g_entry[3].entry_flit[1]_reg/CLK)
+  PASS check-flat-timing: setup WNS 44.7 ps (func SS), hold WNS 1.6 ps (func FF), 6 of 6 sessions timed
+  PASS slvt_share scu_bank: 1.5% SLVT (436 of 28295 standard cells, 5 other instances left out); kit-update work list: 7792 xp33 cells, 71 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS slvt_share scu: 0.1% SLVT (24 of 21158 standard cells, 9 other instances left out); kit-update work list: 5206 xp33 cells, 5 SLVT flip-flops, 0 SLVT latches, 0 SLVT clock gates
+  PASS check-scan-shift
+  PASS check-reset-x
+  PASS check-floorplan
+
+Flat setup is the partition's own path (+44.7 ps), and flat hold at FF (+1.6 ps) lies 1.1 ps below the partition's +2.7 ps alone. The trunk mirror check (``make check-trunk-mirror``, section Top) was not part of ``make checks`` at the clone's commit; it joined later, with the images across the root, and passes on this sign-off's outputs (record 'Top trunk mirror branches', sections Release 1.6 on sign-off's SPEF and Images across the root).
+
+Pictures
+--------
+
+``runs/release_1_6.png`` (the top) and ``runs/release_1_6_scu_bank.png`` (the partition) were drawn in the clone at 16:23 by ``make scu-final-report`` and ``make scu_bank-picture``, which run ``flow/common/image.py`` on each level's ``final.def``. The top's picture shows the eight partitions with their SRAMs, the cells of the two bands and the channels, and the partition trunk in red.
