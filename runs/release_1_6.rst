@@ -147,7 +147,7 @@ Three slew misses called a hold session. On the same database and SPEF, read aga
   eco hold pass after: 0 slew, 0 capacitance violations
   eco hold pass 1: hold at or above its floor, slew and capacitance met on the extracted wires, no hold pass
 
-The session repaired the slew misses and two hold endpoints with 22 buffers and routed 433 nets with no violation. The cause of the lower reading was not found; the top's post-route ECO of this release read the same figures in both sessions (+6.8 ps at FF). Had there been no slew miss, no hold session would have run. The final database and GDS of the top ECO were written at 15:32. Its sign-off was started by hand at 15:54, as soon as the ECO ended, beside the top's sign-off.
+The session repaired the slew misses and two hold endpoints with 22 buffers and routed 433 nets with no violation. Sign-off's timing of the final layout reads hold +30.1 ps at SS, +18.2 ps at TT and +10.1 ps at FF, the figures that each session printed after its own extraction, so the lower reading of the new session was the outlier, on the pessimistic side, and cost two hold buffers. Its cause was not found; the top's post-route ECO of this release read the same figures in both of its sessions (+6.8 ps at FF). The final database and GDS of the top ECO were written at 15:32. Its sign-off was started by hand at 15:54, as soon as the ECO ended, beside the top's sign-off.
 
 Own checks
 ----------
