@@ -82,6 +82,15 @@ The working session ended at about 14:04 with the top's kit-update ECO, the top'
 
 On 2026-12-28 at 14:28 ``make signoff`` was started again in the same checkout. It began the partition's sign-off anew, since a sign-off target is always run, and that emptied the folder with the first pass's reports. It was stopped after two minutes, and the remaining targets were started by hand at 14:29 in two groups instead of three, to save an hour of the partition's sign-off alone: ``make -j3 scu-kit-eco signoff-scu-checks signoff-scu_bank``, then ``make -j2 signoff-scu_bank_eco signoff-scu_eco`` and ``make signoff-verdict``. The targets are those of ``make signoff``; every finished stage is stamped by the content of its inputs and was not built again, and the top's kit-update ECO ran from its start, since it had left no completion marker.
 
+Two more changes of order were made by hand while these ran: the partition ECO's sign-off was started at 15:21, beside the top's sign-off, and the top ECO's sign-off at 15:54, as soon as the top's kit-update ECO ended, each instead of after the group before it.
+
+The regrouping cost one item. The top's sign-off judges ``levels`` by the partition's own sign-off of the same GDS, and reads it when it starts. Started at 14:29 beside the partition's second sign-off, which had just emptied its folder, it gave SIGNOFF FAIL on that item alone, with the partitions' power left out of its figures (5.6 mW in place of about 244 mW, and a static drop of 1.05% and 0.80% that lacks the partitions' current)::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail scu_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+``make signoff`` runs the partition's sign-off in the group before the top's, so this does not arise in it. The top's sign-off was run again on the same layout from 16:13, once the own checks of the first had ended, and its figures below are from that run.
+
 Partition sign-off
 ------------------
 
@@ -169,3 +178,96 @@ Pictures
 --------
 
 ``runs/release_1_6.png`` (the top) and ``runs/release_1_6_scu_bank.png`` (the partition) were drawn in the clone at 16:23 by ``make scu-final-report`` and ``make scu_bank-picture``, which run ``flow/common/image.py`` on each level's ``final.def``. The top's picture shows the eight partitions with their SRAMs, the cells of the two bands and the channels, and the partition trunk in red.
+
+Top sign-off
+------------
+
+The top's sign-off gave SIGNOFF PASS (28 passed, recorded) at 17:38::
+
+  SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.6
+   * - Setup at SS
+     - +32.4 ps
+     - +87.7 ps (``u_crossing.u_write.write_pointer[1]_reg`` to the clock gate of ``u_crossing.g_entry[13]``)
+   * - Hold at FF
+     - +7.5 ps
+     - +7.9 ps (``u_bank6/rec_valid`` to ``g_merge[6].u_stage.write_ptr[0]_reg``)
+   * - Hold at TT
+     - not recorded
+     - +14.0 ps (a scan input inside ``g_merge[5]``)
+   * - Clock-pin slew at TT
+     - 55.3 ps
+     - 41.4 ps (0 of 5,619 pins over 60 ps)
+   * - Data slew, worst pin at SS
+     - 315.5 ps
+     - 255.0 ps (``place2323/A``)
+   * - Static drop, VDD and VSS
+     - 1.39%, 1.55%
+     - 1.37%, 1.28%
+   * - Power at TT
+     - 244.3 mW
+     - 244.1 mW
+   * - Port skew of ``clk`` at SS
+     - not recorded
+     - 10.7 ps over 59 port registers (limit 45.5 ps)
+
+The top's static drop with the partition's (1.37% and 0.51%) stays within the 3% of the requirements. The own checks of the first sign-off (section Own checks) read the same netlist and SPEF, and ``make signoff-verdict`` ran them again on this one with the same figures.
+
+The kit-update ECOs' sign-offs
+------------------------------
+
+The top ECO's sign-off gave SIGNOFF OPEN, with frozen logic (10,758 changes, listed as the tool's fault) and levels (which follows from the partition ECO's OPEN) open, 27 passed, recorded::
+
+  SIGNOFF OPEN scu_eco (not signed off): 27 passed; open: frozen, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+.. list-table:: Kit-update ECO sign-offs
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1.4
+     - Partition, 1.6
+     - Top, 1.4
+     - Top, 1.6
+   * - Setup at SS
+     - +9.1 ps
+     - +13.1 ps
+     - -1.5 ps (FAIL)
+     - +44.8 ps (``u_intake.skid_read_ptr[1]_reg`` to ``u_decoder.dst_op[10]_reg``)
+   * - Hold at FF
+     - +4.3 ps
+     - +5.4 ps
+     - +9.7 ps
+     - +10.1 ps
+   * - Clock-pin slew at TT
+     - 52.3 ps
+     - 56.0 ps
+     - 43.2 ps
+     - 41.9 ps
+   * - Data slew, worst pin at SS
+     - 309.9 ps
+     - 289.4 ps
+     - 298.0 ps
+     - 288.9 ps
+   * - Static drop, VDD and VSS
+     - 0.51%, 0.51%
+     - 0.51%, 0.51%
+     - 1.44%, 1.64%
+     - 1.42%, 1.30%
+   * - Power at TT
+     - 30.1 mW
+     - 30.08 mW
+     - 247.0 mW
+     - 246.4 mW
+   * - Verdict
+     - OPEN: frozen
+     - OPEN: frozen
+     - FAIL: slack; OPEN: frozen, levels
+     - OPEN: frozen, levels
+
+The kit update cost the top 42.9 ps of setup (+87.7 to +44.8 ps) and the partition 31.6 ps (+44.7 to +13.1 ps). The top kept the plan's 25 ps reserve through the update for the first time; the partition's cost exceeds its reserve, though its ECO still meets timing.
