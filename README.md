@@ -2,41 +2,41 @@
 
 Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of a core router ASIC. Each route lookup result adds one packet and its length in bytes to a source-class counter and a destination-class counter, in two matrices of 64 interfaces by 64 classes (8,192 counters of a 24-bit packet count and a 32-bit byte count with SEC-DED). The counters are held in 32 single-port SRAMs, four in each of eight hardened bank partitions (`scu_bank`) that sit in one row under the top (`scu`). Reads, read-clears, configuration writes and diagnostic writes arrive in-band on the lookup stream, and replies and wrap records leave on the export stream in the management clock. The design is built on ASAP7 for 1.1 GHz.
 
-![Top-level layout of release 1.4: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_4.png)
+![Top-level layout of release 1.6: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_6.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.4 (record 'Release 1.4 run') stands for commit `a34106e`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +49.1 ps at SS, hold +4.4 ps at FF, clock-pin slew 53.3 ps at TT and 0.51% of static drop in the partition, and setup +32.4 ps, hold +7.5 ps, clock-pin slew 55.3 ps and 1.55% of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +32.4 ps and hold +5.0 ps, flat skew 86.4 ps at SS and 68.8 ps at FF (limit 100 ps). The top now holds the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and gave SIGNOFF OPEN on frozen logic alone, an item listed in `signoff/pending` as a fault of the tool (setup +9.1 ps, hold +4.3 ps). The top's kit-update ECO replaced all 5,212 banned instances of the top and gave SIGNOFF FAIL on setup alone, -1.5 ps at SS on one endpoint at sign-off and in flat timing, because it repaired setup only to a 10 ps margin and its route took 14.4 ps from the repaired figure. Since `6431adc` it repairs to 25 ps. The run spanned two working sessions, and its unfinished steps were run again in the same checkout. Release 1.3 (commit `49fd104`) is signed off at both levels too, with +3.4 ps of setup at the top.
+The release runs are `make signoff` from a clean checkout. Release 1.6 (record 'Release 1.6 run') stands for commit `29f51a1`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +44.7 ps at SS, hold +2.7 ps at FF, clock-pin slew 53.1 ps at TT and 0.51% of static drop in the partition, and setup +87.7 ps, hold +7.9 ps, clock-pin slew 41.4 ps and 1.37% (VDD) and 1.28% (VSS) of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +44.7 ps and hold +1.6 ps, flat skew 66.8 ps at SS and 49.5 ps at FF (limit 100 ps), and the trunk's mirror branches within 2.3 ps at SS on sign-off's SPEF (limit 10 ps), the first release to meet that target. Both levels hold the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and the top's all 5,211; each gave SIGNOFF OPEN on items listed in `signoff/pending` as faults of the tool alone (frozen logic, and at the top the levels item that follows from it), with setup +13.1 ps in the partition and +44.8 ps at the top. The run spanned two working sessions; its unfinished steps were run again by hand in the same checkout, in a different grouping, and the top's sign-off once more because of that grouping (record 'Release 1.6 run', section Stop and resumption). Releases 1.4 (commit `a34106e`) and 1.3 (`49fd104`) are signed off at both levels too; release 1.4's top kit-update ECO failed setup by 1.5 ps, and release 1.5 ended with its machine before its sign-offs.
 
-One target of the plan is missed in release 1.4. The trunk's mirror halves lie 10.2 ps apart at SS on the sign-off SPEF, against 10 ps (13.2 ps in release 1.3), because the post-route ECO routed a spine net (`u_dispatch.out_dst_op[4]`) beside the east run of the trunk root, with 4.26 fF of coupling, while each level's own M6 row kept the runs apart from each other. The trunk is now routed in a stage of its own, and obstructions on the two M6 tracks either side of each run keep signal nets away in the route and in every ECO route, with an audit after each (`d79acbb`, `8b69167`, record 'Top trunk mirror branches'). Release 1.5 (commit `91e2bd9`, record 'Release 1.5 run') carries the guard and the kit-update ECO's margin and is under way. Its top routed with no other net beside the runs, and after its post-route ECO's first session every mirror pair lies within 0.9 ps on the flow's extraction, with +71.2 ps of setup at SS. Its partition's sign-off failed only on gate-level simulation runs that reached the tool's 20-minute limit while the machine was oversubscribed, and is to be run again. `runs/signoff.csv` holds release 1.4's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+`runs/signoff.csv` holds release 1.6's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
-Figures come from release 1.4 (commit `a34106e`) unless the row names release 1.3 (commit `49fd104`), 1.2 (`2955007`), 1.1 (`3c0cd44`) or 1.0 (`77355bd`). Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset, floorplan) are `make checks` and `make checks-eco`.
+Figures come from release 1.6 (commit `29f51a1`) unless the row names release 1.4 (commit `a34106e`), 1.3 (`49fd104`), 1.2 (`2955007`), 1.1 (`3c0cd44`) or 1.0 (`77355bd`). Paths through the SRAM rest on its typical-only view, so their slack is an estimate. The own checks (flat timing, skew, SLVT, scan, reset, floorplan, trunk mirror) are `make checks` and `make checks-eco`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +49.1 ps, `scu` +32.4 ps, flat +32.4 ps (func SS) | release 1.4 and its flat check |
-| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +4.4 ps at FF, `scu` +7.5 ps at FF, flat +5.0 ps at FF | release 1.4 and its flat check |
-| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.4 |
-| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.4 |
-| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +49.1 ps, `scu` +32.4 ps (+3.4 ps in 1.3, missed); the top's kit-update ECO cost 21.5 ps | release 1.4, release 1.3 |
+| Core clock `clk`, setup | 909 ps at SS, 5% OCV, 27 ps setup uncertainty | `scu_bank` +44.7 ps, `scu` +87.7 ps, flat +44.7 ps (func SS) | release 1.6 and its flat check |
+| Hold | 8 ps uncertainty, SS, TT and FF, `func` and `shift` | `scu_bank` +2.7 ps at FF, `scu` +7.9 ps at FF, flat +1.6 ps at FF | release 1.6 and its flat check |
+| Management clock `mgmt_clk` | 2.0 ns, 60 ps setup uncertainty | met (sign-off slack) | release 1.6 |
+| Port budgets | `lk_` 400 ps, `ex_` 1.0 ns, scan 3.0 ns | met at both levels (sign-off `sdc` and `constrained`) | release 1.6 |
+| Setup reserve for the kit update | 25 ps at SS | `scu_bank` +44.7 ps, `scu` +87.7 ps; the kit-update ECOs cost the partition 31.6 ps (to +13.1 ps) and the top 42.9 ps (to +44.8 ps); +32.4 ps at the top in 1.4, +3.4 ps in 1.3 (missed) | release 1.6, release 1.4, release 1.3 |
 | Coalescing merge loop | at most 700 ps, also at depth 24 | 633.8 ps at depth 8 and 697.5 ps at depth 24, at placement | partition repair margin |
 | Throughput | one lookup result per cycle | 100% (`bench_throughput_pct`) | top testbench, `+test=workload` |
-| Core clock skew | at most 100 ps over the flat design | 86.4 ps at SS and 68.8 ps at FF over 64,827 flip-flops; 80.7 ps at SS in 1.3, 101.6 ps in 1.2 (over) | `make check-clock-skew` of releases 1.4, 1.3 and 1.2 |
-| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | halves 10.2 ps apart at SS (over) and 9.9 ps at FF, every other pair within 0.6 ps; 13.2 ps in 1.3, 47.4 ps in 1.2 | `make check-trunk-mirror` on release 1.4's sign-off outputs, earlier releases in record 'Top trunk mirror branches' |
-| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.3 ps, `scu` 55.3 ps | release 1.4 |
-| Data slew | 320 ps | met at both levels (`scu` 315.5 ps at `place2368/A`, `scu_bank` 258.3 ps) | release 1.4 |
-| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (18 of 21,140 cells) | release 1.4 `make check-slvt` |
-| Starting utilization of a partition | 53% | 52.4% in the fixed outline | release 1.4 `make check-floorplan` |
+| Core clock skew | at most 100 ps over the flat design | 66.8 ps at SS and 49.5 ps at FF over 64,827 flip-flops; 86.4 ps at SS in 1.4, 101.6 ps in 1.2 (over) | `make check-clock-skew` of releases 1.6, 1.4 and 1.2 |
+| Clock trunk mirror branches | within 10 ps on the sign-off SPEF | every mirror pair within 2.3 ps at SS and 2.2 ps at FF, siblings and images across the root (15 pairs); halves 10.2 ps apart at SS in 1.4 (over), 13.2 ps in 1.3, 47.4 ps in 1.2 | `make check-trunk-mirror` on release 1.6's sign-off outputs, earlier releases in record 'Top trunk mirror branches' |
+| Clock-pin slew | 60 ps at TT (sign-off, ASAP7) | `scu_bank` 53.1 ps, `scu` 41.4 ps | release 1.6 |
+| Data slew | 320 ps | met at both levels (`scu` 255.0 ps at `place2323/A`, `scu_bank` 268.2 ps) | release 1.6 |
+| SLVT share | at most 35% of cells at each level | 1.5% in `scu_bank` (436 of 28,295 cells), 0.1% in `scu` (24 of 21,158 cells) | release 1.6 `make check-slvt` |
+| Starting utilization of a partition | 53% | 52.4% in the fixed outline | release 1.6 synthesis and `make check-floorplan` |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
 | Outline | 5:1 | 901.8 x 180.36 um, 162,648.6 um2; partition 100.656 x 132.84 um, 13,371.1 um2 | sign-off |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | `scu_bank` 0.51%, `scu` 1.39% on VDD and 1.55% on VSS | release 1.4 |
+| Static IR drop | 1.0% in a partition, 2.0% at the top, 3% together | `scu_bank` 0.51%, `scu` 1.37% on VDD and 1.28% on VSS | release 1.6 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,141 of the top's own, 213,816 at all levels (sign-off's count) | release 1.4 |
-| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,212 in `scu` (7,792 and 5,209 xp33 cells, 71 and 3 SLVT flip-flops, no SLVT latch or clock gate) | release 1.4 `make check-slvt` |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -35.1 ps at SS before repair, +9.1 ps after; hold +4.3 ps at FF; clock-pin slew 52.3 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.4 |
-| Kit-update ECO, top | every target met, no banned cell | 5,212 replaced (5,021 swapped, 191 split), none left; setup +10.9 ps at SS before repair, -1.5 ps after (missed, one endpoint); hold +9.7 ps; clock-pin slew 43.2 ps; data slew 298.0 ps; IR 1.64%; SIGNOFF FAIL on slack, open on frozen logic and levels (fault of the tool); +24.6 ps and SIGNOFF OPEN on the tool's items alone in 1.3 | release 1.4, release 1.3 |
+| Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` (7,792 and 5,206 xp33 cells, 71 and 5 SLVT flip-flops, no SLVT latch or clock gate) | release 1.6 `make check-slvt` and the ECOs' logs |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -36.2 ps at SS before repair, +13.1 ps after; hold +5.4 ps at FF; clock-pin slew 56.0 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.6 |
+| Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup +44.9 ps at SS before repair, +44.8 ps after; hold +10.1 ps at FF; clock-pin slew 41.9 ps; data slew 288.9 ps; IR 1.42% and 1.30%; SIGNOFF OPEN on frozen logic and levels alone (faults of the tool); -1.5 ps (FAIL) in 1.4 | release 1.6, release 1.4 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
-Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d, last in release 1.4's sign-off of the partition ECO, and read the same. That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
+Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d, last in release 1.6's sign-offs of both ECOs, and read the same (15,187 changes in the partition, 10,758 at the top). That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
 
 ## Layout of the repository
 
