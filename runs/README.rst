@@ -516,3 +516,43 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - clock-pin slew 53.5 ps, IR 0.51%; not run again: the build folder was lost with the machine, and release 1.6 replaces the run
+   * - `release_1_6 <release_1_6.rst>`_
+     - ``scu_bank``
+     - ``29f51a1``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS, twice on the same layout), recorded
+     - +44.7
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - clock-pin slew 53.1 ps, IR 0.51%
+   * - `release_1_6 <release_1_6.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``29f51a1``
+     - kit-update ECO and whole sign-off (OPEN: frozen, tool), recorded
+     - +13.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,863 banned instances replaced; -36.2 ps before repair; clock-pin slew 56.0 ps, IR 0.51%
+   * - `release_1_6 <release_1_6.rst>`_
+     - ``scu``
+     - ``29f51a1``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS on its second run; the first failed levels alone, run beside the partition's), recorded; own checks (all pass)
+     - +87.7
+     - 0
+     - +7.9
+     - 0
+     - 0 (route and final), 352 router markers kept in the ECO's first route and cleared by its hold session
+     - clock-pin slew 41.4 ps, IR 1.37%/1.28%, flat skew 66.8 ps at SS; trunk mirror pairs within 2.3 ps on sign-off's SPEF
+   * - `release_1_6 <release_1_6.rst>`_
+     - ``scu`` kit-update ECO
+     - ``29f51a1``
+     - kit-update ECO and whole sign-off (OPEN: frozen and levels, tool), recorded
+     - +44.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,211 banned instances replaced; +44.9 ps before repair; clock-pin slew 41.9 ps, IR 1.42%/1.30%
