@@ -192,12 +192,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The route stage created the guard's obstructions after the trunk's own route, in the same session. The router reads obstructions only in the first route of a session, so the full route did not see them. A four-cell test design routed a second net on the +2 track of a run with no violation, and release 1.4's ECO log reads the design once for two routes.
      - High
      - The trunk is routed in a stage of its own that writes ``route_trunk.odb``, and the full route reads it in a new session with the guard standing. After every guarded route an audit stops the stage if any other net has M6 within the layer's spacing of a strip. The audit stopped on release 1.4's route, which has ``u_spine_middle.dst_op_out[13]`` on the +1 track of ``clknet_bank_pair4``.
-     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5's top route was started again with this fix
+     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5's top route was started again with this fix. Release 1.6: 0 other nets on the strips and 0 runs changed after the route and after each of the four top ECO routes
    * - C23
      - A trunk net released while the guard stands is routed again off its track. The ECO's marker loop and its retry for a pin without access point release any net they name, and the test design moved a released run five tracks.
      - Medium
      - Every ECO route keeps the wires of the nets that ``eco_kept_nets`` names, which the top sets to the trunk's seven nets: the marker loop and the spacing mend pass them over, and a pin of theirs without an access point stops the stage with an error instead of releasing the net. The audit after each guarded route still names any run that moved.
-     - ``trunk guard: warning`` lines of the top ECOs
+     - ``trunk guard: warning`` lines of the top ECOs. Release 1.6: no such line; the top's post-route ECO kept 1,668 clock nets' wires and the trunk's runs through a pin without access point and 352 kept markers, and the mirror pairs lie within 2.3 ps on sign-off's SPEF
    * - C24
      - A trunk net whose own cell changes in an ECO lost its wire before the guard read the runs, and the guard went on with six runs and no error.
      - Medium
