@@ -271,3 +271,14 @@ The top ECO's sign-off gave SIGNOFF OPEN, with frozen logic (10,758 changes, lis
      - OPEN: frozen, levels
 
 The kit update cost the top 42.9 ps of setup (+87.7 to +44.8 ps) and the partition 31.6 ps (+44.7 to +13.1 ps). The top kept the plan's 25 ps reserve through the update for the first time; the partition's cost exceeds its reserve, though its ECO still meets timing.
+
+Clock tree by band
+------------------
+
+``make scu-clock-bands`` on the final database: no leaf drives registers of both bands, and 5 leaves of the north band with 64 registers hang below ``wire4531``, a buffer of the gate tree in the south band (4 leaves with 50 registers in release 1.4). The five are the post-route ECO's trims ``clkbuf_eco_trim_0`` to ``_4`` at about x = 270 um, y = 161 um, behind a chain of earlier trims; the path up from them runs from the centre channel through the south band (``wire4531`` at y = 17 um) and up the channel at x = 121 um::
+
+  clock_bands: north leaves on a branch of the other band 5, with 64 registers
+  clock_bands:   path up from the first: clkbuf_eco_trim_0 (268, 161) < clkbuf_trim_778 (268, 161) < clkbuf_trim_711 (269, 161) < clkbuf_trim_595 (268, 162) < clkbuf_trim_373 (268, 161) < clkbuf_split_18 (268, 161) < wire4529 (225, 110) < max_length4530 (121, 54) < clkbuf_leaf_0_clk (121, 54) < wire4531 (228, 17) < max_length4532 (336, 16) < max_length4534 (336, 81) < clkbuf_1_0_1_clk (336, 80) < clkbuf_1_0_0_clk (343, 89) < clkbuf_0_clk (454, 87)
+  clock_bands: south leaves on a branch of the other band 0, with 0 registers
+
+No local tree per tap is built (record 'Top clock trunk study', section Decision), so the tree builder's one tree over the top's registers and clock gates of both bands remains.
