@@ -126,7 +126,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The ceiling on the partition pin trims can leave the window missed by the partitions alone. With the pins 19.8 ps apart and a 25 ps step, a pin can move only if it lies 5.7 ps below its neighbour, and the partitions' view spreads their registers over 68.6 ps.
      - High
      - None yet. A finer step for the pins (sizing the pin buffers) is not written. The window at each session is printed, and the flat skew check judges the result.
-     - Flat skew of the top's kit-update ECO (``make checks-eco``), release 1.2's clone at ``3fbb187``
+     - Flat skew of the top's kit-update ECO (``make checks-eco``), release 1.2's clone at ``3fbb187``. Release 1.6: 70.9 ps at SS and 51.3 ps at FF
    * - C10
      - A hold session that trims does not protect the 25 ps setup reserve. In release 1.2 setup fell from +59.5 ps after the first session to +35.0 ps after the hold sessions.
      - High
@@ -136,7 +136,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The loads move to a new net, so each trimmed leaf is routed in full again. A new net that the incremental global route leaves without guides gets guides on M1 to M4 over its pins, off the clock layers M4 to M7.
      - Medium
      - None yet. In the kit-update ECO's first session 65 nets had no guides after the global route, of 613 trims. The plan now says the leaf is routed again.
-     - Sign-off clock-pin slew of the top's kit-update ECO
+     - Sign-off clock-pin slew of the top's kit-update ECO. Release 1.6: 41.9 ps at TT, 0 of 5,619 pins over 60 ps
    * - C12
      - A leaf driven by a clock gate took the fallback ``BUFx4``, which left 71.7 ps of slew on a 30-register leaf in the partition.
      - High
@@ -166,7 +166,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Trim buffers start on their driver and are legalized beside it, up to four strong buffers within a few um, the kind of stack that raised the top's drop to 2.012% in release 1.1.
      - Low
      - None yet. Sign-off's IR check judges it.
-     - Sign-off ``ir`` of the top's ECOs
+     - Sign-off ``ir`` of the top's ECOs. Release 1.6: 1.37% and 1.28% after the post-route ECO, 1.42% and 1.30% after the kit-update ECO
    * - C18
      - The delay copy ahead of the trunk stopped once the partitions' registers ended less than a step (25 ps) before the top's. A copy moves them about 25.75 ps, so a route that leaves them 50.0 ps early gets one copy and keeps them 24.25 ps early. The partitions alone span 70.9 ps, so the window is about 95 ps at SS, over the 87.5 ps that calls a hold session. No session can move all eight pins when they lie within 2.5 ps, and the leaf trims only delay the top's leaves, so the window stays and the flat skew comes out near 111 ps.
      - High
