@@ -282,3 +282,17 @@ Clock tree by band
   clock_bands: south leaves on a branch of the other band 0, with 0 registers
 
 No local tree per tap is built (record 'Top clock trunk study', section Decision), so the tree builder's one tree over the top's registers and clock gates of both bands remains.
+
+Verdict
+-------
+
+``make signoff-verdict`` ran ``make -k checks`` and ``make -k checks-eco`` once more and printed every sign-off's last line at 18:20::
+
+  scu_bank: SIGNOFF PASS scu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  scu: SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  scu_bank_eco: SIGNOFF OPEN scu_bank_eco (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+  scu_eco: SIGNOFF OPEN scu_eco (not signed off): 27 passed; open: frozen, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+``make checks-eco`` passed every check of both ECOs: flat setup +13.1 ps at SS (the partition's path) and hold +6.2 ps at FF, flat skew 70.9 ps at SS and 51.3 ps at FF, SLVT 1.3% and 0.1%, no banned cell, SRAMs and partitions in place, and the stand-in for frozen logic (every instance kept by name, 423 and 191 splits, 115 and 161 buffers added, none removed).
+
+Release 1.6 is signed off at both levels on the kit as released, with every own check passing and the trunk mirror target met on sign-off's SPEF. Its kit-update ECOs are open on the tool's items alone. The make recipe exits with an error, as it does whenever a sign-off is not PASS. The clone was fast-forwarded after the verdict to run the trunk mirror check as part of ``make checks``, and ``make checks-bad``, on the same outputs (section Checks at the later commit).
