@@ -165,7 +165,7 @@ check-reset-x: $(CHECKS)/reset_x/fakeram_256x64.v
 # than the clean run by a clear step, because the clean run may fail too.
 check-flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/func_SS.txt
 	@mkdir -p $(CHECKS)/bad/flat
-	sed -E 's/^ BUFx12f_ASAP7_75t_SL / BUFx2_ASAP7_75t_SL /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/flat/scu.v
+	sed -E 's/^ BUFx[0-9]+f?_ASAP7_75t_L (place[0-9]+) / HB4xp67_ASAP7_75t_L \1 /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/flat/scu.v
 	@! cmp -s $(CHECK_TOP_NETLIST) $(CHECKS)/bad/flat/scu.v
 	@$(call flat_session,func,SS,$(CHECKS)/bad/flat/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/flat/func_SS.txt)
 	@grep "flat_timing" $(CHECKS)/bad/flat/func_SS.txt
@@ -173,11 +173,11 @@ check-flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat
 	  bad=$$(awk '$$1 == "slack" && $$4 == "setup" {print $$5}' $(CHECKS)/bad/flat/func_SS.txt); \
 	  grep -q "^FAIL flat_timing func SS: setup WNS -" $(CHECKS)/bad/flat/func_SS.txt && awk -v c="$$clean" -v b="$$bad" 'BEGIN { exit !(b < c - 100) }' || \
 	    { echo "FAIL check-flat-timing-bad: the weakened buffers were not caught (setup WNS $$bad ps, clean $$clean ps)"; exit 1; }; \
-	  echo "PASS check-flat-timing-bad: the top's BUFx12f SLVT buffers weakened to BUFx2 fail setup ($$bad ps, clean $$clean ps)"
+	  echo "PASS check-flat-timing-bad: the top's placement repair buffers (place*, data nets only) made delay cells HB4xp67 fail setup ($$bad ps, clean $$clean ps)"
 
 check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/func_SS.txt
 	@mkdir -p $(CHECKS)/bad/skew
-	sed -E 's/^ BUFx12f_ASAP7_75t_L clkbuf_bank_pin3 / BUFx2_ASAP7_75t_L clkbuf_bank_pin3 /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/skew/scu.v
+	sed -E 's/^ BUFx[0-9]+f?_ASAP7_75t_L clkbuf_bank_pin3 / HB4xp67_ASAP7_75t_L clkbuf_bank_pin3 /' $(CHECK_TOP_NETLIST) > $(CHECKS)/bad/skew/scu.v
 	@! cmp -s $(CHECK_TOP_NETLIST) $(CHECKS)/bad/skew/scu.v
 	@$(call flat_session,func,SS,$(CHECKS)/bad/skew/scu.v,$(CHECK_BANK_NETLIST),$(CHECKS)/bad/skew/func_SS.txt)
 	@grep "clock_skew" $(CHECKS)/bad/skew/func_SS.txt
@@ -185,7 +185,7 @@ check-clock-skew-bad: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECKS)/flat/
 	  bad=$$(sed -n 's/^[A-Z]* clock_skew SS: \([0-9.]*\) ps.*/\1/p' $(CHECKS)/bad/skew/func_SS.txt); \
 	  grep -q "^FAIL clock_skew SS: [0-9.]* ps" $(CHECKS)/bad/skew/func_SS.txt && awk -v c="$$clean" -v b="$$bad" 'BEGIN { exit !(b > c + 20) }' || \
 	    { echo "FAIL check-clock-skew-bad: the late partition clock was not caught ($$bad ps, clean $$clean ps)"; exit 1; }; \
-	  echo "PASS check-clock-skew-bad: a BUFx2 at u_bank3's clock pin raises the skew to $$bad ps (clean $$clean ps)"
+	  echo "PASS check-clock-skew-bad: a delay cell HB4xp67 at u_bank3's clock pin raises the skew to $$bad ps (clean $$clean ps)"
 
 # The east half's buffer weakened to BUFx2 delays that half of the trunk
 # as a whole: the check must fail at SS on the images across the root.

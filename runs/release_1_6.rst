@@ -296,3 +296,20 @@ Verdict
 ``make checks-eco`` passed every check of both ECOs: flat setup +13.1 ps at SS (the partition's path) and hold +6.2 ps at FF, flat skew 70.9 ps at SS and 51.3 ps at FF, SLVT 1.3% and 0.1%, no banned cell, SRAMs and partitions in place, and the stand-in for frozen logic (every instance kept by name, 423 and 191 splits, 115 and 161 buffers added, none removed).
 
 Release 1.6 is signed off at both levels on the kit as released, with every own check passing and the trunk mirror target met on sign-off's SPEF. Its kit-update ECOs are open on the tool's items alone. The make recipe exits with an error, as it does whenever a sign-off is not PASS. The clone was fast-forwarded after the verdict to run the trunk mirror check as part of ``make checks``, and ``make checks-bad``, on the same outputs (section Checks at the later commit).
+
+Checks at the later commit
+--------------------------
+
+After the verdict the clone was fast-forwarded to ``cfe2d08``, whose changes after ``29f51a1`` are the trunk mirror check (images across the root, part of ``make checks``, with ``make check-trunk-mirror-bad``), records and documents; no stage input changed. ``make -k checks`` passed every check, the trunk mirror check among them (15 pairs within 2.3 ps at SS and 2.2 ps at FF).
+
+``make -k checks-bad`` then showed two broken inputs that no longer broke anything on this release's netlists:
+
+- ``check-flat-timing-bad`` stopped before its session: it weakened the top's BUFx12f SLVT buffers, and release 1.6's top has none (24 SLVT cells, none a BUFx12f), so the broken copy equalled the netlist.
+- ``check-clock-skew-bad`` put a BUFx2 at ``u_bank3``'s clock pin buffer. That raised the flat skew from 66.8 to 89.5 ps, which the check correctly passed; the step was too small for this tree.
+
+The scan, reset, SLVT and trunk mirror checks failed on their broken inputs as they should. Both generators were rewritten so that their step does not depend on one release's cell mix: the flat timing check's copy makes each of the top's placement repair buffers (``place*``, on data nets only) the delay cell HB4xp67, and the skew check's copy puts HB4xp67 at ``clkbuf_bank_pin3``. A first version of the flat timing copy weakened every BUFx16f not named ``clk*``. That also hit the tree's ``delaybuf_*_clk`` buffers, and flat timing failed on hold (-167.6 ps) with setup unchanged, so it was replaced. Run in the clone on release 1.6's outputs, both checks fail on their inputs::
+
+  FAIL flat_timing func SS: setup WNS -950.8 ps TNS -918068.0 ps (2073 failing), hold WNS 14.9 ps TNS 0.0 ps (0 failing)
+  PASS check-flat-timing-bad: the top's placement repair buffers (place*, data nets only) made delay cells HB4xp67 fail setup (-950.820 ps, clean 44.708 ps)
+  FAIL clock_skew SS: 211.9 ps over 64827 clk flip-flops (latest 802.6 ps at u_bank3/g_subbank[1].u_subbank.u_rmw.read_word[1]_reg/CLK, earliest 508.3 ps at u_spine_west.src_op_out[40]_reg/CLK)
+  PASS check-clock-skew-bad: a delay cell HB4xp67 at u_bank3's clock pin raises the skew to 211.9 ps (clean 66.8 ps)
