@@ -1289,5 +1289,9 @@ Open items
      - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4 closes the item: +32.4 ps at SS at the top's sign-off and in flat timing, +49.1 ps in the partition (record 'Release 1.4 run'). Its top kit-update ECO cost 21.5 ps of that, within the reserve, but repaired only to its own 10 ps margin and read -1.5 ps at sign-off once routed, so the kit-update ECO now repairs to 25 ps (``6431adc``). Release 1.6: +87.7 ps at the top, +44.7 ps in the partition; the kit-update ECO cost the top 42.9 ps (to +44.8 ps at its sign-off) and the partition 31.6 ps (to +13.1 ps), so the top keeps the reserve through the update and the partition's cost exceeds the 25 ps while its ECO still meets timing.
    * - Static drop of the top
      - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
+   * - Local clock tree per tap
+     - Not built. The top's registers and clock gates of both bands hang on one tree from the tree builder below the trunk's taps. A trial of a local tree per tap read -88 ps of setup at global route and a skew estimate of 116 ps, and was not adopted (record 'Top clock trunk study', section Decision). In release 1.6, 5 north leaves with 64 registers hang below a south-band buffer of the gate tree (4 leaves with 50 registers in release 1.4), while flat skew is 66.8 ps at SS and 49.5 ps at FF against 100 ps (record 'Release 1.6 run', section Clock tree by band). The R/C calibration of the clock wire is committed with its generator (``flow/scu/clock_rc.tcl``, ``scripts/rc_calibrate.py``), and the tree is not balanced on it.
+   * - Repeatability of routes
+     - Detailed routes do not repeat across machines and sessions at the same thread counts: the partition's post-route ECO read +49.1, +40.1 and +44.7 ps of setup before repair from the same inputs in releases 1.4, 1.5 and 1.6. Figures of one release are therefore not a prediction for the next.
    * - Release run
      - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours. Release 1.4 (``a34106e``) gave SIGNOFF PASS at both levels with every own check passing, SIGNOFF OPEN on the tool's item alone for the partition ECO, and SIGNOFF FAIL on setup (-1.5 ps) for the top ECO. Release 1.5 (``91e2bd9``, the partition stages run at ``d79acbb``, whose partition inputs are the same) carries the trunk guard and the kit-update ECO's 25 ps margin. Release 1.6 (``29f51a1``) gave SIGNOFF PASS at both levels with every own check passing (flat skew 66.8 ps at SS, trunk mirror within 2.3 ps), and SIGNOFF OPEN on the tool's items alone for both kit-update ECOs (record 'Release 1.6 run'). Its steps after the top's GDS ran by hand in the next working session, in a different grouping, and the top's sign-off ran twice because the first started beside the partition's and failed its levels item.
