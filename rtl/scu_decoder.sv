@@ -152,7 +152,12 @@ module scu_decoder (
   // counting enable applies to lookups taken after the write
   assign src_need = (flit_lookup & ~control[0]) ? 8'h00 : flit_src_place;
   assign dst_need = (flit_lookup & ~control[0]) ? 8'h00 : flit_dst_place;
-  assign hold = (flit_clear & clear_busy) | (flit_report & status_request);
+
+  // every flit waits here while a clear is in progress, so that no partition
+  // takes an access after the clear before every partition has finished it
+  // and the clear-done record has been formed; a REPORT waits for the status
+  // record of the one before
+  assign hold = clear_busy | (flit_report & status_request);
 
   // configuration registers
   always_ff @(posedge clk) begin

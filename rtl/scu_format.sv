@@ -41,6 +41,7 @@ module scu_format (
   logic [12:0] index;
   logic        load;
   logic        take_status;
+  logic        merge_turn;
   logic        ecc_report;
   logic        is_reply;
   logic        is_wrap;
@@ -72,10 +73,12 @@ module scu_format (
     .index     (index)
   );
 
-  // one record or status request per free output register
+  // one record or status request per free output register; after a status
+  // record the merge has the next turn if it has a record waiting, so that
+  // a run of REPORTs holds no record back for more than one status record
   assign load = ~out_valid;
-  assign take_status = load & status_request;
-  assign in_take = load & in_valid & ~status_request;
+  assign take_status = load & status_request & ~(merge_turn & in_valid);
+  assign in_take = load & in_valid & (~status_request | merge_turn);
   assign status_taken = take_status;
 
   // record filter
@@ -115,14 +118,20 @@ module scu_format (
     end
   end
 
-  // clear-done count and output valid
+  // clear-done count, merge turn and output valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen <= 3'd0;
+      merge_turn <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (in_take & is_clear) begin
         clear_seen <= clear_seen + 3'd1;
+      end
+      if (take_status) begin
+        merge_turn <= 1'b1;
+      end else if (in_take) begin
+        merge_turn <= 1'b0;
       end
       out_valid <= out_valid ? ~out_take : emit;
     end
