@@ -10,12 +10,15 @@ $(KIT_UPDATE)/kit_update.sha: FORCE
 	  sha256sum $$inputs scripts/kit_update.py > $@.new && \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The banned cells' Liberty lets the ECOs' sign-off read the start
+# databases; no stage of the flow reads it.
 KIT_UPDATE_VIEWS := $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/banned.txt
-$(KIT_UPDATE_VIEWS) &: $(KIT_UPDATE)/kit_update.sha
+KIT_BANNED_LIBS := $(foreach corner,SS TT FF,$(KIT_UPDATE)/banned/banned_$(corner).lib.gz)
+$(KIT_UPDATE_VIEWS) $(KIT_BANNED_LIBS) &: $(KIT_UPDATE)/kit_update.sha
 	$(PYTHON) scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE) > $(KIT_UPDATE)/kit_update.log 2>&1 || \
 	  { tail -20 $(KIT_UPDATE)/kit_update.log; exit 1; }
 	@grep -E "^(banned|PASS)" $(KIT_UPDATE)/kit_update.log
-kit-update: $(KIT_UPDATE_VIEWS)
+kit-update: $(KIT_UPDATE_VIEWS) $(KIT_BANNED_LIBS)
 
 # per-layer comparison with the kit
 kit-update-check: $(KIT_UPDATE_VIEWS)

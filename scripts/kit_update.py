@@ -18,6 +18,8 @@ CAP_SCALE = {1: 1.10, 2: 1.10, 3: 1.10, 4: 1.06, 5: 1.06, 6: 1.06, 7: 1.06}
 WIRE_SCALE = 1.10
 
 CELL_HEADER = re.compile(r'^[ \t]*cell[ \t]*\([ \t]*"?([^")\s]+)"?[ \t]*\)[ \t]*\{', re.M)
+LIBRARY_NAME = re.compile(r"library\s*\(\s*[^)\s]+\s*\)")
+TEMPLATE_HEADER = re.compile(r"\b(lu_table_template|power_lut_template)\s*\(\s*(\w+)\s*\)\s*\{")
 LIBERTY_TOKEN = re.compile(r'"(?:\\.|[^"\\])*"|/\*.*?\*/|[{}]', re.S)
 
 RULES_HEADER = re.compile(r"^Metal (\d+) (RESOVER|OVERUNDER|OVER|UNDER|DIAGUNDER)\b")
@@ -108,7 +110,7 @@ def ban_kind(name, body, slvt):
     return None
 
 
-def update_liberty(source, target_dir, banned):
+def update_liberty(source, target_dir, banned, banned_text):
     text = read_text(source)
     slvt = "_SLVT_" in source.name
     suffix = "_ASAP7_75t_SL" if slvt else None
@@ -125,6 +127,7 @@ def update_liberty(source, target_dir, banned):
             position = end
             removed.append(name)
             banned.setdefault(name, kind)
+            banned_text.append((source, text[:groups[0][1]], text[start:end]))
     kept.append(text[position:])
     total = len(groups)
     if len(removed) == total:
@@ -135,6 +138,43 @@ def update_liberty(source, target_dir, banned):
     if left != total - len(removed):
         raise KitError(f"{target.name}: {left} cells written, expected {total - len(removed)}")
     return total, removed, target
+
+
+def header_templates(header, path):
+    templates = {}
+    for match in TEMPLATE_HEADER.finditer(header):
+        end = header.find("}", match.end())
+        if end < 0:
+            raise KitError(f"{path.name}: template {match.group(2)} has no closing brace")
+        templates[match.group(2)] = header[match.start():end + 1]
+    return templates
+
+
+# The banned cells of one corner, for tools that read a database from before
+# the update. The first source's library header is kept, with the templates
+# of the others that it lacks.
+def write_banned_liberty(corner, entries, target):
+    if not entries:
+        raise KitError(f"no banned cell at {corner}")
+    first_source, first_header, _ = entries[0]
+    header = LIBRARY_NAME.sub(f"library (scu_kit_banned_{corner})", first_header, count=1)
+    if header == first_header:
+        raise KitError(f"{first_source.name}: no library name in its header")
+    templates = header_templates(first_header, first_source)
+    extra = []
+    for source, source_header, _ in entries:
+        for name, body in header_templates(source_header, source).items():
+            if name not in templates:
+                templates[name] = body
+                extra.append("  " + body + "\n")
+            elif re.sub(r"\s+", "", templates[name]) != re.sub(r"\s+", "", body):
+                raise KitError(f"{source.name}: template {name} differs from the one already written")
+    cells = [body for _, _, body in entries]
+    write_text(target, header + "".join(extra) + "".join(cells) + "}\n")
+    written = cell_groups(read_text(target), target)
+    if len(written) != len(cells):
+        raise KitError(f"{target.name}: {len(written)} cells written, expected {len(cells)}")
+    return len(cells)
 
 
 def scaled(value, factor):
@@ -238,15 +278,26 @@ def main():
         # liberty
         banned = {}
         by_corner = {}
+        banned_text = {}
         summary = []
         for source in libs:
             corner = next(name for name in CORNERS if f"_{name}_" in source.name)
-            total, removed, target = update_liberty(source, lib_dir, banned)
+            total, removed, target = update_liberty(source, lib_dir, banned, banned_text.setdefault(corner, []))
             by_corner.setdefault(corner, set()).update(removed)
             state = target.name if target else "not written, every cell is banned"
             summary.append(f"liberty {source.name}: {total} cells, {len(removed)} removed, {state}")
         if len({frozenset(names) for names in by_corner.values()}) != 1:
             raise KitError("the corners do not ban the same cells")
+
+        # banned cells alone, per corner
+        banned_dir = out / "banned"
+        if banned_dir.exists():
+            shutil.rmtree(banned_dir)
+        banned_dir.mkdir()
+        for corner in CORNERS:
+            target = banned_dir / f"banned_{corner}.lib.gz"
+            count = write_banned_liberty(corner, banned_text[corner], target)
+            summary.append(f"liberty {target.name}: {count} banned cells")
         with open(out / "banned.txt", "w") as handle:
             for name in sorted(banned):
                 handle.write(f"{name} {banned[name].replace(' ', '_')}\n")

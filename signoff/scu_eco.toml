@@ -21,10 +21,14 @@ reason = "the kit-update ECO only swaps banned cells, resizes, buffers and rerou
 
 # Updated views: banned cells removed, wire capacitance raised. The RVT
 # buffer library is read for BUFx2_ASAP7_75t_R, the drive of the SDC's inputs.
+# The banned cells' own Liberty is read too, so that the start database's
+# cells are known to the frozen check; make check-banned keeps them out of
+# the result.
 [[corner]]
 name = "SS"
 role = "slow"
 rcx = "$kit/rcx_patterns.rules"
+extra_lib = ["$kit/banned/banned_SS.lib.gz"]
 lib = [
   "$kit/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
   "$kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
@@ -37,6 +41,7 @@ lib = [
 name = "TT"
 role = "typical"
 rcx = "$kit/rcx_patterns.rules"
+extra_lib = ["$kit/banned/banned_TT.lib.gz"]
 lib = [
   "$kit/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
   "$kit/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
@@ -49,6 +54,7 @@ lib = [
 name = "FF"
 role = "fast"
 rcx = "$kit/rcx_patterns.rules"
+extra_lib = ["$kit/banned/banned_FF.lib.gz"]
 lib = [
   "$kit/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
   "$kit/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
