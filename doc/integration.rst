@@ -99,7 +99,7 @@ Both resets are active low, asserted asynchronously and released synchronously i
      - 8 cycles of ``mgmt_clk`` and 32 cycles of ``clk``
      - ``ex_valid`` is low from the fall of ``mgmt_rst_n``, and ``ex_ready`` may be high in the first cycle after it rises
 
-What each reset alone clears and keeps is listed in the interface specification (section Resets). A record is never split by a reset.
+What each reset alone clears and keeps is listed in the interface specification (section Resets). A reset loses only whole records, except that a reply whose header the receiver has taken loses its counts flit when ``mgmt_rst_n`` falls before that flit is taken. A receiver that is not reset with ``mgmt_rst_n`` must then drop the header.
 
 Port budgets
 ------------

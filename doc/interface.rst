@@ -217,7 +217,7 @@ Configuration write
      - ``REPORT``
      -
      -
-     - Any write produces one status record.
+     - Any write produces one status record, with ``CONTROL`` and the dropped-flit count as they are when the record is formed.
 
 A write to any other register number is dropped and counted in the dropped-flit count. ``COUNT_EN`` acts on every lookup result taken after the write. ``WRAP_EN`` and ``CORR_EN`` act where records are formatted, so they act on every record formatted after the write. For operations still in progress when one of them is written, either outcome may be seen. Software should set them before traffic starts.
 
@@ -333,7 +333,7 @@ Clear-done record: bits 63:61 are 4 and every other bit is zero.
 Counting and records
 --------------------
 
-Every counter starts at zero after a core reset. Updates and commands to one counter act in the order in which their flits were taken. Each update that carries either count past its maximum wraps that count and leaves one wrap record, flagging both counts if both wrapped. Several updates can be combined into one addition inside the block, so one wrap record can stand for several updates. A count never wraps twice in one combined addition.
+Every counter starts at zero after a core reset. Updates and commands to one counter act in the order in which their flits were taken. Each update that carries either count past its maximum wraps that count and leaves one wrap record, flagging both counts if both wrapped. Several updates can be combined into one addition inside the block. Updates combined into one addition are one access: they give at most one record, with the ECC status of the word that the addition read and the wrap flags of the sum. A count never wraps twice in one combined addition.
 
 An access reads the word and checks it. A single-bit error is corrected, and the corrected value is written back. An uncorrectable word is taken as zero: a read returns zero counts with ECC status 2, an update adds to zero, and the counter holds the new value with good check bits afterwards.
 
@@ -384,16 +384,16 @@ Order of results
    * - Records of different counters
      - Order is free.
    * - Status record and other records
-     - Order is free.
+     - Order is free, but a run of ``REPORT`` writes holds no other record back: the other records share the export stream with the status records.
    * - Clear of all counters
-     - Every access taken before the clear acts on the counters, and its record leaves before the clear-done record. Every access taken after the clear acts on zeroed counters. The clear-done record leaves after all counters are zero. While a clear is in progress a second ``CLEAR`` write is held at the input until the first finishes.
+     - Every access taken before the clear acts on the counters, and its record leaves before the clear-done record. Every access taken after the clear acts on zeroed counters, and its record leaves after the clear-done record. The clear-done record leaves after all counters are zero. While a clear is in progress every flit behind the ``CLEAR`` write is held at the input until the clear-done record has been formed.
    * - Export stream stalled
      - Records wait in the block. When its buffers are full, ``lk_ready`` falls. Nothing is lost, and flow resumes when ``ex_ready`` rises.
 
 Throughput
 ----------
 
-The block takes one lookup result in every cycle of ``clk`` without lowering ``lk_ready`` when results are spread evenly over the classes, and also when every result names the same interface and classes. Counter commands and configuration writes take one cycle each on the stream. Read replies leave at most at one flit per ``mgmt_clk`` cycle, so a long run of reads lowers ``lk_ready``.
+The block takes one lookup result in every cycle of ``clk`` without lowering ``lk_ready`` when the source and destination classes are uniform and independent of the interface, and also when every result names the same interface and classes. Counter commands and configuration writes take one cycle each on the stream. A ``REPORT`` write is held at the input until the status record of the previous ``REPORT`` has been formed, and the flits behind a ``CLEAR`` are held as the order table says. Read replies leave at most at one flit per ``mgmt_clk`` cycle, so a long run of reads lowers ``lk_ready``.
 
 Resets
 ------
@@ -426,13 +426,13 @@ A reset of one domain alone:
      - What is lost
      - What stays
    * - ``rst_n`` alone
-     - Every counter, every operation and record inside the core domain, and whole records waiting in the crossing buffer
-     - A whole record in the export output stage, which is still offered on ``ex_`` and leaves as usual
+     - Every counter, every operation and record inside the core domain, and the records in the crossing buffer that the export side has not read when it stops, at most 4 Tc + 3 Tm after ``rst_n`` falls (Tc and Tm the ``clk`` and ``mgmt_clk`` periods)
+     - The records in the export output stage (two flits), which are still offered on ``ex_`` and leave as usual
    * - ``mgmt_rst_n`` alone
      - Whole records in the crossing buffer and in the export output stage
      - Every counter and every record not yet in the crossing buffer. Counting goes on, and records wait until the reset ends.
 
-A record is never split by a reset: each reply on ``ex_`` has both of its flits, and the stream is framed correctly after every reset. Records lost by a reset are whole records.
+A reset loses only whole records, and the stream is framed correctly after every reset, with one exception. When ``mgmt_rst_n`` falls after the receiver has taken the header of a reply and before it has taken the counts flit, the export output stage is cleared and the counts flit is lost. A receiver that is not reset with ``mgmt_rst_n`` must then drop that header.
 
 Scan and test
 -------------
@@ -488,7 +488,7 @@ Each of the eight bank partitions (``scu_bank``) has the following ports, all in
      - 1, 2, 2
      - Scan
 
-Each operation port has a queue of 8 operations. The sender starts with 8 credits for each port, spends one for each operation and gains one for each credit pulse. An operation sent without a credit is an error of the sender. A record is sent only with a record credit. The partition starts with 4 record credits after reset.
+Each operation port has a queue of 8 operations. The sender starts with 8 credits for each port, spends one for each operation and gains one for each credit pulse. A credit may be spent in the cycle of its pulse. An operation sent without a credit is an error of the sender. A record is sent only with a record credit. The partition starts with 4 record credits after reset.
 
 Operation format (``src_op`` and ``dst_op``):
 
@@ -506,7 +506,7 @@ Operation format (``src_op`` and ``dst_op``):
    * - 37:32
      - Tag (commands)
    * - 31:0
-     - Payload (commands). An update carries its length in bits 15:0 and adds one packet.
+     - Payload (commands). An update carries its length in bits 15:0 and adds one packet. An update ignores the tag and payload bits 31:16.
 
 A clear arrives on both ports in the same cycle. The partition finishes every operation that arrived before it, zeroes all four sub-banks and queues one clear-done record. It takes the operations that follow from then on, and their records leave after the clear-done record. A clear-done record from a partition follows every record of the operations that came before the clear.
 

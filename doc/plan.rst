@@ -121,7 +121,7 @@ Decoder and dispatch
 
 A lookup result needs the source port of partition interface[2:0] XOR source class[2:0] and the destination port of partition interface[2:0] XOR destination class[2:0]. A counter command needs the source port for matrix 0 or the destination port for matrix 1 of one partition. A clear of all counters needs all 16 ports in the same cycle. The dispatch takes a flit from the decode register only when each port that it needs has a credit, and spends one credit on each. Otherwise the flit waits and the intake fills. An update carries the packet length in payload bits 15:0 and adds one packet.
 
-``COUNT_EN`` is applied at dispatch. While it is 0, a lookup result in the decode register needs no port and is taken with no effect. A ``CONTROL`` write takes effect when the dispatch takes it, so every flit behind it sees the new value. A second ``CLEAR`` waits in the decode register until the clear-done record of the first has been formatted, and a second ``REPORT`` waits until the status record of the first has been formed.
+``COUNT_EN`` is applied at dispatch. While it is 0, a lookup result in the decode register needs no port and is taken with no effect. A ``CONTROL`` write takes effect when the dispatch takes it, so every flit behind it sees the new value. Every flit behind a ``CLEAR`` waits in the decode register until the clear-done record has been formed, so that no partition takes an access behind the clear while another is still clearing, and the records of those accesses leave after the clear-done record. A second ``REPORT`` waits until the status record of the first has been formed.
 
 Spine
 ~~~~~
@@ -137,7 +137,7 @@ Each partition delivers its records to a merge node in the south band below its 
 
 Under contention a node gives the upstream chain one turn for each partition upstream of it, then its own slots one turn. Every partition of a half therefore gets an equal share of the chain. The centre merge alternates between the halves, so each partition gets one eighth of the export when all are busy. Records of one partition keep their order through the nodes and the centre, which keeps the order of records of one counter (see Record path).
 
-The formatter forms the status record, and serves a pending ``REPORT`` before the next record from the merge. It applies the inverse hash and the record rules of the interface specification. ``WRAP_EN`` and ``CORR_EN`` act at this point. When ``WRAP_EN`` is 0 a wrap record is turned into an error record or dropped, by its ECC status, and when ``CORR_EN`` is 0 an error record with status 1 is dropped. The formatter counts the clear-done records of the partitions and writes one clear-done record when it has one from each of the eight.
+The formatter forms the status record. After each status record the merge has the next turn if it has a record waiting, so a run of ``REPORT`` writes delays a record from the merge by at most one status record. It applies the inverse hash and the record rules of the interface specification. ``WRAP_EN`` and ``CORR_EN`` act at this point. When ``WRAP_EN`` is 0 a wrap record is turned into an error record or dropped, by its ECC status, and when ``CORR_EN`` is 0 an error record with status 1 is dropped. The formatter counts the clear-done records of the partitions and writes one clear-done record when it has one from each of the eight.
 
 Crossing and ``ex_`` stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +402,7 @@ A write of 1 to ``CLEAR.START`` is dispatched as an operation of kind 6 on all 1
 4. When all four sub-banks have taken the clear and are idle, the partition places one clear-done record in its record queue, and both ports take later operations again. The clear-done record goes ahead of sub-bank records in the arbiter. Every record of an earlier operation is already in the queue or sent, because a sub-bank is idle only when its record buffer is empty.
 5. The top writes one clear-done export record when it has received a clear-done record from each of the eight partitions.
 
-The decoder holds a second ``CLEAR`` write until the clear-done record of the first has been formatted. The top waits for these completions and does not use ``idle`` for a clear, because ``idle`` can be high before a clear reaches the partition and can fall again after it.
+The decoder holds every flit behind a ``CLEAR`` write until the clear-done export record has been formed (see Decoder and dispatch). The top waits for these completions and does not use ``idle`` for a clear, because ``idle`` can be high before a clear reaches the partition and can fall again after it.
 
 After a core reset each sub-bank zeroes its 256 rows in the same way, and the partition raises ``idle`` when all four are done and its queues are empty.
 
