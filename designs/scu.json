@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=both_resets",
-      "+test=config"
+      "+test=config",
+      "+test=record_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -551,6 +551,7 @@ module scu_tb;
   int errors_seen;
   int status_seen;
   int clears_seen;
+  int early_records;
 
   function automatic bit lossable(item_t item);
     return item.core_loss != 8'd0 || item.mgmt_loss != 8'd0;
@@ -666,6 +667,19 @@ module scu_tb;
     end
   endfunction
 
+  // a record of an access taken after a clear leaves after its clear-done record; a clear-done
+  // record that a reset may have lost orders nothing
+  function automatic void after_clear(item_t item, logic [63:0] first, logic [63:0] second);
+    foreach (clear_expected[i])
+      if (clear_expected[i].core_loss == 8'd0 && clear_expected[i].mgmt_loss == 8'd0
+          && clear_expected[i].flit < item.flit) begin
+        early_records = early_records + 1;
+        fail($sformatf("%s of flit %0d ahead of the clear-done record of the CLEAR at flit %0d",
+                       record_text(first, second), item.flit, clear_expected[i].flit));
+        return;
+      end
+  endfunction
+
   // a wrap record against the head segment of its counter
   function automatic int match_wraps(int index, logic packet, logic bytes, int count);
     token_t token;
@@ -769,8 +783,10 @@ module scu_tb;
         end
       endcase
 
-      if (result == MATCH_DONE)
+      if (result == MATCH_DONE) begin
+        after_clear(item, first, second);
         return;
+      end
       if (result == MATCH_FAIL) begin
         fail($sformatf("counter %0d: expected %s, seen %s", index, item_text(index, item), record_text(first, second)));
         return;
@@ -960,6 +976,7 @@ module scu_tb;
   int          ready_low_cycles;
   int          reset_cycles;
   realtime     last_taken_time;
+  realtime     read_taken [64];
 
   function automatic int region_interface();
     return interface_base | (below(64) & interface_mask);
@@ -1037,6 +1054,8 @@ module scu_tb;
         fail("flit taken on lk_ while rst_n is low");
       take_flit(lk_data);
       last_taken_time = $realtime;
+      if (lk_data[63:62] == 2'b01 && lk_data[61:59] <= OP_READ_CLEAR)
+        read_taken[lk_data[58:53]] = $realtime;
       if (holding_queued)
         queued_taken = queued_taken + 1;
     end
@@ -1077,6 +1096,7 @@ module scu_tb;
   realtime     probe_intake;
   realtime     probe_arrival;
   int          probe_tag;
+  realtime     reply_left [64];
 
   always @(negedge mgmt_rst_n) begin
     mgmt_reset_seen = 1'b1;
@@ -1110,6 +1130,7 @@ module scu_tb;
         counts_due = 1'b1;
         if (int'(ex_data[59:54]) == probe_tag && probe_arrival == 0.0)
           probe_arrival = $realtime;
+        reply_left[ex_data[59:54]] = $realtime;
       end else begin
         record_arrived(ex_data, 64'd0);
       end
@@ -2257,6 +2278,144 @@ module scu_tb;
     end
   endtask
 
+  // replies and status records may interleave, but a REPORT is taken as soon as the status
+  // record of the one before has been formed, so the formatter sees a status request in almost
+  // every cycle of the run; each reply must still leave within a bound that does not grow with
+  // the length of the run
+  task automatic report_run();
+    localparam int READS = 40;
+    localparam int REPORTS = 600;
+    // 40 replies with a status record after each are 120 flits, about 265 clk cycles; the rest covers the read latency
+    localparam int WAIT_LIMIT = 400;
+    int replies_before;
+    int status_before;
+    int cycles;
+    int worst;
+    int late;
+    int missing;
+    traffic = TRAFFIC_OFF;
+    export_mode = EXPORT_ON;
+    drain();
+    replies_before = replies_seen;
+    status_before = status_seen;
+    for (int tag = 0; tag < READS; tag++) begin
+      reply_left[tag] = 0.0;
+      send(command_flit(OP_READ, tag, below(COUNTERS), random32()));
+    end
+    for (int report = 0; report < REPORTS; report++)
+      send(config_flit(REG_REPORT, random32()));
+    drain();
+
+    worst = 0;
+    late = 0;
+    missing = 0;
+    for (int tag = 0; tag < READS; tag++) begin
+      if (reply_left[tag] == 0.0) begin
+        missing = missing + 1;
+        continue;
+      end
+      cycles = int'((reply_left[tag] - read_taken[tag]) / clk_period);
+      if (cycles > worst)
+        worst = cycles;
+      if (cycles > WAIT_LIMIT)
+        late = late + 1;
+    end
+    $display("report run: %0d replies and %0d status records for %0d reads and %0d REPORTs, worst reply wait %0d clk cycles, %0d replies over %0d",
+             replies_seen - replies_before, status_seen - status_before, READS, REPORTS, worst, late, WAIT_LIMIT);
+    if (missing > 0 || replies_seen - replies_before != READS || status_seen - status_before != REPORTS)
+      fail($sformatf("report run: %0d replies and %0d status records seen, %0d and %0d expected",
+                     replies_seen - replies_before, status_seen - status_before, READS, REPORTS));
+    if (late > 0)
+      fail($sformatf("report run: %0d replies waited more than %0d clk cycles, the worst %0d",
+                     late, WAIT_LIMIT, worst));
+  endtask
+
+  // partition 0 keeps replies in its sub-banks behind a stalled export stream while partition 1
+  // zeroes its rows for a CLEAR and could go on with the accesses behind it; the clear-done
+  // record is written only on the eighth partition's, so every record of those accesses must
+  // wait for the replies of partition 0
+  task automatic clear_order();
+    localparam int READS = 32;
+    localparam int STALL_CYCLES = 1000;
+    int byte_counter;
+    int packet_counter;
+    int error_counter;
+    int index;
+    int clear_position;
+    int wrap_position;
+    int after_clear;
+    int ahead;
+    byte_counter = counter_index(0, 1, 0);
+    packet_counter = counter_index(1, 1, 0);
+    error_counter = counter_index(0, 1, 8);
+    traffic = TRAFFIC_OFF;
+    export_mode = EXPORT_ON;
+    drain();
+    set_control(3'b111);
+    flush_sends();
+    export_mode = EXPORT_OFF;
+    wait_mgmt(2);
+    order_first.delete();
+    order_on = 1'b1;
+
+    // replies of partition 0 fill the export path
+    for (int read = 0; read < READS; read++)
+      read_counter(partition_counter(0, read), 1'b0);
+    settle_sends(300);
+    wait_clk(200);
+
+    // accesses of partition 1 behind the clear: two wraps, an error record and two replies
+    send(config_flit(REG_CLEAR, 32'd1));
+    write_counter(byte_counter, 24'd5, 32'hFFFF_FF00);
+    write_counter(packet_counter, 24'hFF_FFFE, 32'd40);
+    send(command_flit(OP_INJECT, next_tag(), error_counter, 32'h0000_0003));
+    for (int lookup = 0; lookup < 4; lookup++)
+      send(lookup_flit(1, 0, 0, 300));
+    send(command_flit(OP_INJECT, next_tag(), error_counter, 32'h0000_0000));
+    read_counter(byte_counter, 1'b0);
+    read_counter(packet_counter, 1'b1);
+    wait_clk(STALL_CYCLES);
+    export_mode = EXPORT_ON;
+    drain();
+    order_on = 1'b0;
+
+    // positions in the order records left, counted from 1
+    clear_position = 0;
+    wrap_position = 0;
+    after_clear = 0;
+    ahead = 0;
+    foreach (order_first[i]) begin
+      index = int'(order_first[i][52:40]);
+      if (order_first[i][63:61] == RECORD_CLEAR_DONE && clear_position == 0)
+        clear_position = i + 1;
+      if (order_first[i][63:61] > RECORD_ERROR)
+        continue;
+      if (index != byte_counter && index != packet_counter && index != error_counter)
+        continue;
+      after_clear = after_clear + 1;
+      if (clear_position == 0)
+        ahead = ahead + 1;
+      if (index == byte_counter && order_first[i][63:61] == RECORD_WRAP && wrap_position == 0)
+        wrap_position = i + 1;
+    end
+    $display("clear order: clear-done record %0d of %0d, byte wrap of counter 0x%04h %0d, %0d of %0d records of accesses after the CLEAR ahead of it",
+             clear_position, order_first.size(), byte_counter, wrap_position, ahead, after_clear);
+    if (clear_position == 0 || after_clear != 5)
+      fail($sformatf("clear order: clear-done record at %0d and %0d records of accesses after the CLEAR, 5 expected",
+                     clear_position, after_clear));
+    if (ahead > 0)
+      fail($sformatf("clear order: %0d records of accesses taken after the CLEAR left ahead of its clear-done record",
+                     ahead));
+  endtask
+
+  task automatic run_record_order();
+    start_up();
+    report_run();
+    clear_order();
+    $display("records of accesses after a CLEAR ahead of its clear-done record: %0d", early_records);
+    finish_run(64);
+  endtask
+
   initial begin
     logic [63:0] seed;
     errors = 0;
@@ -2322,6 +2481,11 @@ module scu_tb;
     probe_intake = 0.0;
     probe_arrival = 0.0;
     probe_tag = 64;
+    early_records = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      read_taken[tag] = 0.0;
+      reply_left[tag] = 0.0;
+    end
     pair_interface = 0;
     pair_source = 0;
     pair_destination = 0;
@@ -2347,6 +2511,7 @@ module scu_tb;
       "mgmt_reset": run_mgmt_reset();
       "both_resets": run_both_resets();
       "config": run_config();
+      "record_order": run_record_order();
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_bench();
