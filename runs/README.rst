@@ -556,3 +556,13 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 0
      - 0
      - 5,211 banned instances replaced; +44.9 ps before repair; clock-pin slew 41.9 ps, IR 1.42%/1.30%
+   * - `record_order <record_order.rst>`_
+     - ``scu`` RTL
+     - ``6005988``
+     - testbench run record_order on the RTL before and after the change of ``5941248``
+     -
+     -
+     -
+     -
+     -
+     - worst reply wait in a REPORT run 1,493 to 240 cycles; records after a CLEAR ahead of its clear-done record 5 to 0
