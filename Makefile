@@ -71,8 +71,8 @@ signoff-scu-checks: signoff-scu
 # one sign-off; its exit status is kept for the verdict
 signoff-scu_bank: scu_bank-final scu_bank-views
 signoff-scu: scu-final
-signoff-scu_bank_eco: scu_bank-kit-eco scu_bank-kit-views eco-synth $(KIT_BANNED_LIBS)
-signoff-scu_eco: scu-kit-eco eco-synth $(KIT_BANNED_LIBS)
+signoff-scu_bank_eco: scu_bank-kit-eco scu_bank-kit-views eco-synth $(KIT_BANNED_LIBS) signoff/scu_bank_eco.except.toml
+signoff-scu_eco: scu-kit-eco eco-synth $(KIT_BANNED_LIBS) signoff/scu_eco.except.toml
 $(addprefix signoff-,$(SIGNOFF_NAMES)):
 	@mkdir -p build/signoff; name=$(@:signoff-%=%); \
 	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \

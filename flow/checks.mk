@@ -279,6 +279,7 @@ checks-eco-bad:
 	  $(MAKE) --no-print-directory check-macros-eco-bad || status=1; \
 	  $(MAKE) --no-print-directory check-eco-logic-bad || status=1; \
 	  $(MAKE) --no-print-directory check-kit-swap-netlist-bad || status=1; \
+	  $(MAKE) --no-print-directory frozen-except-bad || status=1; \
 	  if [ $$status -ne 0 ]; then echo "FAIL checks-eco-bad"; exit 1; fi
 	@echo "PASS checks-eco-bad"
 

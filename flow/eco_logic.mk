@@ -68,3 +68,31 @@ check-kit-swap-netlist-bad: $(ECO_LOGIC_SWAPS)
 	  $(ECO_LOGIC_BAD)/kit_swap_netlist.txt && test ! -e $(ECO_LOGIC_BAD)/synth.v || \
 	  { echo "FAIL check-kit-swap-netlist-bad: the missing replacement was not caught"; exit 1; }
 	@echo "PASS check-kit-swap-netlist-bad: banned NAND2xp33 cells without a replacement fail"
+
+# Registers and outputs whose logic the ECOs' splits change, read by their
+# sign-off as [frozen] except. The lists are committed with the run that
+# wrote them.
+FROZEN_EXCEPT := signoff/scu_bank_eco.except.toml signoff/scu_eco.except.toml
+.PHONY: frozen-except frozen-except-bad
+
+signoff/scu_bank_eco.except.toml: $(ECO_LOGIC_BANK) $(KIT_UPDATE_VIEWS) scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py --netlist $< --lib $(KIT_UPDATE)/lib --level scu_bank --out $@
+
+signoff/scu_eco.except.toml: $(ECO_LOGIC_TOP) $(KIT_UPDATE_VIEWS) scripts/frozen_except.py
+	$(PYTHON) scripts/frozen_except.py --netlist $< --lib $(KIT_UPDATE)/lib --level scu --out $@
+
+frozen-except: $(FROZEN_EXCEPT)
+
+# the partition ECO with the output of its first split left open must fail
+frozen-except-bad: $(KIT_UPDATE_VIEWS)
+	@mkdir -p $(ECO_LOGIC_BAD)
+	perl -0pe 'if (/ (\S+)_kit_0 \(/) { my $$name = quotemeta($$1); s/( $$name \((?:(?!\);).)*?\.Y\()[^)]*\)/$${1}frozen_except_open)/s }' \
+	  $(ECO_LOGIC_BANK) > $(ECO_LOGIC_BAD)/scu_bank_eco_open.v
+	@test "$$(diff $(ECO_LOGIC_BANK) $(ECO_LOGIC_BAD)/scu_bank_eco_open.v | grep -c '^>')" -eq 1 || \
+	  { echo "FAIL frozen-except-bad: the broken copy does not have exactly one output left open"; exit 1; }
+	@$(PYTHON) scripts/frozen_except.py --netlist $(ECO_LOGIC_BAD)/scu_bank_eco_open.v --lib $(KIT_UPDATE)/lib \
+	  --level scu_bank --out $(ECO_LOGIC_BAD)/except_open.toml > $(ECO_LOGIC_BAD)/frozen_except.txt 2>&1 || true
+	@cat $(ECO_LOGIC_BAD)/frozen_except.txt
+	@grep -q "^FAIL frozen_except scu_bank: split .* reaches no register" $(ECO_LOGIC_BAD)/frozen_except.txt || \
+	  { echo "FAIL frozen-except-bad: the open split output was not caught"; exit 1; }
+	@echo "PASS frozen-except-bad: a split whose output is left open fails"

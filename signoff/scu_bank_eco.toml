@@ -1,4 +1,4 @@
-include = ["signoff/scu_bank_eco.limits.toml", "signoff/scu_bank.sources.toml"]
+include = ["signoff/scu_bank_eco.limits.toml", "signoff/scu_bank.sources.toml", "signoff/scu_bank_eco.except.toml"]
 design = "designs/scu_bank.json"
 
 [vars]
@@ -15,7 +15,7 @@ gds = "build/scu_bank_eco/final.gds"
 [frozen]
 start = "build/scu_bank/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the kit-update ECO only swaps banned cells, resizes, buffers and reroutes; the partition's function, ports, pins and outline are those the top was built on"
+reason = "the kit-update ECO only swaps banned cells, resizes, buffers and reroutes; the partition's function, ports, pins and outline are those the top was built on. The registers and outputs under except (signoff/scu_bank_eco.except.toml, written by scripts/frozen_except.py) are those whose logic a split of a banned gate changes: the updated kit has no allowed cell of that function, and equiv and rtl prove the function"
 
 # Updated views: banned cells removed, wire capacitance raised. The banned
 # cells' own Liberty is read too, so that the start database's cells are

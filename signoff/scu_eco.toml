@@ -1,4 +1,4 @@
-include = ["signoff/scu_eco.limits.toml", "signoff/scu.sources.toml"]
+include = ["signoff/scu_eco.limits.toml", "signoff/scu.sources.toml", "signoff/scu_eco.except.toml"]
 design = "designs/scu.json"
 patience = 4
 
@@ -17,7 +17,7 @@ gds = "build/scu_eco/final.gds"
 [frozen]
 start = "build/scu/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the kit-update ECO only swaps banned cells, resizes, buffers and reroutes; the top's function, ports, pins and outline stay as signed off"
+reason = "the kit-update ECO only swaps banned cells, resizes, buffers and reroutes; the top's function, ports, pins and outline stay as signed off. The registers, partition inputs and outputs under except (signoff/scu_eco.except.toml, written by scripts/frozen_except.py) are those whose logic a split of a banned gate changes: the updated kit has no allowed cell of that function, and equiv and rtl prove the function"
 
 # Updated views: banned cells removed, wire capacitance raised. The RVT
 # buffer library is read for BUFx2_ASAP7_75t_R, the drive of the SDC's inputs.
