@@ -6,7 +6,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 The release runs are `make signoff` from a clean checkout. Release 1.6 (record 'Release 1.6 run') stands for commit `29f51a1`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +44.7 ps at SS, hold +2.7 ps at FF, clock-pin slew 53.1 ps at TT and 0.51% of static drop in the partition, and setup +87.7 ps, hold +7.9 ps, clock-pin slew 41.4 ps and 1.37% (VDD) and 1.28% (VSS) of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +44.7 ps and hold +1.6 ps, flat skew 66.8 ps at SS and 49.5 ps at FF (limit 100 ps), and the trunk's mirror branches within 2.3 ps at SS on sign-off's SPEF (limit 10 ps), the first release to meet that target. Both levels hold the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and the top's all 5,211; each gave SIGNOFF OPEN on sign-off's frozen-logic item alone, listed in `signoff/pending` as a fault of the tool (at the top also on levels, which follows from the partition ECO's OPEN), with setup +13.1 ps in the partition and +44.8 ps at the top. The run spanned two working sessions; its unfinished steps were run again by hand in the same checkout, in a different grouping, and the top's sign-off once more because of that grouping (record 'Release 1.6 run', section Stop and resumption). Releases 1.4 (commit `a34106e`) and 1.3 (`49fd104`) are signed off at both levels too; release 1.4's top kit-update ECO failed setup by 1.5 ps, and release 1.5 ended with its machine before its sign-offs.
 
-`runs/signoff.csv` holds release 1.6's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
+`runs/signoff.csv` holds release 1.6's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). The top's formatter and decoder were changed after release 1.6, at commit `5941248`, so that a run of `REPORT` writes holds no other record back and every record of an access after a `CLEAR` leaves after the clear-done record (record 'Record order after a REPORT run and a CLEAR'); no layout of that RTL has been signed off yet. Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
 ## Targets and results
 
@@ -32,11 +32,11 @@ Figures come from release 1.6 (commit `29f51a1`) unless the row names release 1.
 | Static IR drop | 1.0% in a partition, 2.0% at the top, 3% together | `scu_bank` 0.51%, `scu` 1.37% on VDD and 1.28% on VSS | release 1.6 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,141 of the top's own, 213,816 at all levels (sign-off's count) | release 1.4 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,211 in `scu` (7,792 and 5,206 xp33 cells, 71 and 5 SLVT flip-flops, no SLVT latch or clock gate) | release 1.6 `make check-slvt` and the ECOs' logs |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -36.2 ps at SS before repair, +13.1 ps after; hold +5.4 ps at FF; clock-pin slew 56.0 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone (fault of the tool) | release 1.6 |
-| Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup +44.9 ps at SS before repair, +44.8 ps after; hold +10.1 ps at FF; clock-pin slew 41.9 ps; data slew 288.9 ps; IR 1.42% and 1.30%; SIGNOFF OPEN on frozen logic and levels alone (faults of the tool); -1.5 ps (FAIL) in 1.4 | release 1.6, release 1.4 |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -36.2 ps at SS before repair, +13.1 ps after; hold +5.4 ps at FF; clock-pin slew 56.0 ps; IR 0.51%; SIGNOFF OPEN on frozen logic alone, judged without the banned cells' Liberty (see below) | release 1.6 |
+| Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup +44.9 ps at SS before repair, +44.8 ps after; hold +10.1 ps at FF; clock-pin slew 41.9 ps; data slew 288.9 ps; IR 1.42% and 1.30%; SIGNOFF OPEN on frozen logic and levels alone, judged without the banned cells' Liberty (see below); -1.5 ps (FAIL) in 1.4 | release 1.6, release 1.4 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
-Sign-off's frozen check cannot judge the kit-update ECO, because it reads the start database's banned cells with the updated Liberty, so every swapped cell counts as removed; it was tried again with signoff 1.6d, last in release 1.6's sign-offs of both ECOs, and read the same (15,187 changes in the partition, 10,758 at the top). That item is listed in `signoff/pending` as a fault of the tool, and `make check-eco-logic` stands in for it. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
+Up to release 1.6 sign-off's frozen check read the ECOs' start databases with the updated Liberty alone, which lacks the banned cells, so every swapped cell counted as removed (15,187 changes in the partition, 10,758 at the top). The ECO configurations now read the banned cells' own Liberty, written by the kit update, as `extra_lib`, and list under `[frozen] except` the registers, partition inputs and outputs whose logic the splits of banned gates change, written from each ECO's netlist by `scripts/frozen_except.py` (`make frozen-except`). On release 1.7's partition ECO, `signoff run --only frozen` then passed with 2,326 changes allowed and none left (record 'Record order after a REPORT run and a CLEAR' gives the RTL change that release 1.7 carries). The top's ECO has not yet been judged this way, and its row stays in `signoff/pending`. `make check-banned` keeps banned cells out of both ECOs, since the extra Liberty would let sign-off's timing accept them, and `make check-eco-logic` checks every instance by name and master. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
 
 ## Layout of the repository
 
@@ -78,6 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make kit-update`, `make kit-update-check`, `make check-banned` | the updated kit views, their per-layer check against the kit, and the banned-cell check (each with a `-bad` target) |
 | `make scu_bank-eco`, `make scu-eco` | the post-route ECO stage, in each level's chain |
 | `make kit-eco` | the kit-update ECO of both levels into `build/scu_bank_eco` and `build/scu_eco`, with the partition ECO's views |
+| `make frozen-except` | the `[frozen] except` lists of both ECOs, written from their final netlists by `scripts/frozen_except.py`; run before each ECO sign-off by `make signoff`, with `make frozen-except-bad` in `make checks-eco-bad` |
 | `make checks-eco`, `make checks-eco-bad` | the own checks on the ECO: flat timing and skew on the updated Liberty, SLVT, banned cells, SRAMs and partitions in place, and the stand-in for frozen logic |
 | `make formal`, `make bench-long` | the mutant proofs, and the packet-saturation bench run (outside CI) |
 
