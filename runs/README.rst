@@ -566,3 +566,33 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      -
      -
      - worst reply wait in a REPORT run 1,493 to 240 cycles; records after a CLEAR ahead of its clear-done record 5 to 0
+   * - `release_1_7 <release_1_7.rst>`_
+     - ``scu_bank``
+     - ``08a2b86``
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS), recorded
+     - +49.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - clock-pin slew 53.3 ps, IR 0.51%, 29.81 mW
+   * - `release_1_7 <release_1_7.rst>`_
+     - ``scu_bank`` kit-update ECO
+     - ``08a2b86``
+     - kit-update ECO and whole sign-off (SIGNOFF PASS, frozen judged with the banned cells' Liberty and 2,326 split exceptions)
+     - +9.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 7,863 banned instances replaced (423 split); clock-pin slew 52.3 ps, IR 0.51%
+   * - `release_1_7 <release_1_7.rst>`_
+     - ``scu``
+     - ``08a2b86``
+     - GDS; sign-off and kit-update ECO not ended when the session stopped
+     - +92.1 (post-route ECO's own reading)
+     - 0
+     - +6.7 (post-route ECO's own reading)
+     - 0
+     - 0 (route), 91 router markers kept in the first hold pass
+     - -33.6 ps hold at SS before the post-route ECO, 85 slew misses repaired
