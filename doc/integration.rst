@@ -251,4 +251,4 @@ Release 1.3 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave S
    * - Clock tree arcs of the top's model
      - In release 1.2's views, below the arrival of the top's registers and inverted at FF. Not yet explained, and not read in release 1.3's views.
    * - Kit-update ECO
-     - Every check passes at both levels except frozen logic, which these runs judged without the banned cells' Liberty, and at the top the levels item, which follows from the partition's. With that Liberty and the registers that the splits change listed as exceptions, frozen logic passes on the partition ECO of release 1.7. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.
+     - Every check passes at both levels except frozen logic, which these runs judged without the banned cells' Liberty, and at the top the levels item, which follows from the partition's. With that Liberty and the registers that the splits change listed as exceptions, frozen logic passes on both ECOs of release 1.7. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.

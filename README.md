@@ -36,7 +36,7 @@ Figures come from release 1.6 (commit `29f51a1`) unless the row names release 1.
 | Kit-update ECO, top | every target met, no banned cell | 5,211 replaced (5,020 swapped, 191 split), none left; setup +44.9 ps at SS before repair, +44.8 ps after; hold +10.1 ps at FF; clock-pin slew 41.9 ps; data slew 288.9 ps; IR 1.42% and 1.30%; SIGNOFF OPEN on frozen logic and levels alone, judged without the banned cells' Liberty (see below); -1.5 ps (FAIL) in 1.4 | release 1.6, release 1.4 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
-Up to release 1.6 sign-off's frozen check read the ECOs' start databases with the updated Liberty alone, which lacks the banned cells, so every swapped cell counted as removed (15,187 changes in the partition, 10,758 at the top). The ECO configurations now read the banned cells' own Liberty, written by the kit update, as `extra_lib`, and list under `[frozen] except` the registers, partition inputs and outputs whose logic the splits of banned gates change, written from each ECO's netlist by `scripts/frozen_except.py` (`make frozen-except`). On release 1.7's partition ECO, `signoff run --only frozen` then passed with 2,326 changes allowed and none left (record 'Record order after a REPORT run and a CLEAR' gives the RTL change that release 1.7 carries). The top's ECO has not yet been judged this way, and its row stays in `signoff/pending`. `make check-banned` keeps banned cells out of both ECOs, since the extra Liberty would let sign-off's timing accept them, and `make check-eco-logic` checks every instance by name and master. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
+Up to release 1.6 sign-off's frozen check read the ECOs' start databases with the updated Liberty alone, which lacks the banned cells, so every swapped cell counted as removed (15,187 changes in the partition, 10,758 at the top). The ECO configurations now read the banned cells' own Liberty, written by the kit update, as `extra_lib`, and list under `[frozen] except` the registers, partition inputs and outputs whose logic the splits of banned gates change, written from each ECO's netlist by `scripts/frozen_except.py` (`make frozen-except`). On release 1.7's partition ECO, `signoff run --only frozen` then passed with 2,326 changes allowed and none left (record 'Record order after a REPORT run and a CLEAR' gives the RTL change that release 1.7 carries). On the top's ECO of release 1.7 (its first session's database) the same item passed with 1,671 changes allowed, all registers, and `signoff/pending` is empty. `make check-banned` keeps banned cells out of both ECOs, since the extra Liberty would let sign-off's timing accept them, and `make check-eco-logic` checks every instance by name and master. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
 
 ## Layout of the repository
 
