@@ -4,7 +4,7 @@ Quiberon-SCU is the class usage accounting engine of one forwarding pipeline of 
 
 ![Top-level layout of release 1.6: eight partitions with their SRAMs in one row, the cells of the north and south bands, and the partition clock trunk in red](runs/release_1_6.png)
 
-The release runs are `make signoff` from a clean checkout. Release 1.6 (record 'Release 1.6 run') stands for commit `29f51a1`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +44.7 ps at SS, hold +2.7 ps at FF, clock-pin slew 53.1 ps at TT and 0.51% of static drop in the partition, and setup +87.7 ps, hold +7.9 ps, clock-pin slew 41.4 ps and 1.37% (VDD) and 1.28% (VSS) of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +44.7 ps and hold +1.6 ps, flat skew 66.8 ps at SS and 49.5 ps at FF (limit 100 ps), and the trunk's mirror branches within 2.3 ps at SS on sign-off's SPEF (limit 10 ps), the first release to meet that target. Both levels hold the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and the top's all 5,211; each gave SIGNOFF OPEN on sign-off's frozen-logic item alone, listed in `signoff/pending` as a fault of the tool (at the top also on levels, which follows from the partition ECO's OPEN), with setup +13.1 ps in the partition and +44.8 ps at the top. The run spanned two working sessions; its unfinished steps were run again by hand in the same checkout, in a different grouping, and the top's sign-off once more because of that grouping (record 'Release 1.6 run', section Stop and resumption). Releases 1.4 (commit `a34106e`) and 1.3 (`49fd104`) are signed off at both levels too; release 1.4's top kit-update ECO failed setup by 1.5 ps, and release 1.5 ended with its machine before its sign-offs.
+The release runs are `make signoff` from a clean checkout. Release 1.6 (record 'Release 1.6 run') stands for commit `29f51a1`. Its partition (`scu_bank`) and its top (`scu`) both gave SIGNOFF PASS: setup +44.7 ps at SS, hold +2.7 ps at FF, clock-pin slew 53.1 ps at TT and 0.51% of static drop in the partition, and setup +87.7 ps, hold +7.9 ps, clock-pin slew 41.4 ps and 1.37% (VDD) and 1.28% (VSS) of static drop at the top. Every own check of the signed-off design passes (`make checks`): flat setup +44.7 ps and hold +1.6 ps, flat skew 66.8 ps at SS and 49.5 ps at FF (limit 100 ps), and the trunk's mirror branches within 2.3 ps at SS on sign-off's SPEF (limit 10 ps), the first release to meet that target. Both levels hold the plan's 25 ps setup reserve for the kit update. The partition's kit-update ECO replaced all 7,863 banned instances and the top's all 5,211; each gave SIGNOFF OPEN on sign-off's frozen-logic item alone, then listed in `signoff/pending` as a fault of the tool and since judged with the banned cells' Liberty (see below) (at the top also on levels, which follows from the partition ECO's OPEN), with setup +13.1 ps in the partition and +44.8 ps at the top. The run spanned two working sessions; its unfinished steps were run again by hand in the same checkout, in a different grouping, and the top's sign-off once more because of that grouping (record 'Release 1.6 run', section Stop and resumption). Releases 1.4 (commit `a34106e`) and 1.3 (`49fd104`) are signed off at both levels too; release 1.4's top kit-update ECO failed setup by 1.5 ps, and release 1.5 ended with its machine before its sign-offs.
 
 `runs/signoff.csv` holds release 1.6's rows. The RTL is frozen at commit `972c759` (see the plan, section RTL freeze). The top's formatter and decoder were changed after release 1.6, at commit `5941248`, so that a run of `REPORT` writes holds no other record back and every record of an access after a `CLEAR` leaves after the clear-done record (record 'Record order after a REPORT run and a CLEAR'); no layout of that RTL has been signed off yet. Open items are listed in `signoff/pending`, in the release records and in the plan, section Open items.
 
