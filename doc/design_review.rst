@@ -126,7 +126,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The ceiling on the partition pin trims can leave the window missed by the partitions alone. With the pins 19.8 ps apart and a 25 ps step, a pin can move only if it lies 5.7 ps below its neighbour, and the partitions' view spreads their registers over 68.6 ps.
      - High
      - None yet. A finer step for the pins (sizing the pin buffers) is not written. The window at each session is printed, and the flat skew check judges the result.
-     - Flat skew of the top's kit-update ECO (``make checks-eco``), release 1.2's clone at ``3fbb187``. Release 1.6: 70.9 ps at SS and 51.3 ps at FF
+     - Flat skew of the top's kit-update ECO (``make checks-eco``), release 1.2's clone at ``3fbb187``. Release 1.7: 80.6 ps at SS and 52.8 ps at FF; release 1.6: 70.9 ps and 51.3 ps
    * - C10
      - A hold session that trims does not protect the 25 ps setup reserve. In release 1.2 setup fell from +59.5 ps after the first session to +35.0 ps after the hold sessions.
      - High
@@ -136,7 +136,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The loads move to a new net, so each trimmed leaf is routed in full again. A new net that the incremental global route leaves without guides gets guides on M1 to M4 over its pins, off the clock layers M4 to M7.
      - Medium
      - None yet. In the kit-update ECO's first session 65 nets had no guides after the global route, of 613 trims. The plan now says the leaf is routed again.
-     - Sign-off clock-pin slew of the top's kit-update ECO. Release 1.6: 41.9 ps at TT, 0 of 5,619 pins over 60 ps
+     - Sign-off clock-pin slew of the top's kit-update ECO. Release 1.7: 42.0 ps at TT, 0 of 5,620 pins over 60 ps; release 1.6: 41.9 ps
    * - C12
      - A leaf driven by a clock gate took the fallback ``BUFx4``, which left 71.7 ps of slew on a 30-register leaf in the partition.
      - High
@@ -166,7 +166,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Trim buffers start on their driver and are legalized beside it, up to four strong buffers within a few um, the kind of stack that raised the top's drop to 2.012% in release 1.1.
      - Low
      - None yet. Sign-off's IR check judges it.
-     - Sign-off ``ir`` of the top's ECOs. Release 1.6: 1.37% and 1.28% after the post-route ECO, 1.42% and 1.30% after the kit-update ECO
+     - Sign-off ``ir`` of the top's ECOs. Release 1.7: 1.36% and 1.82% after the post-route ECO, 1.41% and 1.90% after the kit-update ECO (VSS at a BUFx12f repair buffer in the channel between ``u_bank4`` and ``u_bank5``); release 1.6: 1.37% and 1.28%, 1.42% and 1.30%
    * - C18
      - The delay copy ahead of the trunk stopped once the partitions' registers ended less than a step (25 ps) before the top's. A copy moves them about 25.75 ps, so a route that leaves them 50.0 ps early gets one copy and keeps them 24.25 ps early. The partitions alone span 70.9 ps, so the window is about 95 ps at SS, over the 87.5 ps that calls a hold session. No session can move all eight pins when they lie within 2.5 ps, and the leaf trims only delay the top's leaves, so the window stays and the flat skew comes out near 111 ps.
      - High
@@ -192,12 +192,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The route stage created the guard's obstructions after the trunk's own route, in the same session. The router reads obstructions only in the first route of a session, so the full route did not see them. A four-cell test design routed a second net on the +2 track of a run with no violation, and release 1.4's ECO log reads the design once for two routes.
      - High
      - The trunk is routed in a stage of its own that writes ``route_trunk.odb``, and the full route reads it in a new session with the guard standing. After every guarded route an audit stops the stage if any other net has M6 within the layer's spacing of a strip. The audit stopped on release 1.4's route, which has ``u_spine_middle.dst_op_out[13]`` on the +1 track of ``clknet_bank_pair4``.
-     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5's top route was started again with this fix. Release 1.6: 0 other nets on the strips and 0 runs changed after the route and after each of the four top ECO routes
+     - ``trunk guard: after the route`` line of the route stage and of every top ECO route. Release 1.5's top route was started again with this fix. Release 1.7: 0 other nets on the strips and 0 runs changed after the route and after each of the five top ECO routes; release 1.6: the same after the route and four ECO routes
    * - C23
      - A trunk net released while the guard stands is routed again off its track. The ECO's marker loop and its retry for a pin without access point release any net they name, and the test design moved a released run five tracks.
      - Medium
      - Every ECO route keeps the wires of the nets that ``eco_kept_nets`` names, which the top sets to the trunk's seven nets: the marker loop and the spacing mend pass them over, and a pin of theirs without an access point stops the stage with an error instead of releasing the net. The audit after each guarded route still names any run that moved.
-     - ``trunk guard: warning`` lines of the top ECOs. Release 1.6: no such line; the top's post-route ECO kept 1,668 clock nets' wires and the trunk's runs through a pin without access point and 352 kept markers, and the mirror pairs lie within 2.3 ps on sign-off's SPEF
+     - ``trunk guard: warning`` lines of the top ECOs. Release 1.7: no such line in its five ECO routes, and the mirror pairs lie within 5.7 ps on sign-off's SPEF. Release 1.6: no such line; the top's post-route ECO kept 1,668 clock nets' wires and the trunk's runs through a pin without access point and 352 kept markers, and the mirror pairs lie within 2.3 ps on sign-off's SPEF
    * - C24
      - A trunk net whose own cell changes in an ECO lost its wire before the guard read the runs, and the guard went on with six runs and no error.
      - Medium

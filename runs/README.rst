@@ -579,7 +579,7 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
    * - `release_1_7 <release_1_7.rst>`_
      - ``scu_bank`` kit-update ECO
      - ``08a2b86``
-     - kit-update ECO and whole sign-off (SIGNOFF PASS, frozen judged with the banned cells' Liberty and 2,326 split exceptions)
+     - kit-update ECO and whole sign-off (SIGNOFF PASS, frozen judged with the banned cells' Liberty and 2,326 split exceptions), recorded
      - +9.1
      - 0
      - +4.3
@@ -588,11 +588,21 @@ Each row is one run of the flow. Slack is in ps, at SS for setup and at FF for h
      - 7,863 banned instances replaced (423 split); clock-pin slew 52.3 ps, IR 0.51%
    * - `release_1_7 <release_1_7.rst>`_
      - ``scu``
-     - ``08a2b86``
-     - GDS; sign-off and kit-update ECO not ended when the session stopped
-     - +92.1 (post-route ECO's own reading)
+     - ``8ea17a2`` (built at ``08a2b86``)
+     - GDS from a clean checkout, whole sign-off (SIGNOFF PASS, run again from its start after a stop), recorded; own checks (all pass)
+     - +90.4
      - 0
-     - +6.7 (post-route ECO's own reading)
+     - +6.7
      - 0
-     - 0 (route), 91 router markers kept in the first hold pass
-     - -33.6 ps hold at SS before the post-route ECO, 85 slew misses repaired
+     - 0 (route and final), 91 router markers kept in the post-route ECO's first hold pass and cleared by its second
+     - clock-pin slew 40.6 ps, IR 1.36%/1.82%, flat skew 83.9 ps at SS; trunk mirror pairs within 5.7 ps on sign-off's SPEF
+   * - `release_1_7 <release_1_7.rst>`_
+     - ``scu`` kit-update ECO
+     - ``8ea17a2`` (built at ``08a2b86``)
+     - kit-update ECO and whole sign-off (SIGNOFF PASS, frozen judged with the banned cells' Liberty and 1,671 split exceptions), recorded; own ECO checks (all pass)
+     - +48.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,177 banned instances replaced (152 split); +41.8 ps before repair; clock-pin slew 42.0 ps, IR 1.41%/1.90%
