@@ -78,7 +78,7 @@ The two clocks are asynchronous to each other. Every path between them stays ins
 
 Timing is checked with 5% on-chip variation (derate 0.95 early and 1.05 late), setup at SS and hold at SS and FF. The SRAM has only a typical view, so its cells are derated by 10% instead, and every figure of a path through an SRAM is an estimate.
 
-The clock trees of the block start at its clock pins. The timing arcs of the Liberty models count from those pins, so they include the block's insertion delay, and the chip's tree must balance the block's ``clk`` and ``mgmt_clk`` pins against its own registers with that delay in mind. The models also carry clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``). Those of the partition's model agree with its tree (the plan, section Measured results). Those of the top's model stay below the arrival of the top's registers, and at FF their minimum exceeds their maximum (hand-off of the scu route database), so they must not be used for balancing.
+The clock trees of the block start at its clock pins. The timing arcs of the Liberty models count from those pins, so they include the block's insertion delay, and the chip's tree must balance the block's ``clk`` and ``mgmt_clk`` pins against its own registers with that delay in mind. The models also carry clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``). Those of the partition's model agree with its tree (the plan, section Measured results). Those of the top's model do not follow its tree: in the views of release 1.7 the minimum of ``clk`` is 274.3 ps at SS and 177.4 ps at FF (rising), below the earliest of the top's registers (524.5 ps and 321.3 ps) and of the partitions' clock pins (339.5 ps and 203.7 ps), so they must not be used for balancing.
 
 Resets
 ------
@@ -176,7 +176,7 @@ The drop holds only for a chip that feeds the block through bumps at least as de
 Views
 -----
 
-``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. All four folders were last written from release 1.3's databases, in that run's checkout after its ``make signoff`` (record 'Release 1.3 run').
+``make handoff`` writes the views of the databases that ``make signoff`` signs off at both levels, and ``make handoff-eco`` those of the kit-update ECO. The files of each level go into a folder of their own. All four folders were last written from release 1.7's databases, in that run's clone after its ``make signoff`` (record 'Release 1.7 run').
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ After the first sign-off the kit was updated. The update bans every xp33 cell an
 Open items
 ----------
 
-Release 1.3 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave SIGNOFF OPEN at both levels on the items that the sign-off tool cannot judge on this ECO (record 'Release 1.3 run'). The views described here are those databases'. The targets and figures are listed in the README (section Targets and results). The items below concern the chip.
+Release 1.7 signed off both levels and the kit-update ECO of both (SIGNOFF PASS in all four; record 'Release 1.7 run'). The views described here are those databases'. The targets and figures are listed in the README (section Targets and results). The items below concern the chip.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +246,11 @@ Release 1.3 signed off both levels (SIGNOFF PASS), and its kit-update ECO gave S
 
    * - Item
      - State
-   * - Setup reserve of the top
-     - The signed-off top has +3.4 ps of setup at SS, under the 25 ps that the plan keeps for the kit update, on paths from ``u_intake.skid_count[0]_reg`` into ``u_decoder``. The ECO's views read +24.6 ps. Paths to and from the ports are not affected.
+   * - Setup reserve of the partition
+     - The kit update cost the partition 40.0 ps of setup at SS, more than the 25 ps that the plan keeps for it; the partition's ECO meets timing with +9.1 ps. The top kept its reserve (+90.4 ps before the update, +48.9 ps after).
+   * - Static drop of the top's ECO
+     - 1.90% on ``VSS`` against the 2.0% limit, at a buffer in the channel between ``u_bank4`` and ``u_bank5``, with the bumps of section Power. The cause of the rise from 1.30% in release 1.6 has not been studied.
    * - Clock tree arcs of the top's model
-     - In release 1.2's views, below the arrival of the top's registers and inverted at FF. Not yet explained, and not read in release 1.3's views.
+     - In release 1.7's views, below the arrival of every register and partition clock pin at SS and FF (section Clocks). Not explained.
    * - Kit-update ECO
-     - Every check passes at both levels except frozen logic, which these runs judged without the banned cells' Liberty, and at the top the levels item, which follows from the partition's. With that Liberty and the registers that the splits change listed as exceptions, frozen logic passes on both ECOs of release 1.7. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.
+     - Every sign-off check passes at both levels, frozen logic with the banned cells' Liberty and the registers that the splits change listed as exceptions. The project's own check of the ECO's logic (names, masters, swaps and splits) and the sign-off's equivalence and RTL checks pass.

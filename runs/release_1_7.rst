@@ -258,3 +258,22 @@ Pictures
 
   clk      SS top registers  5460, arrival  524.5 to  601.3 ps, mean  548.6, spread  76.8
   clk      SS partition pins    8, arrival  339.5 to  346.9 ps, their registers  517.5 to  591.5, flat spread  83.8
+
+Bad inputs and hand-off views
+-----------------------------
+
+After the verdict, ``make -k checks-bad`` and ``make -k checks-eco-bad`` ran in the clone on this release's outputs (03:04 to 03:13). Each check failed on its broken input, as it must, and both targets passed::
+
+  PASS check-flat-timing-bad: the top's placement repair buffers (place*, data nets only) made delay cells HB4xp67 fail setup (-966.931 ps, clean 49.145 ps)
+  PASS check-clock-skew-bad: a delay cell HB4xp67 at u_bank3's clock pin raises the skew to 217.5 ps (clean 83.9 ps)
+  PASS check-slvt-bad: combinational cells moved to SLVT fail the share
+  PASS check-scan-shift-bad: an open scan input and a flop held out of shift both fail
+  PASS check-reset-x-bad: the export offer register without its reset fails
+  PASS check-trunk-mirror-bad: a BUFx2 as the east half's buffer fails the mirror check
+  PASS check-banned-bad: an xp33 inverter, an SLVT scan flop and an SLVT clock gate fail
+  PASS check-macros-eco-bad: an SRAM moved 1 um east fails
+  PASS check-eco-logic-bad: a NAND2 made a NOR2 and a deleted split helper both fail
+  PASS check-kit-swap-netlist-bad: banned NAND2xp33 cells without a replacement fail
+  PASS frozen-except-bad: a split whose output is left open fails
+
+``make handoff handoff-eco`` then wrote the views of all four databases (03:05 to 03:13), one corner a session and without driving cells. In the top's views the clock tree arcs of ``clk`` read, rising, a minimum of 274.3 ps at SS and 177.4 ps at FF and a maximum of 558.1 ps and 361.7 ps; the top ECO's read a minimum of 465.0 ps and 298.4 ps and a maximum of 560.7 ps and 362.5 ps. The top's registers arrive from 524.5 ps at SS and 321.3 ps at FF (section Pictures).
