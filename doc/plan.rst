@@ -1276,22 +1276,22 @@ Open items
    * - Data slew at the top and its ECO
      - Closed for the signed-off top: no pin over 320 ps in release 1.2 (one data pin at 329.4 ps in release 1.1, repaired by the further hold sessions). The top's kit-update ECO, run again on release 1.2's databases, has no pin over it (281.9 ps worst).
    * - Flat clock skew
-     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``). The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF, and release 1.3's signed-off top, whose trims stand behind their drivers, 80.7 ps at SS and 72.5 ps at FF (``make checks``, record 'Release 1.3 run'), which closes the item for the signed-off design. Release 1.4 reads 86.4 ps at SS and 68.8 ps at FF.
+     - Release 1.2: 101.6 ps at SS (1.6 ps over) and 75.1 ps at FF, after 88.2 and 64.6 ps in release 1.1. The latest register, ``g_merge[6].u_stage.rec_credit_reg``, is on a leaf that the first hold session trimmed ahead of its driver, whose feed net was then routed again longer (record 'Top clock trims behind their driver'). Trims now stand behind their drivers (``d6ed294``). The top's kit-update ECO, run again on release 1.2's databases, reads 77.0 ps at SS and 64.6 ps at FF, and release 1.3's signed-off top, whose trims stand behind their drivers, 80.7 ps at SS and 72.5 ps at FF (``make checks``, record 'Release 1.3 run'), which closes the item for the signed-off design. Release 1.4 reads 86.4 ps at SS and 68.8 ps at FF, release 1.6 66.8 ps and 49.5 ps, and release 1.7 83.9 ps and 60.0 ps (80.6 ps and 52.8 ps in its kit-update ECO).
    * - Hold of the top after its post-route ECO
      - Closed in release 1.2. Release 1.1: -21.4 ps at FF and -13.4 ps at TT on one scan path inside ``g_merge[6]``, whose capture leaf took trim buffers in the ECO's second session and came out later once routed. Nothing repaired hold after that session's routing. Flat hold also missed by 5.2 ps on two paths from ``u_bank6`` into the merge stage. Since ``b6ddfb9`` up to three further sessions repair hold on the extraction of the last while it lies below 6 ps, and since ``bd72282`` clock nets that are only neighbours of a change keep their wires (record 'Top hold passes'). Release 1.2: the first hold session's trims again came out later once routed (hold -22.7 ps at FF on its extraction), and the second session repaired that. Sign-off of release 1.2: hold +4.2 ps at FF, SIGNOFF PASS, and flat hold +2.2 ps.
    * - Hold of the top's ECO
      - -0.8 ps at SS on one scan input in release 1.0. The hold sessions of the kit-update ECO now repeat as in the post-route ECO. Release 1.2's kit-update ECO of the top stopped in its first detailed route when the router crashed (``vector<bool>::_M_fill_insert`` in its fifth iteration). Run again on the same databases, it gave hold +9.3 ps and SIGNOFF OPEN on the tool's items alone. Its first hold session reported an endpoint repaired that its result left at 0.0 ps at FF, and the second session mended it; the cause was not found. In release 1.6's top kit-update ECO the hold session read hold 14.6 to 21.4 ps lower on the first session's database and SPEF than that session had printed after its own extraction (-4.5 against +10.0 ps at FF), while sign-off agreed with each session's own reading; the cause was not found, and the lower reading cost two hold buffers.
    * - Routing markers of the top's post-route ECO
-     - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route. Release 1.6's first session kept 352 markers over its last ten iterations; a slew miss called a hold session, whose route ended with none. With no such miss no second route would have run, and sign-off's routing and DRC checks would have judged the markers. A hold session for kept markers is not written.
+     - 343 and 197 markers kept through the routes of release 1.1's two sessions, 575 and 239 in release 1.2's first two. Sign-off's routing check passed on release 1.1. Since ``b6ddfb9`` no new route is started for markers that the router kept unchanged over its last ten iterations, which saves two routes of about 25 minutes in each session. Pins without access points (DRT-1231) still cost about 20 minutes each, three times in release 1.2's first two sessions. The three pins were D and SI pins of densely packed registers of the south band, 3.6 to 17.7 um above the core's lower edge, and ``pin_access`` on a routed result found no pin without an access point, so they cannot be found before the route. Release 1.6's first session kept 352 markers over its last ten iterations; a slew miss called a hold session, whose route ended with none. With no such miss no second route would have run, and sign-off's routing and DRC checks would have judged the markers. Release 1.7's first hold session kept 91 markers and left one slew miss, which called a second session, whose route ended with none. A hold session for kept markers is not written.
    * - Mirror branches of the top's trunk
      - Release 1.1's sign-off SPEF put the trunk's halves 32.6 ps apart at SS (``make check-trunk-mirror``), because the router chose M4 for one half and M6 for the other. The route stage now guides the seven trunk nets on M6 (``fa83f2a``). On release 1.2's global route that put every mirror pair within 6.4 ps at SS and the pin buffers within 23.1 ps (91.4 ps without), record 'Top trunk mirror branches'. On release 1.3's top sign-off SPEF the halves lie 13.2 ps apart at SS and the widest pair 15.1 ps, with three of nine pairs over 10 ps (record 'Top trunk mirror branches'). The cause is coupling between the runs, which shared one row of M6 tracks, and since ``d71118a`` each level has a row of its own. A trial of release 1.3's top from its route with that change and the delay copy ahead of the trunk (``b026151``) passed the check on its sign-off SPEF, with every pair within 2.4 ps at SS and FF. In release 1.4 the route's extraction put the halves 2.4 ps apart, and the post-route ECO's extraction of its result 10.2 ps at SS, because the ECO routed the spine net ``u_dispatch.out_dst_op[4]`` again beside the east run of the root's net, with 4.26 fF of coupling (record 'Release 1.4 run', section Trunk after the ECO). The trunk rows were reserved by the trunk's guides alone, and no rule kept other nets out of them in the ECO's routes. Since ``d79acbb`` the trunk is routed first, and obstructions of the layer's width on the two M6 tracks on either side of each run keep signal nets away in the route and in every ECO route. A net already there is routed again. The router reads obstructions only in the first route of a session, so the trunk's route became a stage of its own afterwards (review row C22). Release 1.5's top route was started again with that change. It routed with no other net beside the runs, and put every mirror pair within 0.4 ps on the route's extraction and within 0.9 ps on the extraction after the post-route ECO's first session (record 'Top trunk mirror branches', section Guard beside the runs). Its sign-off had not run when this was written. Closed in release 1.6, whose ECO routes also keep the trunk's wires (review row C23): on its top sign-off's SPEF every mirror pair lies within 2.3 ps at SS and 2.2 ps at FF, and since then the check compares each buffer of the west half with its image in the east half as well as siblings (record 'Top trunk mirror branches', sections Release 1.6 on sign-off's SPEF and Images across the root). The check is part of ``make checks``.
    * - Setup reserve of the top
-     - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4 closes the item: +32.4 ps at SS at the top's sign-off and in flat timing, +49.1 ps in the partition (record 'Release 1.4 run'). Its top kit-update ECO cost 21.5 ps of that, within the reserve, but repaired only to its own 10 ps margin and read -1.5 ps at sign-off once routed, so the kit-update ECO now repairs to 25 ps (``6431adc``). Release 1.6: +87.7 ps at the top, +44.7 ps in the partition; the kit-update ECO cost the top 42.9 ps (to +44.8 ps at its sign-off) and the partition 31.6 ps (to +13.1 ps), so the top keeps the reserve through the update and the partition's cost exceeds the 25 ps while its ECO still meets timing.
+     - Release 1.3's top has +3.4 ps at SS against the 25 ps reserve, because the post-route ECO's hold repair put an 89 ps hold buffer on its worst path for a few ps of hold at FF. Hold repair in the top's ECOs keeps the setup margin since ``17ea922`` (the last hold session since ``62fad6a`` does not). The trial of ``b026151`` read +46.9 ps at sign-off and +39.6 ps flat, inside a partition (record 'Top setup reserve'). Release 1.4 closes the item: +32.4 ps at SS at the top's sign-off and in flat timing, +49.1 ps in the partition (record 'Release 1.4 run'). Its top kit-update ECO cost 21.5 ps of that, within the reserve, but repaired only to its own 10 ps margin and read -1.5 ps at sign-off once routed, so the kit-update ECO now repairs to 25 ps (``6431adc``). Release 1.6: +87.7 ps at the top, +44.7 ps in the partition; the kit-update ECO cost the top 42.9 ps (to +44.8 ps at its sign-off) and the partition 31.6 ps (to +13.1 ps), so the top keeps the reserve through the update and the partition's cost exceeds the 25 ps while its ECO still meets timing. Release 1.7: +90.4 ps at the top, +49.1 ps in the partition; the update cost the top 41.5 ps (to +48.9 ps) and the partition 40.0 ps (to +9.1 ps), the same outcome.
    * - Static drop of the top
-     - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition.
+     - Closed in release 1.2: 1.47% at the top (2.012% on VSS in release 1.1, at a clock buffer that the builder had stacked with seven others), after the tree stage's spread of such groups (``cd8aa40``), and 0.51% in the partition. Release 1.7 reads 1.36% (VDD) and 1.82% (VSS) at the top and 1.41% and 1.90% in its kit-update ECO, after 1.28% and 1.30% on VSS in release 1.6; the worst VSS point is a BUFx12f buffer in the channel between ``u_bank4`` and ``u_bank5``, and the rise has not been studied.
    * - Local clock tree per tap
      - Not built. The top's registers and clock gates of both bands hang on one tree from the tree builder below the trunk's taps. A trial of a local tree per tap read -88 ps of setup at global route and a skew estimate of 116 ps, and was not adopted (record 'Top clock trunk study', section Decision). In release 1.6, 5 north leaves with 64 registers hang below a south-band buffer of the gate tree (4 leaves with 50 registers in release 1.4), while flat skew is 66.8 ps at SS and 49.5 ps at FF against 100 ps (record 'Release 1.6 run', section Clock tree by band). The R/C calibration of the clock wire is committed with its generator (``flow/scu/clock_rc.tcl``, ``scripts/rc_calibrate.py``), and the tree is not balanced on it.
    * - Repeatability of routes
-     - Detailed routes do not repeat across machines and sessions at the same thread counts: the partition's post-route ECO read +49.1, +40.1 and +44.7 ps of setup before repair from the same inputs in releases 1.4, 1.5 and 1.6. Figures of one release are therefore not a prediction for the next.
+     - Detailed routes do not repeat across machines and sessions at the same thread counts: the partition's post-route ECO read +49.1, +40.1 and +44.7 ps of setup before repair from the same inputs in releases 1.4, 1.5 and 1.6, and +49.1 ps again in release 1.7. Figures of one release are therefore not a prediction for the next.
    * - Release run
-     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours. Release 1.4 (``a34106e``) gave SIGNOFF PASS at both levels with every own check passing, SIGNOFF OPEN on the tool's item alone for the partition ECO, and SIGNOFF FAIL on setup (-1.5 ps) for the top ECO. Release 1.5 (``91e2bd9``, the partition stages run at ``d79acbb``, whose partition inputs are the same) carries the trunk guard and the kit-update ECO's 25 ps margin. Release 1.6 (``29f51a1``) gave SIGNOFF PASS at both levels with every own check passing (flat skew 66.8 ps at SS, trunk mirror within 2.3 ps), and SIGNOFF OPEN on the tool's items alone for both kit-update ECOs (record 'Release 1.6 run'). Its steps after the top's GDS ran by hand in the next working session, in a different grouping, and the top's sign-off ran twice because the first started beside the partition's and failed its levels item.
+     - Release 1.2 ran from a clean checkout to SIGNOFF PASS at both levels and the own checks of the signed-off design, which pass except flat skew at SS. Its make ended with an error when the top's kit-update ECO crashed, so that ECO was run again on its databases (SIGNOFF OPEN on the tool's items, ``make checks-eco`` PASS). Release 1.3 (``49fd104``) gave SIGNOFF PASS at both levels, SIGNOFF OPEN on the tool's items alone for both kit-update ECOs, and every own check of both designs passes (record 'Release 1.3 run'). Its make reached the top ECO's sign-off in one session and its last two steps ran in the next, since the whole run needs about nine hours. Release 1.4 (``a34106e``) gave SIGNOFF PASS at both levels with every own check passing, SIGNOFF OPEN on the tool's item alone for the partition ECO, and SIGNOFF FAIL on setup (-1.5 ps) for the top ECO. Release 1.5 (``91e2bd9``, the partition stages run at ``d79acbb``, whose partition inputs are the same) carries the trunk guard and the kit-update ECO's 25 ps margin. Release 1.6 (``29f51a1``) gave SIGNOFF PASS at both levels with every own check passing (flat skew 66.8 ps at SS, trunk mirror within 2.3 ps), and SIGNOFF OPEN on the tool's items alone for both kit-update ECOs (record 'Release 1.6 run'). Its steps after the top's GDS ran by hand in the next working session, in a different grouping, and the top's sign-off ran twice because the first started beside the partition's and failed its levels item. Release 1.7 (``8ea17a2``, its stages built at ``08a2b86``, whose build inputs are the same) lays out the top with the formatter and decoder of ``5941248`` and gave SIGNOFF PASS in all four configurations, both kit-update ECOs included, with every own check of both designs passing (record 'Release 1.7 run'). The working session stopped during the top's sign-off, which ran again from its start in the next, beside the top ECO's.
