@@ -132,7 +132,7 @@ The top's VSS drop rose from 1.28% to 1.82% of the 2.0% limit. Its worst point i
 Top ECO sign-off
 ----------------
 
-The top ECO's sign-off, beside the top's from 01:05, gave SIGNOFF PASS (29 passed, recorded) at 02:37, the first pass of the top's kit-update ECO in the release records (releases 1.2, 1.3 and 1.6 gave OPEN, 1.4 FAIL)::
+The top ECO's sign-off, beside the top's from 01:05, gave SIGNOFF PASS (29 passed, recorded) at 02:37, the first pass of the top's kit-update ECO in the release records, since every earlier one left frozen logic open (and 1.4 also failed setup)::
 
   SIGNOFF PASS scu_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
