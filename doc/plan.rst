@@ -499,7 +499,7 @@ After the reset is released the handshake returns to rest in three steps.
 
 The read side uses the write pointer as soon as it resumes, so the write pointer is cleared one cycle before ``write_halt`` falls and has passed its synchronizer when the fall is seen. The write side uses the read pointer only after ``read_clear`` is seen low again, so step 5 needs no such delay. If ``read_clear`` is still seen high from an earlier flush when ``write_halt`` rises, the write pointer is cleared again at once. This is harmless because no write has been made since the earlier clear, so both pointers are still zero. A side that starts in any state completes the sequence while the reset lasts, so a random start state is flushed too.
 
-A core reset alone leaves a whole record in the ``ex_`` stage, which is offered and leaves as usual. A management reset alone leaves the core domain running, and its records wait in the formatter and the merge until step 9.
+A core reset alone leaves the records in the ``ex_`` stage (two flits), which are offered and leave as usual. A management reset alone leaves the core domain running, and its records wait in the formatter and the merge until step 9.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

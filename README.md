@@ -32,11 +32,11 @@ Figures come from release 1.7 (commit `8ea17a2`) unless the row names release 1.
 | Static IR drop | 1.0% in a partition, 2.0% at the top, 3% together | `scu_bank` 0.51%, `scu` 1.36% on VDD and 1.82% on VSS (1.28% in 1.6) | release 1.7, release 1.6 |
 | Cells | estimate: about 22,000 per partition, 13,000 of the top, 190,000 in all | 28,296 placed per partition, 21,141 of the top's own, 213,816 at all levels (sign-off's count) | release 1.4 |
 | Kit-update work list | banned after the update | 7,863 instances in `scu_bank` and 5,177 in `scu` (7,792 and 5,177 xp33 cells, 71 and 0 SLVT flip-flops, no SLVT latch or clock gate) | release 1.7 `make check-slvt` and the ECOs' logs |
-| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -35.1 ps at SS before repair, +9.1 ps after; hold +4.3 ps at FF; clock-pin slew 52.3 ps; data slew 309.9 ps; IR 0.51%; SIGNOFF PASS; OPEN on frozen logic in 1.6, judged then without the banned cells' Liberty (see below) | release 1.7, release 1.6 |
-| Kit-update ECO, top | every target met, no banned cell | 5,177 replaced (5,025 swapped, 152 split), none left; setup +41.8 ps at SS before repair, +48.9 ps after; hold +6.7 ps at FF; clock-pin slew 42.0 ps; data slew 277.4 ps; IR 1.41% and 1.90%; SIGNOFF PASS; OPEN on frozen logic and levels in 1.6, judged then without the banned cells' Liberty (see below); -1.5 ps (FAIL) in 1.4 | release 1.7, release 1.6, release 1.4 |
+| Kit-update ECO, partition | every target met, no banned cell | 7,863 replaced (7,440 swapped, 423 split), none left; setup -35.1 ps at SS before repair, +9.1 ps after; hold +4.3 ps at FF; clock-pin slew 52.3 ps; data slew 309.9 ps; IR 0.51%; SIGNOFF PASS; OPEN on frozen logic in 1.6 | release 1.7, release 1.6 |
+| Kit-update ECO, top | every target met, no banned cell | 5,177 replaced (5,025 swapped, 152 split), none left; setup +41.8 ps at SS before repair, +48.9 ps after; hold +6.7 ps at FF; clock-pin slew 42.0 ps; data slew 277.4 ps; IR 1.41% and 1.90%; SIGNOFF PASS; OPEN on frozen logic and levels in 1.6; -1.5 ps (FAIL) in 1.4 | release 1.7, release 1.6, release 1.4 |
 | Mutants | every survivor killed, proved equivalent or listed | `scu_bank` 27 of 30, `scu` 28 of 30; seven proved equivalent by SBY, four listed with reasons | mutant survivors |
 
-Up to release 1.6 sign-off's frozen check read the ECOs' start databases with the updated Liberty alone, which lacks the banned cells, so every swapped cell counted as removed (15,187 changes in the partition, 10,758 at the top). The ECO configurations now read the banned cells' own Liberty, written by the kit update, as `extra_lib`, and list under `[frozen] except` the registers, partition inputs and outputs whose logic the splits of banned gates change, written from each ECO's netlist by `scripts/frozen_except.py` (`make frozen-except`). In release 1.7 the frozen item of both ECOs' sign-offs passed with these, 2,326 changes allowed in the partition and 1,671 at the top (all registers), and `signoff/pending` is empty. `make check-banned` keeps banned cells out of both ECOs, since the extra Liberty would let sign-off's timing accept them, and `make check-eco-logic` checks every instance by name and master. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
+The ECO configurations read the banned cells' own Liberty, written by the kit update, as `extra_lib`, and list under `[frozen] except` the registers, partition inputs and outputs whose logic the splits of banned gates change, written from each ECO's netlist by `scripts/frozen_except.py` (`make frozen-except`). In release 1.7 the frozen item of both ECOs' sign-offs passed with these, 2,326 changes allowed in the partition and 1,671 at the top (all registers), and `signoff/pending` is empty. `make check-banned` keeps banned cells out of both ECOs, since the extra Liberty would let sign-off's timing accept them, and `make check-eco-logic` checks every instance by name and master. The project's own checks of the routed design (flat timing at SS, TT and FF in both modes, skew, SLVT, scan shift, reset simulation, floorplan, trunk mirror) are run by `make checks`, and those of the ECO by `make checks-eco`. The SDC sets no slew limit on clock paths, so no clock-pin slew script of the project's own is run; sign-off measures clock-pin slew at TT.
 
 ## Layout of the repository
 
